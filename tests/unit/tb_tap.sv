@@ -1,0 +1,165 @@
+// ----------------------------------------------------------------------------
+// tb_tap.sv -- TAP controller bench
+// ----------------------------------------------------------------------------
+
+module tb_tap;
+
+  logic       tck = 1'b0;
+  logic       tms = 1'b1;
+  logic       tdi = 1'b0;
+  logic       tdo;
+  logic       tdo_en;
+  logic       tap_in_reset;
+  logic       mbist_run_toggle;
+
+  logic       clk = 1'b0;
+  logic       raw_rst_n = 1'b1;
+  logic       rst_n;
+  logic       mbist_running = 1'b0;
+  logic       mbist_done = 1'b0;
+  logic [9:0] mbist_fail = '0;
+  int         errors = 0;
+
+  always #0.533 clk = !clk;
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      errors++;
+      if (errors < 20) $display("ERROR %0t: %s", $time, message);
+    end
+  endtask
+
+  `include "tap_tasks.svh"
+
+  // Resets are asserted just after time zero so that the asynchronous
+  // assertion in the reset synchronizers sees an edge.
+  initial begin
+    #0.1;
+    raw_rst_n = 1'b0;
+  end
+
+  bsd_reset_sync u_reset_sync (
+    .clk       (clk),
+    .raw_rst_n (raw_rst_n),
+    .rst_n     (rst_n)
+  );
+
+  bsd_tap dut (
+    .tck              (tck),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .tdo_en           (tdo_en),
+    .tap_in_reset     (tap_in_reset),
+    .mbist_run_toggle (mbist_run_toggle),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .mbist_running    (mbist_running),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
+  );
+
+  initial begin
+    #2ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    logic [3:0]  ir_out;
+    logic [31:0] dr_out;
+    logic        toggle_before;
+
+    #30 raw_rst_n = 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Test-Logic-Reset from any state, then IDCODE without an IR scan
+    // ------------------------------------------------------------------------
+    for (int trial = 0; trial < 20; trial++) begin
+      // a random walk leaves the controller in any state
+      for (int i = 0; i < $urandom_range(0, 12); i++) begin
+        tms = $urandom_range(0, 1);
+        tdi = $urandom_range(0, 1);
+        #(TCK_HALF) tck = 1'b1;
+        #(TCK_HALF) tck = 1'b0;
+      end
+      for (int i = 0; i < 5; i++) begin
+        tms = 1'b1;
+        #(TCK_HALF) tck = 1'b1;
+        #(TCK_HALF) tck = 1'b0;
+      end
+      check(tap_in_reset === 1'b1, "not in Test-Logic-Reset after five TMS-high edges");
+      tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+      check(tap_in_reset === 1'b0, "tap_in_reset held in Run-Test/Idle");
+      shift_dr(32'h0, 32, 0, dr_out);
+      check(dr_out === 32'h0B5D_5001, $sformatf("IDCODE %h after reset", dr_out));
+    end
+
+    // ------------------------------------------------------------------------
+    // Instruction capture, IDCODE, BYPASS and unknown codes
+    // ------------------------------------------------------------------------
+    shift_ir(4'b0001, ir_out);
+    check(ir_out === 4'b0101, $sformatf("IR capture %b", ir_out));
+    shift_dr(32'hFFFF_FFFF, 32, 11, dr_out);
+    check(dr_out === 32'h0B5D_5001, "IDCODE with a pause");
+    shift_dr(32'h0, 32, 0, dr_out);
+    check(dr_out === 32'h0B5D_5001, "IDCODE captured again");
+
+    for (int code = 0; code < 16; code++) begin
+      if (code inside {4'b0001, 4'b1000, 4'b1001}) continue;
+      shift_ir(4'(code), ir_out);
+      shift_dr(32'h0000_00B3, 9, 0, dr_out);
+      check(dr_out[8:0] === 9'h166, $sformatf("code %b is not a one-bit bypass: %h", code[3:0], dr_out));
+    end
+
+    // ------------------------------------------------------------------------
+    // MBIST_STATUS, crossed from the core clock
+    // ------------------------------------------------------------------------
+    mbist_running = 1'b1;
+    mbist_done    = 1'b0;
+    mbist_fail    = 10'h2A5;
+    repeat (6) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+    shift_ir(4'b1001, ir_out);
+    shift_dr(32'h0, 12, 0, dr_out);
+    check(dr_out[11:0] === {1'b1, 1'b0, 10'h2A5}, $sformatf("status %h", dr_out[11:0]));
+    mbist_running = 1'b0;
+    mbist_done    = 1'b1;
+    mbist_fail    = 10'h05A;
+    repeat (6) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+    shift_dr(32'h0, 12, 5, dr_out);
+    check(dr_out[11:0] === {1'b0, 1'b1, 10'h05A}, $sformatf("status %h", dr_out[11:0]));
+
+    // a core reset clears the engine's status at its source
+    raw_rst_n     = 1'b0;
+    mbist_done    = 1'b0;
+    mbist_fail    = '0;
+    repeat (4) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+    raw_rst_n     = 1'b1;
+    repeat (12) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+    shift_dr(32'h0, 12, 0, dr_out);
+    check(dr_out[11:0] === 12'h000, $sformatf("status after core reset %h", dr_out[11:0]));
+
+    // ------------------------------------------------------------------------
+    // MBIST_RUN toggles only on Update-DR with a one
+    // ------------------------------------------------------------------------
+    shift_ir(4'b1000, ir_out);
+    toggle_before = mbist_run_toggle;
+    shift_dr(32'h0, 1, 0, dr_out);
+    check(mbist_run_toggle === toggle_before, "toggle moved on a zero");
+    shift_dr(32'h1, 1, 0, dr_out);
+    check(dr_out[0] === 1'b0, "MBIST_RUN captures zero");
+    check(mbist_run_toggle === !toggle_before, "toggle did not move on a one");
+    shift_dr(32'h1, 1, 0, dr_out);
+    check(mbist_run_toggle === toggle_before, "toggle did not move back");
+    shift_ir(4'b1111, ir_out);
+    shift_dr(32'h1, 1, 0, dr_out);
+    check(mbist_run_toggle === toggle_before, "toggle moved under BYPASS");
+    tap_reset();
+    check(mbist_run_toggle === toggle_before, "toggle moved in Test-Logic-Reset");
+
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
