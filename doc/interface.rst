@@ -219,8 +219,8 @@ length is counted while the named clocks run.
    ================ ========================================= ==========================================
    Reset            Clears                                    Minimum length
    ================ ========================================= ==========================================
-   ``rst_n``        the ``clk`` domain: decoding, cache tag   32 ``clk`` cycles and 4 ``apb_pclk``
-                    valid bits (swept in 64 cycles after      cycles
+   ``rst_n``        the ``clk`` domain: decoding, cache tag   32 ``clk`` cycles, which covers the 20
+                    valid bits (swept in 64 cycles after      that the APB side needs to see it
                     release), credits, counters, MBIST
                     results and the lock after MBIST
    ``apb_presetn``  the ``apb_pclk`` domain: FRAMES,          4 ``apb_pclk`` cycles and 8 ``clk``
@@ -257,7 +257,9 @@ in the table below.
    MBIST_RUN during decoding               the slice stops accepting new transfers, finishes those
                                            outstanding, then runs MBIST; the utterance is abandoned
                                            and the slice stays LOCKED until ``rst_n``
-   MBIST_RUN while running or LOCKED       ignored
+   MBIST_RUN while running                 ignored
+   MBIST_RUN while LOCKED                  a new run starts; the functional logic
+                                           stays locked until ``rst_n``
    fill beat with no miss outstanding      dropped, counted, credit returned
    ``rst_n`` during a start crossing       the start is cancelled and never taken later
    ``apb_presetn`` during a start crossing the start is taken once or not at all
