@@ -34,7 +34,7 @@ model-test:
 	python3 -m pytest -q model
 
 model:
-	$(MAKE) -f formal/model.mk
+	$(MAKE) -f formal/model.mk model
 
 # ----------------------------------------------------------------------------
 # Sign-off checks on the sources

@@ -127,9 +127,16 @@ owns four credits: the engine starts with none after reset and gains one for
 every ``prd_fill_credit`` pulse. After ``rst_n`` is released and the tag
 valid bits are cleared, the slice returns all four credits as four pulses in
 consecutive cycles. It returns one credit for each beat drained from its fill
-buffer into the data macros. A beat that arrives while no miss is outstanding,
-or beyond the fourth beat of the outstanding miss, is dropped, counted in
-FILL_DROPS, and its credit is still returned. The engine's credit counter and
+buffer into the data macros. A miss is outstanding from its request
+handshake until its fourth beat. A beat that arrives while no miss is
+outstanding (also while the request still waits for ``prd_req_ready``), or
+beyond the fourth beat, is dropped, counted in FILL_DROPS, and its credit is
+still returned. A beat that arrives while the engine holds no credit is a
+protocol error of the engine: it is dropped and counted, and no credit is
+returned for it, since none was used. The four initial credits are pulsed in
+the cycles 67 to 70 after release, counting the first rising ``clk`` edge
+with ``rst_n`` high as cycle 1. Before MBIST starts, every credit has been
+returned to the engine. The engine's credit counter and
 fill pipe must be reset by the same ``rst_n`` as the slice, so a reset in the
 middle of a fill leaves no old beat to land in the next state, and the slot
 being filled stays invalid.

@@ -1,0 +1,358 @@
+.. ----------------------------------------------------------------------------
+.. model_checking.rst -- Murphi models of the prediction link and cache
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Prediction link and cache: model checking
+=====================================================
+
+1 Design checked
+================
+
+The prediction-state cache (``bsd_cache``) looks up one prefix hash at a
+time, sends a hit's 2,048-bit state as four 512-bit beats on ``jnt_st``, and
+on a miss requests the state on ``prd_req`` and receives it as four credited
+fill beats on ``prd_fill``. The miss, fill and credit protocol and the cache
+pipeline that reads and writes its tables were model-checked in Murphi
+before the RTL was written. Two models were used:
+
+* ``prd_link``, the messages of the prediction link. Each end is a set of
+  rules that fire in any order, and a message that a state does not expect
+  is an error.
+* ``cache_pipe``, the cache cycle by cycle. One rule is one rising edge of
+  ``clk``, with every input chosen freely in that cycle, and the register
+  behaviour is the one the RTL implements.
+
+Both models are run by ``make model``, which generates the verifier with
+Rumur, compiles it with ``cc -O2 -mcx16`` and runs it on four threads. A
+verifier that runs longer than five minutes fails the target. The target is
+not part of CI.
+
+2 Normal operation as modelled
+==============================
+
+2.1 Link
+--------
+
+The slice owns four credits, one for each fill buffer entry. Every credit is
+held in the slice (pending), on the wire as a ``prd_fill_credit`` pulse, in
+the engine's credit counter, on the wire as a fill beat, or in the fill
+buffer as an undrained beat. A miss sends one request. The engine queues it,
+answers with exactly four beats in request order, and spends one credit on
+each beat. The slice writes each beat into the data macros at its own beat
+number, returns one credit for each beat drained, and writes the tag after
+the fourth beat. The slice keeps a count of credits that it has sent and
+that no beat has used yet (``credit_out``). This count decides the drop rule
+of section 4.
+
+2.2 Cache pipeline
+------------------
+
+The cycle model has the tag array, the data arrays and the output register
+of each macro, which holds its last read until the next access. It contains
+the lookup handshake, the tag read and compare, miss allocation, the request
+register, the fill buffer and its drain, the tag write, the four reads of a
+state and the registers that carry a beat to the west edge. The phases are
+given in the table below, with the cycle numbers of the hit path as built
+(cycle 5 is the handshake cycle).
+
+=========  ==============================================================
+Phase      Work in the cycle
+=========  ==============================================================
+IDLE       ``lookup_ready`` high; on ``lookup_valid`` the tag read is
+           issued from ``lookup_hash[5:0]`` and the hash is registered
+           (cycle 5)
+COMPARE    tag compared; a hit goes to READ, a miss raises
+           ``prd_req_valid`` (cycle 6)
+REQUEST    ``prd_req_valid`` held until ``prd_req_ready``
+FILL       fill beats enter the buffer, one beat is drained into the data
+           macros per cycle, one credit returned per beat drained
+TAG_WRITE  tag word {1, tag} written, one cycle after the fourth data write
+READ       four reads issued in consecutive cycles (first in cycle 7 on a
+           hit); beat registered beside the macros (cycle 8) and at the west
+           edge (cycle 9); ``jnt_st_valid`` high from cycle 10
+=========  ==============================================================
+
+The read pipe has four places for a beat: the data macro output register,
+the side register beside the macros, one skid register and the output
+register at the west edge. ``jnt_st_ready`` reaches only the skid and output
+registers. The side register moves its beat on when the skid register is
+empty, a registered condition, so no path runs from ``jnt_st_ready`` to the
+macros or to the side registers. With four places for the four beats of a
+lookup, the reads never wait for ``jnt_st_ready``. During a long stall the
+output, skid and side registers hold beats 0 to 2 and the macro output holds
+beat 3.
+
+The stalls in the model are those of the contract: ``jnt_st_ready`` low,
+``prd_req_ready`` low, fill beats not yet arrived, and quiesce. The model has
+no bypass, so a fill beat reaches the data macros only through the buffer
+and a state leaves only through a read of the data macros.
+
+3 Reset, quiesce and MBIST as modelled
+======================================
+
+In the link model ``rst_n`` can be asserted in any state, and it reaches both
+ends at once because assertion is asynchronous. Each end then leaves reset
+through its own synchronizer, in either order. Each link register is reset
+with the end that drives it. After reset the slice sweeps the tag array and
+only then sends its four credits.
+
+In the cycle model ``rst`` can be asserted in any cycle and clears the
+control registers and the engine's end of the link. The macros keep their
+contents and output registers. The tag array powers up with any contents,
+and the sweep writes every word invalid before the first lookup is
+accepted.
+
+``quiesce_request`` can rise in any cycle. The cache finishes the lookup in
+progress, accepts no new lookup, and raises ``quiesce_idle`` when it is in
+IDLE, the sweep is done, the fill buffer is empty and every credit has been
+sent back. From that state an MBIST run may leave the tags and data with any
+contents, including valid tags over data that no fill wrote.
+
+4 Checks
+========
+
+The checks are given in the table below. An assertion fires inside the
+cycle or message that breaks it, and an invariant is checked in every
+reachable state. The liveness checks require that from every reachable
+state the named state can still be reached.
+
+=====================================================  ==========  ==========
+Check                                                  Model       Kind
+=====================================================  ==========  ==========
+Fill buffer never overflows                            both        assertion
+Written beat belongs to the outstanding miss (order)   link        assertion
+Written beat lands at its own beat number              both        assertion
+No beat from before a reset is written after it        link        assertion
+No fill write with no miss outstanding (ownership)     both        assertion
+No credit reaches an engine in reset                   link        assertion
+Engine credit counter never exceeds four               both        assertion
+No fill beat reaches a slice in reset or sweeping      link        assertion
+Credits conserved outside reset (sum is four)          both        invariant
+Slice credit count matches the engine                  link        invariant
+No beat dropped on a conforming link                   link        invariant
+At most one fill in flight                             link        invariant
+Every miss completes                                   link        liveness
+Beats leave in order 0 to 3                            pipe        assertion
+Each beat is the state of the lookup hash (data)       pipe        assertion
+Tag never marked valid over a partial fill             pipe        assertion
+No read over a beat held at the macro output           pipe        assertion
+Skid register never overwritten                        pipe        assertion
+Valid tag always covers a whole state                  pipe        invariant
+Quiesce idle means nothing outstanding                 pipe        invariant
+Fill buffer holds at most one beat                     pipe        invariant
+Every lookup completes                                 pipe        liveness
+=====================================================  ==========  ==========
+
+Because reset is allowed in any state, a reset would satisfy every liveness
+check. Each path may therefore assert reset at most twice, and the liveness
+checks are effective in the states where no reset is left. Every
+configuration reachable with a reset left is also reachable with none left,
+since a reset from the start state changes nothing.
+
+Cover properties show that the models reach a full fill buffer and an engine
+out of credits (link), and a hit, all four read places full, a tag write, a
+partial fill, a reset over a partial fill, MBIST while quiesced and the refill
+of a valid slot (pipe).
+
+5 Sizes and what is left out
+============================
+
+Both models are cut to the smallest size at which requests collide. The
+sizes are given in the table below.
+
+=================  ==================================  ==========================
+Item               Design                              Model
+=================  ==================================  ==========================
+Slots              64                                  2
+Tags on one slot   2^20                                2 (four hashes)
+Beats in a state   4                                   4
+Fill buffer        4 entries, 4 credits                4 entries, 4 credits
+Miss identifiers   none (one miss at a time)           3, reused (link)
+Engine queue       engine's own                        2 requests (link)
+Resets on a path   any                                 2
+Data word          512 bits                            hash and beat number
+=================  ==================================  ==========================
+
+Four beats are kept in the cycle model. With two beats the read pipe never
+holds more than two beats, so the stall in which all four places are full
+would not be reached.
+
+The models leave out the following:
+
+* Wire timing. The link model fires messages in any order and has no cycle
+  count, so the sweep length is replaced by the assumption that the sweep
+  ends after the engine has left reset (section 6, decision 3).
+* The release skew in the cycle model, where both ends leave reset in the
+  same cycle. The link model covers the skew.
+* Engine faults. The engine in both models obeys the protocol, so the drop
+  rule fires in neither (section 6, decision 10). The unit bench injects the
+  faults instead.
+* The labels, context length and header of a lookup, the request field
+  layout, ``lookup_done``, the counters and the scan, clock-gate and MBIST
+  collar logic.
+
+6 Findings and decisions
+========================
+
+The decisions below were taken while writing the models and are built into
+the RTL.
+
+1. A beat that arrives with no credit outstanding (``credit_out`` zero) is
+   dropped and counted, and no credit is returned for it, since none was
+   used. Returning one would give the engine a fifth credit.
+2. A beat that arrives with a credit but with no miss outstanding, or beyond
+   the fourth beat, is dropped and counted, and its credit goes to the
+   pending count. A drain and a drop can both add a credit in one cycle,
+   and one credit pulse leaves per cycle.
+3. After reset the four credits wait in the pending count until the tag
+   sweep ends, 64 cycles after release. A credit sent while the engine is
+   still in reset is lost. The sweep outlasts the one-cycle release skew of
+   two synchronizers on one clock by far. The link model failed without
+   this assumption (section 7).
+4. A miss is outstanding only from the request handshake on. A beat that
+   arrives while ``prd_req_valid`` waits for ``prd_req_ready`` is dropped.
+5. The old tag of a slot is not invalidated when a miss is allocated, so it
+   stays valid while the fill overwrites the slot's data. Nothing reads the
+   slot in that time, because one lookup runs at a time and every reset is
+   followed by the sweep. The tag invariant excludes the slot under fill
+   for this reason.
+6. The tag is written in the cycle after the fourth data write, and the
+   state is then read exactly as on a hit. The model failed when the tag
+   was written with the first beat (section 7).
+7. Quiesce is latched until ``rst``. If the cache resumed when
+   ``quiesce_request`` fell, a tag left valid by MBIST would return data
+   that no fill wrote. The model failed in this way (section 7).
+8. One 512-bit skid register is placed at the west edge, and with it the
+   reads of a state need no issue condition. The model failed without the
+   skid register (section 7). An issue condition on the macro output proved
+   redundant. A scratch model without it passed, and the assertion "no read
+   over a beat held at the macro output" replaced it.
+9. The drain never stalls, because the data macros are idle during a fill.
+   In the cycle model a beat therefore waits at most one cycle in the fill
+   buffer, and the buffer never holds more than one beat. This was found
+   when a cover of a full buffer was not reached. The contract's four
+   entries and four credits are kept, and the link model shows that four
+   entries are enough for any drain rate.
+10. On a link whose engine shares ``rst_n`` and obeys the protocol no beat is
+    ever dropped. The drop rule only guards against a faulty engine.
+11. ``quiesce_idle`` also waits until every credit has been sent back, so
+    the engine holds all four credits when MBIST starts.
+
+7 Seeded faults and counterexamples
+===================================
+
+To show that the checks can fail, each fault below was seeded in a scratch
+copy of a model outside the repository and checked. Each copy failed, and
+the trace was read. The results are given in the table below.
+
+=============================================  ==================================  ========
+Fault seeded                                   First check to fail                 States
+=============================================  ==================================  ========
+Engine end not reset by ``rst_n``              credits conserved outside reset     53
+Same, credit and drop checks removed           fill beat reaches a slice in reset  200
+Same, with that error removed                  engine credit counter overflow      943
+Sweep may end before the engine leaves reset   credit reaches an engine in reset   25
+Quiesce follows ``quiesce_request`` level      beat is not the state of the hash   4,697
+No skid register                               read over a beat held at the macro  757
+                                               output
+No tag sweep after reset                       valid tag covers a whole state      1
+Tag written with the first drained beat        tag marked valid over a partial     128
+                                               fill
+No issue condition on the macro output         none (passes)                       427,034
+=============================================  ==================================  ========
+
+The traces, in short:
+
+* Engine not reset. The engine holds one credit, ``rst_n`` is asserted, and
+  the slice grants four more, so the engine holds five. With the credit
+  and drop checks removed, the engine sends the rest of an old fill into
+  the slice's reset and sweep.
+* Early grant. The slice leaves reset and ends its sweep while the engine is
+  still in reset, and the first credit pulse is lost.
+* Quiesce level. Quiesce is requested and reaches idle, MBIST leaves slot 1
+  valid for a hash that was never filled, ``quiesce_request`` falls, and the
+  next lookup of that hash hits and sends beats that no fill wrote.
+* No skid. After a miss, ``jnt_st_ready`` stays low while the four reads
+  issue. The fourth read overwrites the macro output while beat 2 is still
+  held there.
+
+8 Bench cases
+=============
+
+Each counterexample of section 7 and each decision of section 6 that a port
+can show is a directed case of the cache unit bench, listed in the table
+below. Cycle counts are given from edge R, the first rising edge of ``clk``
+at which ``rst`` is sampled low, and from edge H, the edge that completes the
+lookup handshake. The unit bench runs every case and passes.
+
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Case                       | Stimulus                                     | Expected outcome                                 |
++============================+==============================================+==================================================+
+| Power-up tags (no tag      | Every tag word set to {1, tag of hash A} and | ``lookup_ready`` rises after edge R+63, every    |
+| sweep)                     | random data before reset, then lookup A.     | tag word is invalid, and lookup A misses and     |
+|                            |                                              | sends the filled state.                          |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Credit grant after reset   | Release ``rst`` and count                    | Exactly four pulses, set at edges R+64 to R+67,  |
+| (early grant)              | ``prd_fill_credit``.                         | and none before the sweep ends.                  |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Hit timing                 | Lookup of a cached hash with                 | ``jnt_st_valid`` set at edge H+4, beats accepted |
+|                            | ``jnt_st_ready`` high.                       | at H+5 to H+8, ``lookup_done`` high after H+8.   |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Stall over a whole fill    | Miss with ``jnt_st_ready`` low for 40        | Four beats delivered in order, none lost or      |
+| (no skid)                  | cycles, a hit with it low for 30 cycles,     | repeated, a stalled beat unchanged.              |
+|                            | then low for 1 to 4 cycles at each beat.     |                                                  |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Request stall              | ``prd_req_ready`` low for 25 cycles.         | ``prd_req_valid`` and ``prd_req_data`` held      |
+|                            |                                              | unchanged until taken.                           |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Beat before the request is | Rogue beat while ``prd_req_ready`` is low.   | Dropped, counted and its credit returned. The    |
+| taken (decision 4)         |                                              | fill then completes normally.                    |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Beat with no miss          | Three rogue beats while idle.                | Dropped, counted and credits returned. The       |
+| outstanding                |                                              | engine holds four credits.                       |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Fifth beat of a fill       | Engine sends five beats for one request.     | Fifth beat dropped and counted, the state and a  |
+|                            |                                              | later hit are correct.                           |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Beat with no credit        | Two beats during the sweep, before the       | Dropped and counted with no credit, and the      |
+| (decision 1)               | grant.                                       | grant is exactly four pulses.                    |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Drop count saturation      | 65,600 rogue beats.                          | ``fill_drop_count`` stops at 65,535 and is       |
+|                            |                                              | cleared by ``rst``.                              |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Reset in mid-fill (tag     | ``rst`` for 1 to 3 cycles, 1 to 24 cycles    | Engine holds four credits after the grant, no    |
+| written with the first     | after the handshake of a miss, engine reset  | beat is dropped, and the next lookup of the hash |
+| beat)                      | with it.                                     | misses and sends the filled state.               |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Reset in sweep and grant   | Second ``rst`` 60 to 69 cycles after a       | Exactly four credit pulses after the last        |
+|                            | release.                                     | release.                                         |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Engine outlives reset      | Engine end not reset, ``rst`` after the      | Three old beats dropped and counted with no      |
+| (engine not reset)         | first fill beat, engine resumes during the   | credit, the engine back to four credits, and the |
+|                            | sweep.                                       | next lookup misses and sends the state.          |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Quiesce and MBIST (quiesce | Quiesce during a pending miss, then tags set | The miss completes, ``quiesce_idle`` rises, no   |
+| level)                     | valid for the hash, ``quiesce_request``      | lookup is accepted for 50 cycles, and after      |
+|                            | lowered and a lookup offered.                | ``rst`` the hash misses.                         |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+
+9 Results
+=========
+
+The models were run with Rumur 2025.02.02 on four threads. The results are
+given in the table below.
+
+===========  ========  ==========  =========  ==================================
+Model        States    Rules       Time       Result
+===========  ========  ==========  =========  ==================================
+prd_link     1,495     4,044       under 1 s  no error, liveness proved
+cache_pipe   427,034   1,329,147   66 s       no error, liveness proved (7 s for
+                                              the states, 59 s for liveness)
+===========  ========  ==========  =========  ==================================
+
+The first failures met while writing the models were the model's own: a
+read of an undefined fill buffer entry when the buffer was shifted, and the
+unreached cover of a full buffer in the cycle model, which led to decision
+9. The correct models found no fault in the protocol as specified. The
+faults of section 7 show what the checks catch.

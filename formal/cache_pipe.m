@@ -1,0 +1,509 @@
+-- ----------------------------------------------------------------------------
+-- cache_pipe.m -- prediction-state cache pipeline, cycle by cycle
+-- ----------------------------------------------------------------------------
+
+-- ----------------------------------------------------------------------------
+-- Sizes
+-- ----------------------------------------------------------------------------
+
+const
+  SLOTS   : 2;                 -- two slots
+  TAGS    : 2;                 -- two tags share each slot
+  HASHES  : SLOTS * TAGS;
+  BEATS   : 4;                 -- beats in a state, fill buffer entries, credits
+  RESETS  : 2;                 -- rst assertions on one path
+  NONE    : HASHES;            -- no lookup offered
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+
+type
+  Slot       : 0..SLOTS-1;
+  Tag        : 0..TAGS-1;
+  Hash       : 0..HASHES-1;
+  Offer      : 0..HASHES;
+  BeatNumber : 0..BEATS-1;
+  BeatCount  : 0..BEATS;
+  ResetCount : 0..RESETS;
+
+  -- 0 is anything a fill did not write, else 1 + hash * BEATS + beat
+  Word : 0..HASHES * BEATS;
+
+  TagWord : record
+    valid : boolean;
+    tag   : Tag;
+  end;
+
+  Phase : enum { IDLE, COMPARE, REQUEST, FILL, TAG_WRITE, READ };
+
+  Stage : record
+    valid : boolean;
+    word  : Word;
+    beat  : BeatNumber;
+  end;
+
+  Cache : record
+    -- macros and their output registers
+    tags           : array [Slot] of TagWord;
+    data           : array [Slot] of array [BeatNumber] of Word;
+    tag_out        : TagWord;
+    data_out       : Word;
+
+    -- control
+    sweeping       : boolean;
+    sweep_index    : Slot;
+    quiesced       : boolean;
+    phase          : Phase;
+    hash           : Hash;
+    req_valid      : boolean;
+    lookup_done    : boolean;
+
+    -- fill buffer and credits
+    buffer         : array [BeatNumber] of Word;
+    occupancy      : BeatCount;
+    received       : BeatCount;
+    written        : BeatCount;
+    credit_pending : BeatCount;
+    credit_out     : BeatCount;
+    credit_pulse   : boolean;
+
+    -- read pipe: macro output, beside the macros, skid, west edge
+    issued         : BeatCount;
+    accepted       : BeatCount;
+    m_valid        : boolean;
+    m_beat         : BeatNumber;
+    s              : Stage;
+    k              : Stage;
+    o              : Stage;
+
+    -- prediction engine
+    e_credits      : BeatCount;
+    e_busy         : boolean;
+    e_hash         : Hash;
+    e_next         : BeatCount;
+    fill_valid     : boolean;
+    fill_word      : Word;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  r           : Cache;
+  scrambled   : boolean;       -- MBIST has run since the last reset
+  resets_left : ResetCount;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function SlotOf(h : Hash) : Slot;
+begin
+  return h % SLOTS;
+end;
+
+function TagOf(h : Hash) : Tag;
+begin
+  return h / SLOTS;
+end;
+
+function WordOf(h : Hash; b : BeatNumber) : Word;
+begin
+  return 1 + h * BEATS + b;
+end;
+
+function SlotHolds(s : Slot; h : Hash) : boolean;
+begin
+  for b : BeatNumber do
+    if r.data[s][b] != WordOf(h, b) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function QuiesceIdle() : boolean;
+begin
+  return r.quiesced & r.phase = IDLE & !r.sweeping
+       & r.occupancy = 0 & r.credit_pending = 0;
+end;
+
+procedure ClearStage(var x : Stage);
+begin
+  x.valid := false;
+  undefine x.word;
+  undefine x.beat;
+end;
+
+-- Control registers and the engine's link end take rst. The macros keep
+-- their contents and their output registers.
+procedure ResetControl();
+begin
+  r.sweeping       := true;
+  r.sweep_index    := 0;
+  r.quiesced       := false;
+  r.phase          := IDLE;
+  undefine r.hash;
+  r.req_valid      := false;
+  r.lookup_done    := false;
+  undefine r.buffer;
+  r.occupancy      := 0;
+  r.received       := 0;
+  r.written        := 0;
+  r.credit_pending := BEATS;
+  r.credit_out     := 0;
+  r.credit_pulse   := false;
+  r.issued         := 0;
+  r.accepted       := 0;
+  r.m_valid        := false;
+  undefine r.m_beat;
+  ClearStage(r.s);
+  ClearStage(r.k);
+  ClearStage(r.o);
+  r.e_credits      := 0;
+  r.e_busy         := false;
+  undefine r.e_hash;
+  r.e_next         := 0;
+  r.fill_valid     := false;
+  undefine r.fill_word;
+end;
+
+-- ----------------------------------------------------------------------------
+-- One clk cycle
+-- ----------------------------------------------------------------------------
+
+procedure Cycle(rst : boolean; offer : Offer; st_ready : boolean;
+                req_ready : boolean; send : boolean; quiesce : boolean);
+var
+  c            : Cache;
+  lookup_ready : boolean;
+  handshake    : boolean;
+  hit          : boolean;
+  accept       : boolean;
+  o_free       : boolean;
+  s_send       : boolean;
+  s_take       : boolean;
+  issue        : boolean;
+  has_credit   : boolean;
+  take_beat    : boolean;
+  drop_credit  : boolean;
+  drain        : boolean;
+  pulse        : boolean;
+  send_beat    : boolean;
+  slot         : Slot;
+  kept         : BeatCount;
+begin
+  c := r;
+
+  -- combinational terms of this cycle
+  lookup_ready := c.phase = IDLE & !c.sweeping & !c.quiesced;
+  handshake    := offer != NONE & lookup_ready;
+  accept       := c.o.valid & st_ready;
+  o_free       := !c.o.valid | st_ready;
+  s_send       := c.s.valid & !c.k.valid;
+  s_take       := c.m_valid & (!c.s.valid | s_send);
+  issue        := c.phase = READ & c.issued < BEATS;
+  has_credit   := c.credit_out > 0;
+  take_beat    := c.fill_valid & has_credit & c.phase = FILL & c.received < BEATS;
+  drop_credit  := c.fill_valid & has_credit & !take_beat;
+  drain        := c.occupancy > 0;
+  pulse        := c.credit_pending > 0 & !c.sweeping;
+  send_beat    := send & c.e_busy & c.e_credits > 0;
+  if !isundefined(c.hash) then
+    slot := SlotOf(c.hash);
+  end;
+
+  -- checks on what leaves at the west edge
+  if accept then
+    assert c.o.beat = c.accepted "beats leave out of order";
+    assert c.o.word = WordOf(c.hash, c.o.beat) "beat is not the state of the lookup hash";
+  end;
+
+  -- tag macro
+  if c.sweeping then
+    r.tags[c.sweep_index].valid := false;
+    r.tags[c.sweep_index].tag   := 0;
+  elsif handshake then
+    r.tag_out := c.tags[SlotOf(offer)];
+  elsif c.phase = TAG_WRITE then
+    assert SlotHolds(slot, c.hash) "tag marked valid over a partial fill";
+    r.tags[slot].valid := true;
+    r.tags[slot].tag   := TagOf(c.hash);
+  end;
+
+  -- data macros
+  assert !(drain & issue) "fill write and state read in one cycle";
+  assert !(issue & c.m_valid & !s_take) "read issued over a beat held at the macro output";
+  if drain then
+    assert c.phase = FILL "fill write with no miss outstanding";
+    assert c.buffer[0] = WordOf(c.hash, c.written) "fill write of a beat that the miss does not own";
+    r.data[slot][c.written] := c.buffer[0];
+  elsif issue then
+    r.data_out := c.data[slot][c.issued];
+  end;
+
+  if rst then
+    ResetControl();
+    return;
+  end;
+
+  -- sweep and quiesce
+  if c.sweeping then
+    if c.sweep_index = SLOTS-1 then
+      r.sweeping := false;
+      undefine r.sweep_index;
+    else
+      r.sweep_index := c.sweep_index + 1;
+    end;
+  end;
+  r.quiesced := c.quiesced | quiesce;
+
+  -- lookup control
+  r.lookup_done := accept & c.o.beat = BEATS-1;
+  switch c.phase
+  case IDLE:
+    if handshake then
+      r.phase := COMPARE;
+      r.hash  := offer;
+    end;
+  case COMPARE:
+    hit := c.tag_out.valid & c.tag_out.tag = TagOf(c.hash);
+    if hit then
+      r.phase := READ;
+    else
+      r.phase     := REQUEST;
+      r.req_valid := true;
+    end;
+  case REQUEST:
+    if req_ready then
+      r.phase     := FILL;
+      r.req_valid := false;
+    end;
+  case FILL:
+    if drain & c.written = BEATS-1 then
+      r.phase := TAG_WRITE;
+    end;
+  case TAG_WRITE:
+    r.phase := READ;
+  case READ:
+    if accept & c.o.beat = BEATS-1 then
+      r.phase := IDLE;
+      undefine r.hash;
+    end;
+  end;
+
+  -- fill buffer
+  kept := c.occupancy;
+  if drain then
+    for i : 0..BEATS-2 do
+      if i + 1 < c.occupancy then
+        r.buffer[i] := c.buffer[i+1];
+      else
+        undefine r.buffer[i];
+      end;
+    end;
+    undefine r.buffer[BEATS-1];
+    kept := c.occupancy - 1;
+  end;
+  if take_beat then
+    assert c.occupancy < BEATS | drain "fill buffer overflow";
+    r.buffer[kept] := c.fill_word;
+    kept := kept + 1;
+  end;
+  r.occupancy := kept;
+  if c.phase != FILL | (drain & c.written = BEATS-1) then
+    r.received := 0;
+    r.written  := 0;
+  else
+    r.received := c.received + (take_beat ? 1 : 0);
+    r.written  := c.written + (drain ? 1 : 0);
+  end;
+
+  -- credits
+  r.credit_pulse   := pulse;
+  r.credit_pending := c.credit_pending + (drain ? 1 : 0) + (drop_credit ? 1 : 0) - (pulse ? 1 : 0);
+  r.credit_out     := c.credit_out + (pulse ? 1 : 0) - ((c.fill_valid & has_credit) ? 1 : 0);
+
+  -- read pipe
+  if c.phase = READ then
+    r.issued   := c.issued + (issue ? 1 : 0);
+    r.accepted := c.accepted + (accept ? 1 : 0);
+  end;
+  if r.phase != READ then
+    r.issued   := 0;
+    r.accepted := 0;
+  end;
+
+  if issue then
+    r.m_valid := true;
+    r.m_beat  := c.issued;
+  elsif s_take then
+    r.m_valid := false;
+    undefine r.m_beat;
+  end;
+
+  if s_take then
+    r.s.valid := true;
+    r.s.word  := c.data_out;
+    r.s.beat  := c.m_beat;
+  elsif s_send then
+    ClearStage(r.s);
+  end;
+
+  if o_free then
+    if c.k.valid then
+      r.o := c.k;
+      ClearStage(r.k);
+    elsif s_send then
+      r.o := c.s;
+    else
+      ClearStage(r.o);
+    end;
+  elsif s_send then
+    assert !c.k.valid "skid register overwritten";
+    r.k := c.s;
+  end;
+
+  -- prediction engine
+  assert c.e_credits + (c.credit_pulse ? 1 : 0) <= BEATS "engine credit counter overflow";
+  r.e_credits := c.e_credits + (c.credit_pulse ? 1 : 0) - (send_beat ? 1 : 0);
+  if c.req_valid & req_ready then
+    r.e_busy := true;
+    r.e_hash := c.hash;
+    r.e_next := 0;
+  end;
+  r.fill_valid := send_beat;
+  if send_beat then
+    r.fill_word := WordOf(c.e_hash, c.e_next);
+    if c.e_next = BEATS-1 then
+      r.e_busy := false;
+      undefine r.e_hash;
+      r.e_next := 0;
+    else
+      r.e_next := c.e_next + 1;
+    end;
+  else
+    undefine r.fill_word;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start
+-- ----------------------------------------------------------------------------
+
+-- The tag macro powers up with any contents and the data macros with words
+-- that no fill wrote.
+ruleset tag0 : Tag; tag1 : Tag; valid0 : boolean; valid1 : boolean do
+  startstate "power up in reset"
+  begin
+    r.tags[0].valid := valid0;
+    r.tags[0].tag   := tag0;
+    r.tags[1].valid := valid1;
+    r.tags[1].tag   := tag1;
+    for s : Slot do
+      for b : BeatNumber do
+        r.data[s][b] := 0;
+      end;
+    end;
+    undefine r.tag_out;
+    undefine r.data_out;
+    ResetControl();
+    scrambled   := false;
+    resets_left := RESETS;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Cycles
+-- ----------------------------------------------------------------------------
+
+-- Inputs that cannot change the next state are held at one value to keep
+-- the rule count down.
+ruleset rst : boolean; offer : Offer; st_ready : boolean; req_ready : boolean;
+        send : boolean; quiesce : boolean do
+  rule "clk"
+    (rst -> (resets_left > 0 & offer = NONE & !st_ready & !req_ready & !send & !quiesce)) &
+    (offer != NONE -> (r.phase = IDLE & !r.sweeping & !r.quiesced)) &
+    (st_ready -> r.o.valid) &
+    (req_ready -> (r.req_valid & !r.e_busy)) &
+    (send -> (r.e_busy & r.e_credits > 0)) &
+    (quiesce -> !r.quiesced)
+  ==>
+  begin
+    if rst then
+      resets_left := resets_left - 1;
+      scrambled   := false;
+    end;
+    Cycle(rst, offer, st_ready, req_ready, send, quiesce);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- MBIST
+-- ----------------------------------------------------------------------------
+
+-- March C- runs only once the cache is quiesced and may leave any
+-- contents behind, including a failing macro's.
+ruleset tag0 : Tag; tag1 : Tag; valid0 : boolean; valid1 : boolean do
+  rule "MBIST run"
+    QuiesceIdle() & !scrambled
+  ==>
+  begin
+    r.tags[0].valid := valid0;
+    r.tags[0].tag   := tag0;
+    r.tags[1].valid := valid1;
+    r.tags[1].tag   := tag1;
+    for s : Slot do
+      for b : BeatNumber do
+        r.data[s][b] := 0;
+      end;
+    end;
+    undefine r.tag_out;
+    undefine r.data_out;
+    scrambled := true;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Checks
+-- ----------------------------------------------------------------------------
+
+-- The slot being filled keeps its old tag until the tag write, which is
+-- safe only because one lookup runs at a time.
+invariant "valid tag covers a whole state"
+  r.sweeping | scrambled |
+  forall s : Slot do
+    (r.tags[s].valid &
+     !((r.phase = FILL | r.phase = TAG_WRITE) & SlotOf(r.hash) = s))
+    -> SlotHolds(s, r.tags[s].tag * SLOTS + s)
+  end;
+
+-- The drain never stalls, so a beat waits at most one cycle in the buffer.
+invariant "fill buffer holds at most one beat"
+  r.occupancy <= 1;
+
+invariant "credits conserved outside reset"
+  r.e_credits + r.occupancy + r.credit_pending
+    + (r.fill_valid ? 1 : 0) + (r.credit_pulse ? 1 : 0) = BEATS;
+
+invariant "quiesce idle means nothing outstanding"
+  QuiesceIdle() ->
+    (!r.req_valid & !r.e_busy & !r.fill_valid & !r.m_valid
+     & !r.s.valid & !r.k.valid & !r.o.valid);
+
+liveness "every lookup completes"
+  r.phase = IDLE;
+
+-- ----------------------------------------------------------------------------
+-- Reach
+-- ----------------------------------------------------------------------------
+
+cover "hit read"             r.phase = READ & r.issued = 0 & r.tags[SlotOf(r.hash)].valid;
+cover "skid and macro hold"  r.m_valid & r.s.valid & r.k.valid & r.o.valid;
+cover "tag write"            r.phase = TAG_WRITE;
+cover "partial fill"         r.phase = FILL & r.written = 2;
+cover "reset over a fill"    r.sweeping & r.data[0][0] != 0 & r.data[0][BEATS-1] = 0;
+cover "MBIST then idle"      scrambled & r.quiesced;
+cover "refill of a slot"     r.phase = FILL & r.tags[SlotOf(r.hash)].valid;
