@@ -8,7 +8,7 @@ CONFIG      := signoff/bsd_slice.toml
 BEAM_WIDTH  ?= 8
 CORES       ?= 8
 
-.PHONY: all help lint model cases model-test bench ci-signoff early check-floorplan \
+.PHONY: all help views lint model cases model-test bench ci-signoff early check-floorplan \
         ci signoff clean
 
 all: place
@@ -40,6 +40,9 @@ model:
 # Sign-off checks on the sources
 # ----------------------------------------------------------------------------
 
+views:
+	python3 scripts/strip_macro_power.py
+
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
@@ -61,7 +64,7 @@ early:
 
 ci: ci-signoff model-test place_gp check-floorplan early
 
-signoff:
+signoff: views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/bsd_slice
 
 clean:

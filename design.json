@@ -2,6 +2,7 @@
   "top": "bsd_slice",
   "files": [
     "rtl/bsd_sync.sv",
+    "rtl/bsd_cdc_word.sv",
     "rtl/bsd_reset_sync.sv",
     "rtl/bsd_clock_gate.sv",
     "rtl/bsd_mbist_collar.sv",
@@ -16,23 +17,50 @@
     "rtl/bsd_ingress.sv",
     "rtl/bsd_select.sv",
     "rtl/bsd_cache.sv",
+    "rtl/bsd_label_queue.sv",
     "rtl/bsd_trie.sv",
     "rtl/bsd_frame.sv",
     "rtl/bsd_slice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "apb_pclk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "tap_tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bsd_slice_tb",
-    "files": ["tb/bsd_slice_tb.sv"],
+    "files": [
+      "tb/bsd_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,9 +79,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bsd_model.py",
-  "macros": ["fakeram7_256x34", "fakeram7_64x21", "fakeram_256x128", "fakeregfile_64x64", "fakeram_32x46"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_64x21",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bsd_slice_func.sdc"]},
-  "goal": {"figure": "bench_step_overhead_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bsd_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_step_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

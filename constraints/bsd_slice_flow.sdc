@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# bsd_slice_flow.sdc -- synthesis, placement and repair constraints
+# ----------------------------------------------------------------------------
+
+# Functional clocks with scan_en, scan_mode and the MBIST select left free, so
+# that repair also covers capture paths through the test muxes, the collars
+# and the shift paths.
+set mode                 func
+set clk_period           1066.667
+set apb_pclk_period      5000
+set tap_tck_period       20000
+set asynchronous_clocks  {clk apb_pclk tap_tck}
+
+# The flow reads a copy of this file from its results folder at synthesis, so
+# the helpers are looked up beside the original that SDC_FILE names.
+set constraints [file dirname [file normalize [info script]]]
+if {![file exists $constraints/bsd_slice_clocks.tcl] && [info exists ::env(SDC_FILE)]} {
+    set constraints [file dirname [file normalize $::env(SDC_FILE)]]
+}
+source $constraints/bsd_slice_clocks.tcl
+source $constraints/bsd_slice_ports.tcl

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# bsd_slice_shift.sdc -- scan shift mode
+# ----------------------------------------------------------------------------
+
+# clk and apb_pclk come from one tester clock during shift, in phase, and
+# lockup latches join the chains that cross between them. Only tap_tck stays
+# asynchronous.
+set mode                 shift
+set clk_period           10000
+set apb_pclk_period      10000
+set tap_tck_period       20000
+set asynchronous_clocks  {{clk apb_pclk} tap_tck}
+
+set constraints [file dirname [info script]]
+source $constraints/bsd_slice_clocks.tcl
+
+# Scan test mode selected for shift
+set_case_analysis 1 [get_ports scan_mode]
+# Chains shift through the scan inputs of every flop
+set_case_analysis 1 [get_ports scan_en]
+
+source $constraints/bsd_slice_ports.tcl
