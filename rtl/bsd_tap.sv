@@ -75,11 +75,23 @@ module bsd_tap (
     endcase
   end
 
-  // There is no TRST. Every code is a state, and five TCK edges with TMS high
-  // reach Test-Logic-Reset from any of them.
+  // There is no TRST. Five TCK edges with TMS high reach Test-Logic-Reset
+  // from any state. The TMS history forces that state explicitly, so a
+  // four-state simulation that starts from an unknown state also gets there.
+  logic [3:0] tms_history;
+  logic       five_tms_high;
+  tap_state_t state_following;
+
   always_ff @(posedge tck) begin
-    state        <= state_next;
-    tap_in_reset <= (state_next == TEST_LOGIC_RESET);
+    tms_history <= {tms_history[2:0], tms};
+  end
+
+  assign five_tms_high   = &{tms_history, tms};
+  assign state_following = five_tms_high ? TEST_LOGIC_RESET : state_next;
+
+  always_ff @(posedge tck) begin
+    state        <= state_following;
+    tap_in_reset <= (state_following == TEST_LOGIC_RESET);
   end
 
   // --------------------------------------------------------------------------
@@ -98,7 +110,7 @@ module bsd_tap (
   end
 
   always_ff @(posedge tck) begin
-    if (state_next == TEST_LOGIC_RESET) begin
+    if (state_following == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
