@@ -602,12 +602,14 @@ state R in the frame whose header carries f = hdr[7:0] is
 
    key  = {clen, label2, label1} of R, AND a per-test context mask
    v    = mix32(mix32(seed XOR f) XOR mix32(key) XOR mix32(l OR 0x80000000))
-   lp   = -(v >> (32 - SHIFT))                      for labels
-   lp   = -(v >> (32 - SHIFT + BLANK_BIAS))         for blank, BLANK_BIAS <= SHIFT
+   lp   = -min(32767, FLOOR + (v >> (32 - SHIFT)))                for labels
+   lp   = -min(32767, FLOOR + (v >> (32 - SHIFT + BLANK_BIAS)))   for blank
 
-with a per-test seed, SHIFT (1 to 15) and BLANK_BIAS. A shift by 32 gives 0,
-so blank is exactly 0 when BLANK_BIAS equals SHIFT. A small SHIFT makes
-many equal scores, SHIFT 15 gives full-scale log-probabilities, BLANK_BIAS
+with a per-test seed, SHIFT (1 to 15), BLANK_BIAS (0 to SHIFT) and FLOOR (a
+multiple of 32 from 0 to 32,736). A shift by 32 gives 0, so blank is exactly
+-FLOOR when BLANK_BIAS equals SHIFT. A small SHIFT makes
+many equal scores, SHIFT 15 or a FLOOR near 32,000 gives full-scale
+log-probabilities, BLANK_BIAS
 equal to SHIFT makes blank dominate every frame, and a context mask of zero
 gives every hypothesis the same distribution, which keeps twin prefixes apart
 and fills the trie.
