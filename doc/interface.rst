@@ -186,7 +186,8 @@ an unmapped offset, or a write to a read-only register, gives
    0x02C   SCRATCH           RW     31:0, reset 0
    ======= ================= ====== ==============================================
 
-BUSY is 1 from the start event until the closing beat has been accepted.
+BUSY is 1 from the start event until the closing beat has been accepted,
+or until an MBIST start abandons the utterance.
 DONE is set when the closing beat is accepted and cleared by the next start
 event. The core fields are copied into the APB domain continuously as a held
 word, so a read returns a value at most 64 ``apb_pclk`` cycles old.

@@ -154,7 +154,9 @@ later the root is the deepest node whose labels have all been emitted.
 References are counted as follows:
 
 * each entry of the live list holds one reference to its node,
-* each finished entry holds one reference to its node,
+* each finished entry holds one reference to its node while it can still be
+  among the B best entries (an entry that drops out of the B best can never
+  return, so it releases its reference at once),
 * each node other than the root holds one reference to its parent.
 
 When the frame continues after step s, the nodes of C are allocated first
@@ -226,7 +228,8 @@ emission order, with the fields of the table below.
    31        last            1 on the closing beat only
    30        present         1 when bits 9:0 hold a label
    29        forced          1 for a label emitted by a forced commit
-   28        final           1 for a label emitted at the end of the utterance
+   28        final           1 for a label emitted at the end of the utterance,
+                             0 on the closing beat
    27:16     frame           frames completed when the word was made (F for
                              final labels and the closing beat), low 12 bits
    15:10     reserved        0
@@ -387,8 +390,9 @@ hold), so every macro carries a 10% timing derate. The shipped fakeregfile
 model has ports that do not match its LEF, so the project keeps its own model
 in ``models/``. Every macro powers up with random contents: the cache clears
 its tag valid bits after reset, the trie allocates from a high-water mark
-before it reuses freed nodes, and the finished set keeps its valid bits in
-flip-flops, so no other contents are read before they are written.
+before it reuses freed nodes, and the finished set fills its slots in order
+from slot 0 and keeps its fill count in a register, so no other contents are
+read before they are written.
 
 5 Interfaces
 ============

@@ -1,0 +1,861 @@
+// ----------------------------------------------------------------------------
+// bsd_trie.sv -- prefix trie, commit pass and label stream
+// ----------------------------------------------------------------------------
+
+module bsd_trie #(
+  parameter int BEAM_WIDTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // commands from the frame controller
+  input  logic                       command_valid,
+  output logic                       command_ready,
+  input  logic [2:0]                 command_op,
+  input  logic [8:0]                 command_node,
+  input  logic [8:0]                 command_parent,
+  input  logic [9:0]                 command_label,
+
+  // free node pool
+  output logic                       pool_valid,
+  output logic [8:0]                 pool_node,
+  input  logic                       pool_take,
+
+  // live list seen by the commit pass
+  input  logic [BEAM_WIDTH-1:0]      live_valid,
+  input  logic [BEAM_WIDTH-1:0][8:0] live_node,
+  input  logic [11:0]                frame_count,
+  output logic                       commit_done,
+  output logic [BEAM_WIDTH-1:0]      drop_mask,
+
+  // utterance and quiesce
+  input  logic                       start,
+  output logic                       closing_accepted,
+  input  logic                       halt,
+  output logic                       idle,
+
+  // label stream
+  output logic                       lbl_valid,
+  input  logic                       lbl_ready,
+  output logic [31:0]                lbl_data,
+
+  // counters
+  output logic [31:0]                labels_sent,
+  output logic [15:0]                forced_commits,
+  output logic [9:0]                 free_nodes,
+
+  // node memories, nodes 0-255 in the first and 256-511 in the second
+  output logic [1:0]                 mem_ce,
+  output logic                       mem_we,
+  output logic [7:0]                 mem_addr,
+  output logic [33:0]                mem_wdata,
+  input  logic [1:0][33:0]           mem_rdata
+);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam logic [2:0] OP_INIT    = 3'd0;
+  localparam logic [2:0] OP_ALLOC   = 3'd1;
+  localparam logic [2:0] OP_INCREF  = 3'd2;
+  localparam logic [2:0] OP_RELEASE = 3'd3;
+  localparam logic [2:0] OP_COMMIT  = 3'd4;
+  localparam logic [2:0] OP_FINISH  = 3'd5;
+
+  localparam int         POOL_DEPTH     = 32;
+  localparam int         POOL_BITS      = $clog2(POOL_DEPTH + 1);
+  localparam int         POOL_INDEX     = $clog2(POOL_DEPTH);
+  localparam int         COMMAND_DEPTH  = 8;
+  localparam int         WINDOW         = 16;
+  localparam int         SLOT_BITS      = $clog2(BEAM_WIDTH + 1);
+  localparam logic [9:0] NODE_COUNT     = 10'd512;
+  localparam logic [9:0] FORCE_FREE     = 10'(4 * BEAM_WIDTH);
+  localparam logic [4:0] WINDOW_LIMIT   = 5'(WINDOW);
+
+  typedef struct packed {
+    logic [8:0] depth;
+    logic [5:0] count;
+    logic [8:0] parent;
+    logic [9:0] label;
+  } node_t;
+
+  // Label word as queued: last, present, forced, final, frame, label
+  typedef struct packed {
+    logic       last;
+    logic       present;
+    logic       forced;
+    logic       final_label;
+    logic [11:0] frame;
+    logic [9:0] label;
+  } word_t;
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_INIT,
+    S_ALLOC_DATA,
+    S_ALLOC_WRITE,
+    S_INCREF_DATA,
+    S_RELEASE_READ,
+    S_RELEASE_DATA,
+    S_REFILL_DATA,
+    S_WALK_START,
+    S_WALK,
+    S_EMIT_DECIDE,
+    S_EMIT,
+    S_FORCE_CHECK,
+    S_FORCE_DECIDE,
+    S_DROP_NEXT,
+    S_MEMBER_NEXT,
+    S_MEMBER_WALK,
+    S_FORCE_EMIT,
+    S_COMMIT_DONE,
+    S_FINISH_START,
+    S_REVERSE_READ,
+    S_REVERSE_DATA,
+    S_DOWN_READ,
+    S_DOWN_DATA,
+    S_CLOSE
+  } state_t;
+
+  // --------------------------------------------------------------------------
+  // Command queue
+  // --------------------------------------------------------------------------
+
+  localparam int COMMAND_BITS = 3 + 9 + 9 + 10;
+
+  logic [COMMAND_DEPTH-1:0][COMMAND_BITS-1:0] command_entry;
+  logic [$clog2(COMMAND_DEPTH)-1:0]           command_head;
+  logic [$clog2(COMMAND_DEPTH)-1:0]           command_tail;
+  logic [$clog2(COMMAND_DEPTH+1)-1:0]         command_count;
+  logic                                       command_pending;
+  logic                                       command_pop;
+  logic [2:0]                                 head_op;
+  logic [8:0]                                 head_node;
+  logic [8:0]                                 head_parent;
+  logic [9:0]                                 head_label;
+
+  assign command_ready   = (command_count != ($bits(command_count))'(COMMAND_DEPTH));
+  assign command_pending = (command_count != '0);
+  assign {head_op, head_node, head_parent, head_label} = command_entry[command_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_head  <= '0;
+      command_tail  <= '0;
+      command_count <= '0;
+    end else begin
+      if (command_valid && command_ready) begin
+        command_tail <= command_tail + 1'b1;
+      end
+      if (command_pop) begin
+        command_head <= command_head + 1'b1;
+      end
+      command_count <= command_count + ($bits(command_count))'(command_valid && command_ready)
+                                     - ($bits(command_count))'(command_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid && command_ready) begin
+      command_entry[command_tail] <= {command_op, command_node, command_parent, command_label};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine registers
+  // --------------------------------------------------------------------------
+
+  state_t                       state;
+  state_t                       return_state;
+  logic [8:0]                   root;
+  logic [8:0]                   op_node;
+  logic [8:0]                   op_parent;
+  logic [9:0]                   op_label;
+  logic [8:0]                   op_depth;
+
+  logic [8:0]                   walk_node;
+  logic                         walk_at_root;
+  logic                         walk_forced;
+  logic [4:0]                   walk_length;
+  logic [WINDOW-1:0][8:0]       window_node;
+  logic [WINDOW-1:0][9:0]       window_label;
+  logic [WINDOW-1:0]            window_single;
+  logic                         root_single;
+
+  logic [4:0]                   emit_index;
+  logic [4:0]                   emit_limit;
+  logic [SLOT_BITS-1:0]         member_slot;
+  logic [8:0]                   force_node;
+  logic [9:0]                   force_label;
+  logic [8:0]                   reverse_previous;
+  logic [8:0]                   down_node;
+
+  logic                         read_bank;
+  node_t                        read_word;
+
+  logic [9:0]                   high_water;
+  logic [8:0]                   free_head;
+  logic [9:0]                   free_length;
+  logic [9:0]                   in_use;
+
+  logic [POOL_DEPTH-1:0][8:0]   pool;
+  logic [POOL_BITS-1:0]         pool_count;
+
+  // Read data comes from the macro read in the previous cycle.
+  assign read_word = node_t'(mem_rdata[read_bank]);
+
+  // --------------------------------------------------------------------------
+  // Live list seen by the commit pass
+  // --------------------------------------------------------------------------
+
+  logic [BEAM_WIDTH-1:0] alive;
+  logic                  several_alive;
+  logic [BEAM_WIDTH-1:0] member_bit;
+  logic                  member_alive;
+  logic [8:0]            member_node;
+
+  assign alive         = live_valid & ~drop_mask;
+  assign several_alive = ((alive & (alive - 1'b1)) != '0);
+
+  always_comb begin
+    member_node = 9'd0;
+    for (int slot = 0; slot < BEAM_WIDTH; slot++) begin
+      member_bit[slot] = (member_slot == SLOT_BITS'(slot));
+      if (member_bit[slot]) begin
+        member_node = live_node[slot];
+      end
+    end
+  end
+
+  assign member_alive = ((alive & member_bit) != '0);
+
+  // --------------------------------------------------------------------------
+  // Emission length of a commit pass
+  // --------------------------------------------------------------------------
+
+  // Every node in use lies on the path of a live hypothesis, so a node of the
+  // best path whose count is 1 has the next node of that path as its only
+  // reference. The common ancestor is the first node from the root whose
+  // count differs from 1, limited by the path length and the window.
+  logic [4:0] path_limit;
+  logic [4:0] common_depth;
+
+  assign path_limit = (walk_length < WINDOW_LIMIT) ? walk_length : WINDOW_LIMIT;
+
+  always_comb begin
+    common_depth = path_limit;
+    for (int position = WINDOW - 1; position >= 0; position--) begin
+      if (5'(position) < path_limit) begin
+        if (position == 0) begin
+          if (!root_single) begin
+            common_depth = 5'd0;
+          end
+        end else if (!window_single[position - 1]) begin
+          common_depth = 5'(position);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Label queue
+  // --------------------------------------------------------------------------
+
+  logic  queue_push;
+  word_t queue_word;
+  logic  queue_full;
+  logic  queue_valid;
+  word_t queue_head;
+
+  bsd_label_queue #(
+    .DEPTH (16),
+    .WIDTH ($bits(word_t))
+  ) u_label_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (queue_push),
+    .push_word   (queue_word),
+    .full        (queue_full),
+    .out_valid   (queue_valid),
+    .out_ready   (lbl_ready),
+    .out_word    (queue_head)
+  );
+
+  assign lbl_valid = queue_valid;
+  assign lbl_data  = {queue_head.last, queue_head.present, queue_head.forced,
+                      queue_head.final_label, queue_head.frame, 6'd0, queue_head.label};
+
+  // --------------------------------------------------------------------------
+  // Engine control
+  // --------------------------------------------------------------------------
+
+  logic       access;
+  logic       access_write;
+  logic [8:0] access_node;
+  node_t      access_word;
+  logic       free_request;
+  logic [8:0] free_target;
+  logic       free_to_pool;
+  logic       refill_push;
+  logic       start_command;
+  logic       refill_possible;
+  logic       refill_urgent;
+
+  assign refill_possible = (high_water == NODE_COUNT) && (free_length != '0)
+                        && (pool_count < POOL_BITS'(POOL_DEPTH));
+  assign refill_urgent   = refill_possible && (pool_count < POOL_BITS'(POOL_DEPTH / 2));
+  assign start_command   = (state == S_IDLE) && !halt && command_pending && !refill_urgent;
+  assign command_pop     = start_command;
+
+  // A freed node goes to the pool while it has room, and otherwise becomes
+  // the head of the free list held in the node memory.
+  assign free_to_pool = (pool_count < POOL_BITS'(POOL_DEPTH));
+
+  always_comb begin
+    access       = 1'b0;
+    access_write = 1'b0;
+    access_node  = op_node;
+    access_word  = '0;
+    free_request = 1'b0;
+    free_target  = op_node;
+    refill_push  = 1'b0;
+    queue_push   = 1'b0;
+    queue_word   = '0;
+
+    if (!halt) begin
+      case (state)
+        // A command's first read is issued as it is taken from the queue.
+        S_IDLE: begin
+          if (start_command) begin
+            if ((head_op == OP_ALLOC) || (head_op == OP_INCREF) || (head_op == OP_RELEASE)) begin
+              access      = 1'b1;
+              access_node = (head_op == OP_ALLOC) ? head_parent : head_node;
+            end
+          end else if (refill_possible && (refill_urgent || !command_pending)) begin
+            access      = 1'b1;
+            access_node = free_head;
+          end
+        end
+
+        S_INIT: begin
+          access       = 1'b1;
+          access_write = 1'b1;
+          access_word  = '{depth: 9'd0, count: 6'd1, parent: 9'd0, label: 10'd0};
+        end
+
+        S_ALLOC_DATA: begin
+          access       = 1'b1;
+          access_write = 1'b1;
+          access_node  = op_parent;
+          access_word  = read_word;
+          access_word.count = read_word.count + 6'd1;
+        end
+
+        S_ALLOC_WRITE: begin
+          access       = 1'b1;
+          access_write = 1'b1;
+          access_word  = '{depth: op_depth, count: 6'd1, parent: op_parent, label: op_label};
+        end
+
+        S_RELEASE_READ, S_REVERSE_READ: begin
+          access = 1'b1;
+        end
+
+        S_INCREF_DATA: begin
+          access       = 1'b1;
+          access_write = 1'b1;
+          access_word  = read_word;
+          access_word.count = read_word.count + 6'd1;
+        end
+
+        // A node freed into the pool needs no write, so its parent is read in
+        // the same cycle and a cascade climbs one node a cycle.
+        S_RELEASE_DATA: begin
+          if ((read_word.count <= 6'd1) && (op_node != root)) begin
+            free_request = 1'b1;
+            access       = 1'b1;
+            access_node  = read_word.parent;
+          end else begin
+            access       = 1'b1;
+            access_write = 1'b1;
+            access_word  = read_word;
+            access_word.count = read_word.count - 6'd1;
+          end
+        end
+
+        S_REFILL_DATA: begin
+          refill_push = 1'b1;
+        end
+
+        S_WALK_START: begin
+          access      = 1'b1;
+          access_node = live_node[0];
+        end
+
+        // The next address comes straight from the read data, one node a cycle.
+        S_WALK: begin
+          if (!walk_at_root) begin
+            access      = 1'b1;
+            access_node = read_word.parent;
+          end
+        end
+
+        S_EMIT: begin
+          if ((emit_index != emit_limit) && !queue_full) begin
+            queue_push   = 1'b1;
+            queue_word   = '{last: 1'b0, present: 1'b1, forced: 1'b0, final_label: 1'b0,
+                             frame: frame_count, label: window_label[emit_index[3:0]]};
+            free_request = 1'b1;
+            free_target  = (emit_index == 5'd0) ? root : window_node[emit_index[3:0] - 4'd1];
+          end
+        end
+
+        S_MEMBER_NEXT: begin
+          if (member_alive && (member_node != force_node) && (member_node != root)) begin
+            access      = 1'b1;
+            access_node = member_node;
+          end
+        end
+
+        // The read of the parent is issued before the comparisons are known;
+        // a read past the end of the walk is discarded.
+        S_MEMBER_WALK: begin
+          access      = 1'b1;
+          access_node = read_word.parent;
+        end
+
+        S_FORCE_EMIT: begin
+          if (!queue_full) begin
+            queue_push   = 1'b1;
+            queue_word   = '{last: 1'b0, present: 1'b1, forced: 1'b1, final_label: 1'b0,
+                             frame: frame_count, label: force_label};
+            free_request = 1'b1;
+            free_target  = root;
+          end
+        end
+
+        S_REVERSE_DATA: begin
+          access       = 1'b1;
+          access_write = 1'b1;
+          access_word  = read_word;
+          access_word.parent = reverse_previous;
+        end
+
+        S_DOWN_READ: begin
+          if (!queue_full) begin
+            access      = 1'b1;
+            access_node = down_node;
+          end
+        end
+
+        S_DOWN_DATA: begin
+          queue_push = 1'b1;
+          queue_word = '{last: 1'b0, present: 1'b1, forced: 1'b0, final_label: 1'b1,
+                         frame: frame_count, label: read_word.label};
+        end
+
+        S_CLOSE: begin
+          if (!queue_full) begin
+            queue_push = 1'b1;
+            queue_word = '{last: 1'b1, present: 1'b0, forced: 1'b0, final_label: 1'b0,
+                           frame: frame_count, label: 10'd0};
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      // A free that finds the pool full links the node into the free list,
+      // which takes the memory port in that cycle.
+      if (free_request && !free_to_pool) begin
+        access       = 1'b1;
+        access_write = 1'b1;
+        access_node  = free_target;
+        access_word  = '{depth: 9'd0, count: 6'd0, parent: free_head, label: 10'd0};
+      end
+    end
+  end
+
+  assign mem_ce    = {access && access_node[8], access && !access_node[8]};
+  assign mem_we    = access_write;
+  assign mem_addr  = access_node[7:0];
+  assign mem_wdata = access_word;
+
+  // --------------------------------------------------------------------------
+  // Free node pool and high-water mark
+  // --------------------------------------------------------------------------
+
+  logic       pool_push;
+  logic [8:0] pool_push_node;
+  logic       water_push;
+  logic       close_reset;
+
+  assign close_reset    = (state == S_CLOSE) && !halt && !queue_full;
+  // The high-water mark fills the pool only halfway, which leaves room for
+  // freed nodes so that a release cascade seldom writes the free list.
+  assign water_push     = !halt && !close_reset && (high_water != NODE_COUNT)
+                       && (pool_count < POOL_BITS'(POOL_DEPTH / 2)) && !(free_request && free_to_pool)
+                       && !refill_push;
+  assign pool_push      = (free_request && free_to_pool) || refill_push || water_push;
+  assign pool_push_node = (free_request && free_to_pool) ? free_target
+                        : refill_push                     ? free_head
+                        :                                   high_water[8:0];
+
+  assign pool_valid = (pool_count != '0);
+  assign pool_node  = pool[POOL_INDEX'(pool_count - POOL_BITS'(1))];
+
+  always_ff @(posedge clk) begin
+    if (rst || close_reset) begin
+      pool_count <= '0;
+    end else begin
+      pool_count <= pool_count + POOL_BITS'(pool_push) - POOL_BITS'(pool_take);
+    end
+  end
+
+  // A push and a take in the same cycle replace the top entry.
+  always_ff @(posedge clk) begin
+    if (pool_push && pool_take) begin
+      pool[POOL_INDEX'(pool_count - POOL_BITS'(1))] <= pool_push_node;
+    end else if (pool_push) begin
+      pool[POOL_INDEX'(pool_count)] <= pool_push_node;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || close_reset) begin
+      high_water <= 10'd0;
+      in_use     <= 10'd0;
+    end else begin
+      if (water_push) begin
+        high_water <= high_water + 10'd1;
+      end
+      in_use <= in_use + 10'(pool_take) - 10'(free_request && !halt);
+    end
+  end
+
+  assign free_nodes = NODE_COUNT - in_use;
+
+  always_ff @(posedge clk) begin
+    if (rst || close_reset) begin
+      free_head   <= 9'd0;
+      free_length <= 10'd0;
+    end else if (free_request && !free_to_pool) begin
+      free_head   <= free_target;
+      free_length <= free_length + 10'd1;
+    end else if (refill_push) begin
+      free_head   <= read_word.parent;
+      free_length <= free_length - 10'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine sequence
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= S_IDLE;
+      return_state <= S_IDLE;
+      root         <= 9'd0;
+      drop_mask    <= '0;
+      commit_done  <= 1'b0;
+      read_bank    <= 1'b0;
+      walk_forced  <= 1'b0;
+    end else begin
+      commit_done <= 1'b0;
+      if (access && !access_write) begin
+        read_bank <= access_node[8];
+      end
+
+      if (!halt) begin
+        case (state)
+          S_IDLE: begin
+            if (start_command) begin
+              op_node   <= head_node;
+              op_parent <= head_parent;
+              op_label  <= head_label;
+              case (head_op)
+                OP_INIT:    state <= S_INIT;
+                OP_ALLOC:   state <= S_ALLOC_DATA;
+                OP_INCREF:  state <= S_INCREF_DATA;
+                OP_RELEASE: begin
+                  state        <= S_RELEASE_DATA;
+                  return_state <= S_IDLE;
+                end
+                OP_COMMIT: begin
+                  state       <= S_WALK_START;
+                  walk_forced <= 1'b0;
+                  drop_mask   <= '0;
+                end
+                OP_FINISH:  state <= S_FINISH_START;
+                default:    state <= S_IDLE;
+              endcase
+            end else if (access) begin
+              state <= S_REFILL_DATA;
+            end
+          end
+
+          S_REFILL_DATA: begin
+            state <= S_IDLE;
+          end
+
+          S_INIT: begin
+            root      <= op_node;
+            drop_mask <= '0;
+            state     <= S_IDLE;
+          end
+
+          S_ALLOC_DATA: begin
+            op_depth <= read_word.depth + 9'd1;
+            state    <= S_ALLOC_WRITE;
+          end
+
+          S_ALLOC_WRITE: begin
+            state <= S_IDLE;
+          end
+
+          S_INCREF_DATA: begin
+            state <= S_IDLE;
+          end
+
+          S_RELEASE_READ: begin
+            state <= S_RELEASE_DATA;
+          end
+
+          S_RELEASE_DATA: begin
+            if (free_request) begin
+              op_node <= read_word.parent;
+              state   <= free_to_pool ? S_RELEASE_DATA : S_RELEASE_READ;
+            end else begin
+              state <= return_state;
+            end
+          end
+
+          // ------------------------------------------------------------------
+          // Walk of the best path up to the root
+          // ------------------------------------------------------------------
+
+          S_WALK_START: begin
+            walk_node    <= live_node[0];
+            walk_at_root <= (live_node[0] == root);
+            walk_length  <= 5'd0;
+            state        <= S_WALK;
+          end
+
+          S_WALK: begin
+            if (walk_at_root) begin
+              root_single <= (read_word.count == 6'd1);
+              state       <= walk_forced ? S_FORCE_DECIDE : S_EMIT_DECIDE;
+            end else begin
+              window_node   <= {window_node[WINDOW-2:0], walk_node};
+              window_label  <= {window_label[WINDOW-2:0], read_word.label};
+              window_single <= {window_single[WINDOW-2:0], (read_word.count == 6'd1)};
+              if (walk_length <= WINDOW_LIMIT) begin
+                walk_length <= walk_length + 5'd1;
+              end
+              walk_node    <= read_word.parent;
+              walk_at_root <= (read_word.parent == root);
+            end
+          end
+
+          // ------------------------------------------------------------------
+          // Emission
+          // ------------------------------------------------------------------
+
+          S_EMIT_DECIDE: begin
+            emit_index <= 5'd0;
+            emit_limit <= common_depth;
+            state      <= S_EMIT;
+          end
+
+          S_EMIT: begin
+            if (emit_index == emit_limit) begin
+              state <= S_FORCE_CHECK;
+            end else if (!queue_full) begin
+              emit_index <= emit_index + 5'd1;
+              if (emit_index + 5'd1 == emit_limit) begin
+                root <= window_node[emit_index[3:0]];
+              end
+            end
+          end
+
+          // ------------------------------------------------------------------
+          // Forced commit
+          // ------------------------------------------------------------------
+
+          S_FORCE_CHECK: begin
+            if ((free_nodes < FORCE_FREE) && several_alive) begin
+              walk_forced <= 1'b1;
+              state       <= S_WALK_START;
+            end else begin
+              state <= S_COMMIT_DONE;
+            end
+          end
+
+          S_FORCE_DECIDE: begin
+            member_slot <= SLOT_BITS'(1);
+            force_node  <= window_node[0];
+            force_label <= window_label[0];
+            if (walk_length == 5'd0) begin
+              state <= S_DROP_NEXT;
+            end else if (root_single) begin
+              state <= S_FORCE_EMIT;
+            end else begin
+              state <= S_MEMBER_NEXT;
+            end
+          end
+
+          S_DROP_NEXT: begin
+            if (member_slot >= SLOT_BITS'(BEAM_WIDTH)) begin
+              state <= S_COMMIT_DONE;
+            end else begin
+              member_slot <= member_slot + SLOT_BITS'(1);
+              if (member_alive) begin
+                drop_mask    <= drop_mask | member_bit;
+                op_node      <= member_node;
+                return_state <= S_DROP_NEXT;
+                state                  <= S_RELEASE_READ;
+              end
+            end
+          end
+
+          S_MEMBER_NEXT: begin
+            if (member_slot >= SLOT_BITS'(BEAM_WIDTH)) begin
+              state <= S_FORCE_EMIT;
+            end else if (!member_alive || (member_node == force_node)) begin
+              member_slot <= member_slot + SLOT_BITS'(1);
+            end else if (member_node == root) begin
+              drop_mask    <= drop_mask | member_bit;
+              op_node      <= member_node;
+              return_state <= S_MEMBER_NEXT;
+              member_slot  <= member_slot + SLOT_BITS'(1);
+              state        <= S_RELEASE_READ;
+            end else begin
+              state <= S_MEMBER_WALK;
+            end
+          end
+
+          S_MEMBER_WALK: begin
+            if (read_word.parent == force_node) begin
+              member_slot <= member_slot + SLOT_BITS'(1);
+              state       <= S_MEMBER_NEXT;
+            end else if (read_word.parent == root) begin
+              drop_mask    <= drop_mask | member_bit;
+              op_node      <= member_node;
+              return_state <= S_MEMBER_NEXT;
+              member_slot  <= member_slot + SLOT_BITS'(1);
+              state        <= S_RELEASE_READ;
+            end
+          end
+
+          S_FORCE_EMIT: begin
+            if (!queue_full) begin
+              root  <= force_node;
+              state <= S_FORCE_CHECK;
+            end
+          end
+
+          S_COMMIT_DONE: begin
+            commit_done <= 1'b1;
+            state       <= S_IDLE;
+          end
+
+          // ------------------------------------------------------------------
+          // End of the utterance
+          // ------------------------------------------------------------------
+
+          // The best path is walked up once while each node's parent field is
+          // turned into a pointer to its child, and then walked down to emit
+          // its labels in order. The trie is cleared afterwards, so the
+          // rewritten fields are never read as parents again.
+          S_FINISH_START: begin
+            op_node          <= live_node[0];
+            reverse_previous <= 9'd0;
+            state            <= (live_node[0] == root) ? S_CLOSE : S_REVERSE_READ;
+          end
+
+          S_REVERSE_READ: begin
+            state <= S_REVERSE_DATA;
+          end
+
+          S_REVERSE_DATA: begin
+            reverse_previous <= op_node;
+            if (read_word.parent == root) begin
+              down_node <= op_node;
+              state     <= S_DOWN_READ;
+            end else begin
+              op_node <= read_word.parent;
+              state   <= S_REVERSE_READ;
+            end
+          end
+
+          S_DOWN_READ: begin
+            if (!queue_full) begin
+              state <= S_DOWN_DATA;
+            end
+          end
+
+          S_DOWN_DATA: begin
+            if (down_node == live_node[0]) begin
+              state <= S_CLOSE;
+            end else begin
+              down_node <= read_word.parent;
+              state     <= S_DOWN_READ;
+            end
+          end
+
+          S_CLOSE: begin
+            if (!queue_full) begin
+              state <= S_IDLE;
+            end
+          end
+
+          default: begin
+            state <= S_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Under halt the engine issues no access and pushes no word, and nothing
+  // it holds is used again before the next reset.
+  assign idle = halt;
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  // The accept is registered, and the count is kept as two halves so that
+  // no carry runs through all 32 bits in one cycle. The closing beat is
+  // reported in the cycle that counts it, so DONE and LABELS_SENT agree.
+  logic word_accepted;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      word_accepted    <= 1'b0;
+      closing_accepted <= 1'b0;
+      labels_sent      <= 32'd0;
+    end else begin
+      word_accepted    <= lbl_valid && lbl_ready;
+      closing_accepted <= lbl_valid && lbl_ready && queue_head.last;
+      if (word_accepted) begin
+        labels_sent[15:0] <= labels_sent[15:0] + 16'd1;
+        if (labels_sent[15:0] == 16'hffff) begin
+          labels_sent[31:16] <= labels_sent[31:16] + 16'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      forced_commits <= 16'd0;
+    end else if ((state == S_FORCE_EMIT) && !halt && !queue_full && (forced_commits != 16'hffff)) begin
+      forced_commits <= forced_commits + 16'd1;
+    end
+  end
+
+endmodule
