@@ -287,32 +287,34 @@ stream never stalls for the selector.
 3.3 Turnaround
 --------------
 
-The turnaround is counted from the cycle in which the last log-probability
-beat of a step (beat 64 of its last hypothesis) is accepted to the first cycle
-in which ``jnt_st_valid`` is high for the first hypothesis of the next step,
-whether that step continues the frame or starts the next one. It is at most 10
-cycles when the lookup hits and ``jnt_st_ready`` is high. The budget is given
-in the table below, with cycle 0 the acceptance of beat 64. The last label
-candidates arrive one beat earlier, in beat 63.
+The turnaround is the number of clock edges from the edge that accepts the
+last log-probability beat of a step (beat 64 of its last hypothesis) to the
+first edge at which ``jnt_st_valid`` is sampled high for the first hypothesis
+of the next step, whether that step continues the frame or starts the next
+one. It is at most 10 when the lookup hits and ``jnt_st_ready`` is high. The
+budget is given in the table below, counted in edges after the one that
+accepts beat 64. The last label candidates arrive one beat earlier, in beat 63.
 
 .. table:: Turnaround budget
    :widths: 12 88
 
    ======= =======================================================================
-   Cycle   Work
+   Edge    Registered at that edge
    ======= =======================================================================
-   0       beat 64 accepted into the beat register (beat 63 one cycle earlier)
-   1       blank score added; beat 63's candidates leave the merge stage
+   0       beat 64 in the beat register (beat 63 one edge earlier)
+   1       blank score added
    2       best finished score includes the last blank
-   4       rank merge of beat 63 done, held list final
-   5       stop rule evaluated, best next hypothesis chosen (held list slot 0, or
-           the best finished entry at a frame end), its hash computed, tag read
-           issued; this is the lookup handshake
+   3       beat 63's candidates sorted in halves and merged to the best B
+   4       rank merge done, held list final
+   5       stop rule evaluated and the best next hypothesis chosen (held list
+           slot 0, or the best finished entry at a frame end), its hash
+           computed and the tag macro's address taken: the lookup handshake
    6       tag compared
-   7       data read issued (hit) or miss request registered
+   7       data read address taken by the data macros (hit), or miss request
+           registered
    8       read data registered beside the data macros
-   9       state beat registered at the west edge
-   10      ``jnt_st_valid`` high
+   9       state beat registered at the west edge, ``jnt_st_valid`` high
+   10      first edge at which ``jnt_st_valid`` is sampled high
    ======= =======================================================================
 
 The best next hypothesis can never be lost in a candidate merge or dropped by
