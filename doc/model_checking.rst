@@ -34,16 +34,22 @@ not part of CI.
 2.1 Link
 --------
 
-The slice owns four credits, one for each fill buffer entry. Every credit is
-held in the slice (pending), on the wire as a ``prd_fill_credit`` pulse, in
-the engine's credit counter, on the wire as a fill beat, or in the fill
-buffer as an undrained beat. A miss sends one request. The engine queues it,
-answers with exactly four beats in request order, and spends one credit on
-each beat. The slice writes each beat into the data macros at its own beat
-number, returns one credit for each beat drained, and writes the tag after
-the fourth beat. The slice keeps a count of credits that it has sent and
-that no beat has used yet (``credit_out``). This count decides the drop rule
-of section 4.
+The slice owns four credits, which bound the fill beats that the engine can
+have in flight. Every credit is held in the slice (pending), on the wire as a
+``prd_fill_credit`` pulse, in the engine's credit counter, on the wire as a
+fill beat, or in the fill buffer as an undrained beat. The fill buffer holds
+one beat. A miss sends one request. The engine queues it, answers with
+exactly four beats in request order, and spends one credit on each beat. The
+slice writes each beat into the data macros at its own beat number, returns
+one credit for each beat drained, and writes the tag after the fourth beat.
+The slice keeps a count of credits that it has sent and that no beat has used
+yet (``credit_out``). This count decides the drop rule of section 4.
+
+The link model has no cycle count, so the drain timing is taken from the
+RTL. A beat that arrives while another is held first writes the held beat in
+the same step, because the RTL writes a held beat at the edge after it
+arrived, which is the earliest edge at which the next beat can arrive. The
+cycle model proves this timing (section 6, decision 9).
 
 2.2 Cache pipeline
 ------------------
@@ -65,8 +71,9 @@ IDLE       ``lookup_ready`` high; on ``lookup_valid`` the tag read is
 COMPARE    tag compared; a hit goes to READ, a miss raises
            ``prd_req_valid`` (cycle 6)
 REQUEST    ``prd_req_valid`` held until ``prd_req_ready``
-FILL       fill beats enter the buffer, one beat is drained into the data
-           macros per cycle, one credit returned per beat drained
+FILL       a fill beat enters the one-beat buffer and is written into the
+           data macros in the next cycle, one credit returned per beat
+           drained
 TAG_WRITE  tag word {1, tag} written, one cycle after the fourth data write
 READ       four reads issued in consecutive cycles (first in cycle 7 on a
            hit); beat registered beside the macros (cycle 8) and at the west
@@ -120,7 +127,7 @@ state the named state can still be reached.
 =====================================================  ==========  ==========
 Check                                                  Model       Kind
 =====================================================  ==========  ==========
-Fill buffer never overflows                            both        assertion
+Fill buffer never overflows                            pipe        invariant
 Written beat belongs to the outstanding miss (order)   link        assertion
 Written beat lands at its own beat number              both        assertion
 No beat from before a reset is written after it        link        assertion
@@ -140,7 +147,6 @@ No read over a beat held at the macro output           pipe        assertion
 Skid register never overwritten                        pipe        assertion
 Valid tag always covers a whole state                  pipe        invariant
 Quiesce idle means nothing outstanding                 pipe        invariant
-Fill buffer holds at most one beat                     pipe        invariant
 Every lookup completes                                 pipe        liveness
 =====================================================  ==========  ==========
 
@@ -150,10 +156,11 @@ checks are effective in the states where no reset is left. Every
 configuration reachable with a reset left is also reachable with none left,
 since a reset from the start state changes nothing.
 
-Cover properties show that the models reach a full fill buffer and an engine
-out of credits (link), and a hit, all four read places full, a tag write, a
-partial fill, a reset over a partial fill, MBIST while quiesced and the refill
-of a valid slot (pipe).
+Cover properties show that the models reach a fill beat arriving while
+another is held and an engine out of credits (link), and a hit, all four read
+places full, a tag write, a partial fill, a fill beat arriving in the cycle
+in which the held beat drains, a reset over a partial fill, MBIST while
+quiesced and the refill of a valid slot (pipe).
 
 5 Sizes and what is left out
 ============================
@@ -167,7 +174,7 @@ Item               Design                              Model
 Slots              64                                  2
 Tags on one slot   2^20                                2 (four hashes)
 Beats in a state   4                                   4
-Fill buffer        4 entries, 4 credits                4 entries, 4 credits
+Fill buffer        1 beat, 4 credits                   1 beat, 4 credits
 Miss identifiers   none (one miss at a time)           3, reused (link)
 Engine queue       engine's own                        2 requests (link)
 Resets on a path   any                                 2
@@ -182,7 +189,8 @@ The models leave out the following:
 
 * Wire timing. The link model fires messages in any order and has no cycle
   count, so the sweep length is replaced by the assumption that the sweep
-  ends after the engine has left reset (section 6, decision 3).
+  ends after the engine has left reset (section 6, decision 3), and the
+  drain timing is taken from the cycle model (section 6, decision 9).
 * The release skew in the cycle model, where both ends leave reset in the
   same cycle. The link model covers the skew.
 * Engine faults. The engine in both models obeys the protocol, so the drop
@@ -228,12 +236,21 @@ the RTL.
    skid register (section 7). An issue condition on the macro output proved
    redundant. A scratch model without it passed, and the assertion "no read
    over a beat held at the macro output" replaced it.
-9. The drain never stalls, because the data macros are idle during a fill.
-   In the cycle model a beat therefore waits at most one cycle in the fill
-   buffer, and the buffer never holds more than one beat. This was found
-   when a cover of a full buffer was not reached. The contract's four
-   entries and four credits are kept, and the link model shows that four
-   entries are enough for any drain rate.
+9. The drain never stalls, because the data macros are idle during a fill
+   (one lookup at a time). A beat taken into the fill buffer is written into
+   the data macros at the next edge without condition, and a beat arriving
+   at that edge is taken at the same edge. The fill buffer is therefore one
+   512-bit register, and the cycle model proves that it never overflows. A
+   dropped beat never enters the buffer, so a drop in the cycle of a drain
+   or of the tag write cannot fill it. A one-cycle stall of the drain on the
+   first beat overflows the register (section 7), while a stall on the
+   fourth beat does not, since no beat of the fill follows it. The four
+   credits are kept, because they bound the engine's beats in flight, and
+   the credit rules of the prediction link are unchanged. The buffer first
+   had four entries, of which the cycle model never used more than one. This
+   was found when a cover of a full buffer was not reached. Cutting the
+   buffer to one beat removed 1,536 data flops, six pointer and count flops
+   and three clock gates.
 10. On a link whose engine shares ``rst_n`` and obeys the protocol no beat is
     ever dropped. The drop rule only guards against a faulty engine.
 11. ``quiesce_idle`` also waits until every credit has been sent back, so
@@ -260,6 +277,9 @@ No tag sweep after reset                       valid tag covers a whole state   
 Tag written with the first drained beat        tag marked valid over a partial     128
                                                fill
 No issue condition on the macro output         none (passes)                       427,034
+Drain stalls one cycle on the first beat       fill buffer never overflows         132
+Drain stalls one cycle on the fourth beat      none (passes)                       433,338
+Link drain in any order (one-beat buffer)      fill buffer overflow                236
 =============================================  ==================================  ========
 
 The traces, in short:
@@ -276,6 +296,11 @@ The traces, in short:
 * No skid. After a miss, ``jnt_st_ready`` stays low while the four reads
   issue. The fourth read overwrites the macro output while beat 2 is still
   held there.
+* Drain stall. The engine sends beats 0 and 1 in consecutive cycles. Beat 0
+  is held for a second cycle, and beat 1 is taken over it.
+* Link drain in any order. With the drain free to fire at any later step,
+  the engine's second beat arrives before the first is drained. The
+  overflow assertion was added to the scratch copy for this run.
 
 8 Bench cases
 =============
@@ -284,7 +309,9 @@ Each counterexample of section 7 and each decision of section 6 that a port
 can show is a directed case of the cache unit bench, listed in the table
 below. Cycle counts are given from edge R, the first rising edge of ``clk``
 at which ``rst`` is sampled low, and from edge H, the edge that completes the
-lookup handshake. The unit bench runs every case and passes.
+lookup handshake. In every case the bench also checks that each data write
+carries the fill beat sampled at the edge before. The unit bench runs every
+case and passes.
 
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Case                       | Stimulus                                     | Expected outcome                                 |
@@ -314,6 +341,14 @@ lookup handshake. The unit bench runs every case and passes.
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Fifth beat of a fill       | Engine sends five beats for one request.     | Fifth beat dropped and counted, the state and a  |
 |                            |                                              | later hit are correct.                           |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Back-to-back fill          | Miss with the engine holding four credits    | Each beat written into the data macros at the    |
+| (decision 9)               | and sending its beats on four consecutive    | edge after it arrived, no beat dropped, the      |
+|                            | edges.                                       | stored state and a later hit correct.            |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Drop in the cycle of a     | Fifth beat of a fill at the edge of the      | Fifth beat dropped and counted, four data        |
+| drain (decision 2)         | fourth drain, then, in a second miss, at the | writes, five credits returned, the stored state  |
+|                            | edge of the tag write.                       | and a later hit correct.                         |
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Beat with no credit        | Two beats during the sweep, before the       | Dropped and counted with no credit, and the      |
 | (decision 1)               | grant.                                       | grant is exactly four pulses.                    |
@@ -346,9 +381,9 @@ given in the table below.
 ===========  ========  ==========  =========  ==================================
 Model        States    Rules       Time       Result
 ===========  ========  ==========  =========  ==================================
-prd_link     1,495     4,044       under 1 s  no error, liveness proved
-cache_pipe   427,034   1,329,147   66 s       no error, liveness proved (7 s for
-                                              the states, 59 s for liveness)
+prd_link     1,234     3,303       under 1 s  no error, liveness proved
+cache_pipe   427,034   1,329,147   65 s       no error, liveness proved (7 s for
+                                              the states, 58 s for liveness)
 ===========  ========  ==========  =========  ==================================
 
 The first failures met while writing the models were the model's own: a

@@ -10,7 +10,7 @@ const
   SLOTS   : 2;                 -- two slots
   TAGS    : 2;                 -- two tags share each slot
   HASHES  : SLOTS * TAGS;
-  BEATS   : 4;                 -- beats in a state, fill buffer entries, credits
+  BEATS   : 4;                 -- beats in a state, credits of the link
   RESETS  : 2;                 -- rst assertions on one path
   NONE    : HASHES;            -- no lookup offered
 
@@ -59,9 +59,9 @@ type
     req_valid      : boolean;
     lookup_done    : boolean;
 
-    -- fill buffer and credits
-    buffer         : array [BeatNumber] of Word;
-    occupancy      : BeatCount;
+    -- fill buffer of one beat, and credits
+    buffer         : Word;
+    occupancy      : BeatCount;     -- beats taken and not yet drained
     received       : BeatCount;
     written        : BeatCount;
     credit_pending : BeatCount;
@@ -193,7 +193,6 @@ var
   pulse        : boolean;
   send_beat    : boolean;
   slot         : Slot;
-  kept         : BeatCount;
 begin
   c := r;
 
@@ -238,8 +237,8 @@ begin
   assert !(issue & c.m_valid & !s_take) "read issued over a beat held at the macro output";
   if drain then
     assert c.phase = FILL "fill write with no miss outstanding";
-    assert c.buffer[0] = WordOf(c.hash, c.written) "fill write of a beat that the miss does not own";
-    r.data[slot][c.written] := c.buffer[0];
+    assert c.buffer = WordOf(c.hash, c.written) "fill write of a beat that the miss does not own";
+    r.data[slot][c.written] := c.buffer;
   elsif issue then
     r.data_out := c.data[slot][c.issued];
   end;
@@ -295,24 +294,14 @@ begin
   end;
 
   -- fill buffer
-  kept := c.occupancy;
-  if drain then
-    for i : 0..BEATS-2 do
-      if i + 1 < c.occupancy then
-        r.buffer[i] := c.buffer[i+1];
-      else
-        undefine r.buffer[i];
-      end;
-    end;
-    undefine r.buffer[BEATS-1];
-    kept := c.occupancy - 1;
-  end;
+  -- The RTL keeps one bit of the occupancy. The model counts beats, so that a
+  -- beat taken over a held one is an overflow and not a silent overwrite.
   if take_beat then
-    assert c.occupancy < BEATS | drain "fill buffer overflow";
-    r.buffer[kept] := c.fill_word;
-    kept := kept + 1;
+    r.buffer := c.fill_word;
+  elsif drain then
+    undefine r.buffer;
   end;
-  r.occupancy := kept;
+  r.occupancy := c.occupancy + (take_beat ? 1 : 0) - (drain ? 1 : 0);
   if c.phase != FILL | (drain & c.written = BEATS-1) then
     r.received := 0;
     r.written  := 0;
@@ -480,8 +469,9 @@ invariant "valid tag covers a whole state"
     -> SlotHolds(s, r.tags[s].tag * SLOTS + s)
   end;
 
--- The drain never stalls, so a beat waits at most one cycle in the buffer.
-invariant "fill buffer holds at most one beat"
+-- The drain as built never stalls, so a beat waits one cycle in the buffer
+-- and the next beat never meets it there.
+invariant "fill buffer never overflows"
   r.occupancy <= 1;
 
 invariant "credits conserved outside reset"
@@ -504,6 +494,7 @@ cover "hit read"             r.phase = READ & r.issued = 0 & r.tags[SlotOf(r.has
 cover "skid and macro hold"  r.m_valid & r.s.valid & r.k.valid & r.o.valid;
 cover "tag write"            r.phase = TAG_WRITE;
 cover "partial fill"         r.phase = FILL & r.written = 2;
+cover "beat meets a drain"   r.phase = FILL & r.fill_valid & r.occupancy = 1 & r.received < BEATS;
 cover "reset over a fill"    r.sweeping & r.data[0][0] != 0 & r.data[0][BEATS-1] = 0;
 cover "MBIST then idle"      scrambled & r.quiesced;
 cover "refill of a slot"     r.phase = FILL & r.tags[SlotOf(r.hash)].valid;

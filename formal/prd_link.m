@@ -7,7 +7,7 @@
 -- ----------------------------------------------------------------------------
 
 const
-  CREDITS : 4;       -- fill buffer entries, credits owned by the slice
+  CREDITS : 4;       -- credits owned by the slice
   BEATS   : 4;       -- beats in one fill
   IDS     : 3;       -- miss identifiers, reused in rotation
   QUEUE   : 2;       -- engine request queue depth
@@ -46,8 +46,8 @@ type
     next_id        : MissId;
     received       : BeatCount;
     written        : BeatCount;
-    buffer         : array [0..CREDITS-1] of Beat;
-    occupancy      : CreditCount;
+    buffer         : Beat;          -- fill buffer of one beat
+    held           : boolean;
     credit_pending : CreditCount;
     credit_out     : CreditCount;
     dropped        : boolean;
@@ -97,7 +97,7 @@ begin
   slice.received       := 0;
   slice.written        := 0;
   undefine slice.buffer;
-  slice.occupancy      := 0;
+  slice.held           := false;
   slice.credit_pending := CREDITS;
   slice.credit_out     := 0;
   req_chan.valid       := false;
@@ -192,6 +192,30 @@ end;
 -- Slice end
 -- ----------------------------------------------------------------------------
 
+procedure Drain();
+var
+  beat : Beat;
+begin
+  beat := slice.buffer;
+  assert slice.phase = S_FILL "drain with no miss outstanding";
+  assert beat.id = slice.miss "written beat belongs to another miss";
+  assert beat.number = slice.written "written beat lands at another beat number";
+  assert !beat.stale "beat from before a reset written after it";
+
+  undefine slice.buffer;
+  slice.held           := false;
+  slice.written        := slice.written + 1;
+  slice.credit_pending := slice.credit_pending + 1;
+
+  -- tag write, read and send follow the fourth beat
+  if slice.written = BEATS then
+    slice.phase    := S_IDLE;
+    undefine slice.miss;
+    slice.received := 0;
+    slice.written  := 0;
+  end;
+end;
+
 rule "slice miss issue"
   slice.phase = S_IDLE
 ==>
@@ -229,15 +253,21 @@ begin
     error "fill beat while the slice is in reset or sweeping";
   end;
 
+  -- A held beat is written first. The RTL writes it at the edge after it
+  -- arrived, the earliest edge for the next beat, and the cycle model
+  -- proves that timing.
+  if slice.held then
+    Drain();
+  end;
+
   -- drop rule
   if slice.credit_out = 0 then
     slice.dropped := true;
   elsif slice.phase = S_FILL & slice.received < BEATS then
     slice.credit_out := slice.credit_out - 1;
-    assert slice.occupancy < CREDITS "fill buffer overflow";
-    slice.buffer[slice.occupancy] := beat;
-    slice.occupancy := slice.occupancy + 1;
-    slice.received  := slice.received + 1;
+    slice.buffer     := beat;
+    slice.held       := true;
+    slice.received   := slice.received + 1;
   else
     slice.credit_out     := slice.credit_out - 1;
     slice.credit_pending := slice.credit_pending + 1;
@@ -246,36 +276,10 @@ begin
 end;
 
 rule "slice drain"
-  slice.occupancy > 0
+  slice.held
 ==>
-var
-  beat : Beat;
 begin
-  beat := slice.buffer[0];
-  assert slice.phase = S_FILL "drain with no miss outstanding";
-  assert beat.id = slice.miss "written beat belongs to another miss";
-  assert beat.number = slice.written "written beat lands at another beat number";
-  assert !beat.stale "beat from before a reset written after it";
-
-  for i : 0..CREDITS-2 do
-    if i + 1 < slice.occupancy then
-      slice.buffer[i] := slice.buffer[i+1];
-    else
-      undefine slice.buffer[i];
-    end;
-  end;
-  undefine slice.buffer[CREDITS-1];
-  slice.occupancy      := slice.occupancy - 1;
-  slice.written        := slice.written + 1;
-  slice.credit_pending := slice.credit_pending + 1;
-
-  -- tag write, read and send follow the fourth beat
-  if slice.written = BEATS then
-    slice.phase    := S_IDLE;
-    undefine slice.miss;
-    slice.received := 0;
-    slice.written  := 0;
-  end;
+  Drain();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -348,7 +352,7 @@ end;
 
 invariant "credits conserved outside reset"
   (slice.phase = S_RESET | engine.phase = E_RESET) |
-  engine.credits + slice.occupancy + slice.credit_pending
+  engine.credits + (slice.held ? 1 : 0) + slice.credit_pending
     + (fill_chan.valid ? 1 : 0) + (credit_chan ? 1 : 0) = CREDITS;
 
 invariant "slice credit count matches the engine"
@@ -370,7 +374,7 @@ liveness "every miss completes"
 -- Reach
 -- ----------------------------------------------------------------------------
 
-cover "fill buffer full"       slice.occupancy = CREDITS;
-cover "engine out of credits"  engine.phase = E_RUN & engine.busy & engine.credits = 0;
-cover "reset in mid-fill"      slice.phase = S_RESET & engine.phase = E_RUN;
-cover "engine leaves first"    slice.phase = S_RESET & resets_left < RESETS & engine.phase = E_RUN;
+cover "beat meets a held beat"  slice.held & fill_chan.valid;
+cover "engine out of credits"   engine.phase = E_RUN & engine.busy & engine.credits = 0;
+cover "reset in mid-fill"       slice.phase = S_RESET & engine.phase = E_RUN;
+cover "engine leaves first"     slice.phase = S_RESET & resets_left < RESETS & engine.phase = E_RUN;

@@ -77,13 +77,11 @@ module bsd_cache (
   logic [9:0]   label2;
   logic [1:0]   context_length;
   logic [13:0]  header;
+  logic [1:0]   unused_header_beat;
 
-  logic [511:0] fill_entry [4];
-  logic [3:0]   fill_entry_clk;
-  logic [3:0]   fill_entry_write;
-  logic [1:0]   fill_write_pointer;
-  logic [1:0]   fill_read_pointer;
-  logic [2:0]   fill_occupancy;
+  logic [511:0] fill_beat;
+  logic         fill_beat_clk;
+  logic         fill_held;
   logic [2:0]   fill_received;
   logic [2:0]   fill_written;
   logic [2:0]   credit_pending;
@@ -143,12 +141,12 @@ module bsd_cache (
   assign take_beat    = prd_fill_valid && has_credit && (phase == FILL) && !fill_received[2];
   assign drop_beat    = prd_fill_valid && !take_beat;
   assign drop_credit  = drop_beat && has_credit;
-  assign drain        = fill_occupancy != 3'd0;
+  assign drain        = fill_held;
   assign last_drain   = drain && (fill_written == 3'd3);
   assign credit_issue = (credit_pending != 3'd0) && !sweeping;
 
   assign quiesce_idle = quiesced && (phase == IDLE) && !sweeping
-                        && (fill_occupancy == 3'd0) && (credit_pending == 3'd0);
+                        && !fill_held && (credit_pending == 3'd0);
 
   // --------------------------------------------------------------------------
   // Tag memory
@@ -170,7 +168,7 @@ module bsd_cache (
   assign data_ce    = drain || read_issue;
   assign data_we    = drain;
   assign data_addr  = {hash[5:0], drain ? fill_written[1:0] : read_issued[1:0]};
-  assign data_wdata = fill_entry[fill_read_pointer];
+  assign data_wdata = fill_beat;
 
   // --------------------------------------------------------------------------
   // Sweep, quiesce and lookup control
@@ -257,6 +255,9 @@ module bsd_cache (
 
   assign prd_req_data = {context_length, label2, label1, hash};
 
+  // Header bits 9:8 are replaced by the beat number of each state beat.
+  assign unused_header_beat = lookup_header[9:8];
+
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
@@ -279,42 +280,28 @@ module bsd_cache (
   // Fill buffer
   // --------------------------------------------------------------------------
 
-  // Each entry has its own clock gate and is written straight from the
-  // port, so the 2,048 flops need no hold muxes.
-  for (genvar entry = 0; entry < 4; entry++) begin : g_fill_entry
-    logic [511:0] stored;
+  // The buffer is one beat deep although the engine holds four credits. A
+  // held beat is drained in the next cycle without condition, because the
+  // data macros are idle during a fill, so a beat taken in that cycle never
+  // finds the register full.
+  bsd_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (take_beat),
+    .test_enable (scan_en),
+    .gated_clk   (fill_beat_clk)
+  );
 
-    assign fill_entry_write[entry] = take_beat && (fill_write_pointer == entry);
-
-    bsd_clock_gate u_fill_gate (
-      .clk         (clk),
-      .enable      (fill_entry_write[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (fill_entry_clk[entry])
-    );
-
-    always_ff @(posedge fill_entry_clk[entry]) begin
-      stored <= prd_fill_data;
-    end
-
-    assign fill_entry[entry] = stored;
+  always_ff @(posedge fill_beat_clk) begin
+    fill_beat <= prd_fill_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_write_pointer <= 2'd0;
-      fill_read_pointer  <= 2'd0;
-      fill_occupancy     <= 3'd0;
-      fill_received      <= 3'd0;
-      fill_written       <= 3'd0;
+      fill_held     <= 1'b0;
+      fill_received <= 3'd0;
+      fill_written  <= 3'd0;
     end else begin
-      if (take_beat) begin
-        fill_write_pointer <= fill_write_pointer + 2'd1;
-      end
-      if (drain) begin
-        fill_read_pointer <= fill_read_pointer + 2'd1;
-      end
-      fill_occupancy <= fill_occupancy + {2'd0, take_beat} - {2'd0, drain};
+      fill_held <= take_beat;
 
       if ((phase != FILL) || last_drain) begin
         fill_received <= 3'd0;
@@ -330,7 +317,7 @@ module bsd_cache (
   // Credits
   // --------------------------------------------------------------------------
 
-  // The four credits of the fill buffer wait in credit_pending through
+  // The four credits of the link wait in credit_pending through
   // reset and the tag sweep, then leave as four consecutive pulses.
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -158,6 +158,8 @@ module cache_tb;
   int          engine_gap_percent = 0;
   bit          engine_hold = 1'b0;
   int          engine_extra_beats = 0;
+  int          engine_extra_gap = 0;
+  int          engine_extra_wait = 0;
   bit          engine_on_reset = 1'b1;
   int          rogue_beats = 0;
   bit          rogue_without_credit = 1'b0;
@@ -205,13 +207,24 @@ module cache_tb;
             engine_credits--;
           end
           rogue_beats--;
+        end else if (engine_busy && (engine_beat >= 4) && (engine_extra_wait != 0)) begin
+          engine_extra_wait--;
         end else if (engine_busy && (engine_credits != 0)
                      && (int'($urandom_range(99)) >= engine_gap_percent)) begin
           prd_fill_valid <= 1'b1;
-          prd_fill_data  <= state_beat(engine_hash, 2'(engine_beat));
+          // Beats beyond the fourth carry the inverted pattern, so a write
+          // of one into the data macros shows.
+          if (engine_beat < 4) begin
+            prd_fill_data <= state_beat(engine_hash, 2'(engine_beat));
+          end else begin
+            prd_fill_data <= ~state_beat(engine_hash, 2'(engine_beat));
+          end
           engine_credits--;
           engine_beat++;
           fill_beats_sent++;
+          if (engine_beat == 4) begin
+            engine_extra_wait = engine_extra_gap;
+          end
           if (engine_beat == 4 + engine_extra_beats) begin
             engine_busy = 1'b0;
           end
@@ -315,6 +328,63 @@ module cache_tb;
       credit_edges.push_back(cycle);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Fill write checks
+  // --------------------------------------------------------------------------
+
+  bit           fill_valid_before = 1'b0;
+  logic [511:0] fill_data_before;
+  bit           fill_recording = 1'b0;
+  int           fill_edges [$];
+  int           data_write_edges [$];
+  int           tag_write_edges [$];
+
+  // Every data write must carry the fill beat sampled at the edge before, so
+  // a beat that waited in the fill buffer or was overwritten there shows.
+  always @(posedge clk) begin
+    if (data_ce && data_we && (cycle > 1)) begin
+      if (!fill_valid_before || (data_wdata !== fill_data_before)) begin
+        $display("ERROR %0d: data write is not the fill beat of the previous cycle", cycle);
+        errors++;
+      end
+    end
+    fill_valid_before <= prd_fill_valid;
+    fill_data_before  <= prd_fill_data;
+
+    if (fill_recording) begin
+      if (prd_fill_valid) begin
+        fill_edges.push_back(cycle);
+      end
+      if (data_ce && data_we) begin
+        data_write_edges.push_back(cycle);
+      end
+      if (tag_ce && tag_we) begin
+        tag_write_edges.push_back(cycle);
+      end
+    end
+  end
+
+  task automatic start_fill_record();
+    fill_edges.delete();
+    data_write_edges.delete();
+    tag_write_edges.delete();
+    fill_recording = 1'b1;
+  endtask
+
+  function automatic logic [511:0] stored_beat(input logic [25:0] hash, input logic [1:0] beat);
+    logic [7:0] address;
+    address = {hash[5:0], beat};
+    return {g_data_mem[3].u_data_mem.memory[address], g_data_mem[2].u_data_mem.memory[address],
+            g_data_mem[1].u_data_mem.memory[address], g_data_mem[0].u_data_mem.memory[address]};
+  endfunction
+
+  task automatic check_stored_state(input logic [25:0] hash);
+    for (int beat = 0; beat < 4; beat++) begin
+      check(stored_beat(hash, 2'(beat)) === state_beat(hash, 2'(beat)),
+            $sformatf("data macros hold a wrong beat %0d of hash %h", beat, hash));
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Stimulus helpers
@@ -617,6 +687,83 @@ module cache_tb;
     settle();
   endtask
 
+  // The engine holds four credits and leaves no gap, so the four beats of a
+  // miss arrive on consecutive edges. Each must reach the data macros at the
+  // next edge, because the fill buffer holds one beat.
+  task automatic case_back_to_back_fill();
+    int handshake_edge;
+    int drops;
+    logic [25:0] hash = 26'h2b0c0d3;
+
+    $display("case: four fill beats on consecutive cycles");
+    check(engine_credits == 4, "engine does not hold four credits before the fill");
+    drops = fill_drop_count;
+    start_fill_record();
+    lookup(hash, handshake_edge);
+    fill_recording = 1'b0;
+
+    check(fill_edges.size() == 4, $sformatf("%0d fill beats sent", fill_edges.size()));
+    check(data_write_edges.size() == 4, $sformatf("%0d data writes", data_write_edges.size()));
+    if ((fill_edges.size() == 4) && (data_write_edges.size() == 4)) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        check(fill_edges[beat] == fill_edges[0] + beat, "fill beats not on consecutive cycles");
+        check(data_write_edges[beat] == fill_edges[beat] + 1,
+              $sformatf("beat %0d written %0d cycles after it arrived", beat,
+                        data_write_edges[beat] - fill_edges[beat]));
+      end
+    end
+    check(fill_drop_count == drops, "beat dropped in a back-to-back fill");
+    check_stored_state(hash);
+    settle();
+
+    lookup(hash, handshake_edge);
+    settle();
+  endtask
+
+  // A fifth beat is dropped in the cycle in which the fourth drains, so the
+  // drop and the drain both return a credit at one edge. With one idle
+  // cycle before it, the fifth beat meets the tag write instead.
+  task automatic case_drop_meets_drain();
+    int handshake_edge;
+    int drops;
+    int pulses;
+    logic [25:0] hash;
+
+    for (int gap = 0; gap < 2; gap++) begin
+      $display("case: dropped beat in the cycle of a %0s", (gap == 0) ? "drain" : "tag write");
+      hash               = 26'h1d0e0c4 + 26'(gap);
+      drops              = fill_drop_count;
+      pulses             = credit_pulses;
+      engine_extra_beats = 1;
+      engine_extra_gap   = gap;
+      start_fill_record();
+      lookup(hash, handshake_edge);
+      wait_cycles(4);
+      fill_recording     = 1'b0;
+      engine_extra_beats = 0;
+      engine_extra_gap   = 0;
+
+      check(fill_edges.size() == 5, $sformatf("%0d fill beats sent", fill_edges.size()));
+      check(data_write_edges.size() == 4, $sformatf("%0d data writes", data_write_edges.size()));
+      check(tag_write_edges.size() == 1, $sformatf("%0d tag writes", tag_write_edges.size()));
+      if ((fill_edges.size() == 5) && (data_write_edges.size() == 4) && (tag_write_edges.size() == 1)) begin
+        if (gap == 0) begin
+          check(fill_edges[4] == data_write_edges[3], "fifth beat did not meet the last drain");
+        end else begin
+          check(fill_edges[4] == tag_write_edges[0], "fifth beat did not meet the tag write");
+        end
+      end
+      check(fill_drop_count == drops + 1, "fifth beat not counted");
+      check_stored_state(hash);
+      settle();
+      check(credit_pulses == pulses + 5, $sformatf("%0d credits returned for five beats",
+                                                   credit_pulses - pulses));
+
+      lookup(hash, handshake_edge);
+      settle();
+    end
+  endtask
+
   // A beat with no credit outstanding earns no credit. The engine here
   // sends one during the sweep, before the grant.
   task automatic case_beat_without_credit();
@@ -798,6 +945,8 @@ module cache_tb;
     case_stalls();
     case_request_stall();
     case_dropped_beats();
+    case_back_to_back_fill();
+    case_drop_meets_drain();
     case_beat_without_credit();
     case_drop_count_saturates();
     case_reset_in_mid_fill();
