@@ -55,6 +55,10 @@
   "bench": {
     "top": "bsd_slice_tb",
     "files": [
+      "tb/bsd_tb_pkg.sv",
+      "tb/bsd_joint_engine.sv",
+      "tb/bsd_predict_engine.sv",
+      "tb/bsd_label_receiver.sv",
       "tb/bsd_slice_tb.sv"
     ],
     "inc": [],

@@ -93,7 +93,10 @@ tag or last signal, so both ends count beats, and the joint engine's end
 (its held state and its log-probability pipeline) must be reset by the same
 ``rst_n`` as the slice. ``jnt_lp_ready`` is high while at least one beat is
 owed for a state that the slice has sent completely and the slice is neither
-in reset nor quiesced. It is forced low from the asynchronous assertion of
+in reset nor quiesced, starting in the second cycle after the fourth beat of
+that state is accepted. The one-cycle lag is counted in the turnaround and
+step-overhead figures, and it costs nothing for every hypothesis but the
+first of a step, whose state is sent while the one before it streams. It is forced low from the asynchronous assertion of
 ``rst_n``. The selector absorbs a beat every cycle, so ``jnt_lp_ready`` never
 drops in the middle of a hypothesis for a reason of the slice's own.
 
