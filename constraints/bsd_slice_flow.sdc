@@ -19,3 +19,14 @@ if {![file exists $constraints/bsd_slice_clocks.tcl] && [info exists ::env(SDC_F
 }
 source $constraints/bsd_slice_clocks.tcl
 source $constraints/bsd_slice_ports.tcl
+
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# scan_en and scan_mode hold still through every functional and capture
+# cycle, and their changes are timed at 100 MHz by the shift mode's own SDC.
+# At-speed repair therefore leaves their fanout trees alone; otherwise the
+# apb_pclk-relative budget of scan_en met the clk crossing bound at every
+# scan flop and repair buffered a 10,000-pin net for a path that never runs.
+set_false_path -from [get_ports {scan_en scan_mode}]
