@@ -54,13 +54,15 @@ cycle model proves this timing (section 6, decision 9).
 2.2 Cache pipeline
 ------------------
 
-The cycle model has the tag array, the data arrays and the output register
-of each macro, which holds its last read until the next access. It contains
-the lookup handshake, the tag read and compare, miss allocation, the request
-register, the fill buffer and its drain, the tag write, the four reads of a
-state and the registers that carry a beat to the west edge. The phases are
-given in the table below, with the cycle numbers of the hit path as built
-(cycle 5 is the handshake cycle).
+The cycle model has the tag array and the data arrays. The output of each
+macro is defined only in the cycle after a read and is undefined in every
+other cycle, as in the kit's fakeram model, which drives ``rd_out`` to X
+whenever ``ce_in`` is low. The model contains the lookup handshake, the tag
+read and compare, miss allocation, the request register, the fill buffer
+and its drain, the tag write, the four reads of a state and the registers
+that carry a beat to the west edge. The phases are given in the table
+below, with the cycle numbers of the hit path as built (cycle 5 is the
+handshake cycle).
 
 =========  ==============================================================
 Phase      Work in the cycle
@@ -75,20 +77,39 @@ FILL       a fill beat enters the one-beat buffer and is written into the
            data macros in the next cycle, one credit returned per beat
            drained
 TAG_WRITE  tag word {1, tag} written, one cycle after the fourth data write
-READ       four reads issued in consecutive cycles (first in cycle 7 on a
-           hit); beat registered beside the macros (cycle 8) and at the west
-           edge (cycle 9); ``jnt_st_valid`` high from cycle 10
+READ       four reads, each issued only while at most two beats are in the
+           read pipe (first in cycle 7 on a hit); beat registered beside
+           the macros (cycle 8) and at the west edge (cycle 9);
+           ``jnt_st_valid`` high from cycle 10
 =========  ==============================================================
 
-The read pipe has four places for a beat: the data macro output register,
-the side register beside the macros, one skid register and the output
-register at the west edge. ``jnt_st_ready`` reaches only the skid and output
-registers. The side register moves its beat on when the skid register is
-empty, a registered condition, so no path runs from ``jnt_st_ready`` to the
-macros or to the side registers. With four places for the four beats of a
-lookup, the reads never wait for ``jnt_st_ready``. During a long stall the
-output, skid and side registers hold beats 0 to 2 and the macro output holds
-beat 3.
+The read pipe holds a beat in three registers: the side register beside the
+macros, one skid register and the output register at the west edge. The
+macro output is not one of them. The side register takes every read beat at
+the edge after the read, so a read is issued only while at most two beats
+are in the pipe, counting the beat of a read issued in the cycle before.
+The count is taken from the registered valid bits. ``jnt_st_ready`` reaches
+only the skid and output registers, and the side register moves its beat on
+when the skid register is empty, so no path runs from ``jnt_st_ready`` to
+the macros or to the side register. The place left by a beat accepted at an
+edge is taken by a read at the next edge. During a long stall the output,
+skid and side registers hold beats 0 to 2, and beat 3 is read once beat 0
+has been accepted.
+
+The edges at which the beats of a lookup are accepted are given in the table
+below. With ``jnt_st_ready`` high the cycle numbers are those of the hit path
+above. In a stall, ``jnt_st_ready`` is low while the named beat waits in the
+output register, and edge E is the first edge at which it is high again.
+
+==============================  ==========================================
+Condition                       Beats accepted
+==============================  ==========================================
+``jnt_st_ready`` high           0 to 3 at cycles 10, 11, 12 and 14
+Stall on beat 0                 0 to 3 at E, E+1, E+2 and E+4
+Stall on beat 1                 1 to 3 at E, E+1 and E+2
+Stall on beat 2                 2 and 3 at E and E+1
+Stall on beat 3                 3 at E
+==============================  ==========================================
 
 The stalls in the model are those of the contract: ``jnt_st_ready`` low,
 ``prd_req_ready`` low, fill beats not yet arrived, and quiesce. The model has
@@ -106,9 +127,8 @@ only then sends its four credits.
 
 In the cycle model ``rst`` can be asserted in any cycle and clears the
 control registers and the engine's end of the link. The macros keep their
-contents and output registers. The tag array powers up with any contents,
-and the sweep writes every word invalid before the first lookup is
-accepted.
+contents. The tag array powers up with any contents, and the sweep writes
+every word invalid before the first lookup is accepted.
 
 ``quiesce_request`` can rise in any cycle. The cache finishes the lookup in
 progress, accepts no new lookup, and raises ``quiesce_idle`` when it is in
@@ -143,8 +163,10 @@ Every miss completes                                   link        liveness
 Beats leave in order 0 to 3                            pipe        assertion
 Each beat is the state of the lookup hash (data)       pipe        assertion
 Tag never marked valid over a partial fill             pipe        assertion
-No read over a beat held at the macro output           pipe        assertion
+Macro output used only in the cycle after its read     pipe        assertion
+Side register never overwritten                        pipe        assertion
 Skid register never overwritten                        pipe        assertion
+At most three beats in the read pipe                   pipe        invariant
 Valid tag always covers a whole state                  pipe        invariant
 Quiesce idle means nothing outstanding                 pipe        invariant
 Every lookup completes                                 pipe        liveness
@@ -157,10 +179,11 @@ configuration reachable with a reset left is also reachable with none left,
 since a reset from the start state changes nothing.
 
 Cover properties show that the models reach a fill beat arriving while
-another is held and an engine out of credits (link), and a hit, all four read
-places full, a tag write, a partial fill, a fill beat arriving in the cycle
-in which the held beat drains, a reset over a partial fill, MBIST while
-quiesced and the refill of a valid slot (pipe).
+another is held and an engine out of credits (link), and a hit, all three
+read registers full, a read returning while the side register sends, a tag
+write, a partial fill, a fill beat arriving in the cycle in which the held
+beat drains, a reset over a partial fill, MBIST while quiesced and the
+refill of a valid slot (pipe).
 
 5 Sizes and what is left out
 ============================
@@ -182,8 +205,8 @@ Data word          512 bits                            hash and beat number
 =================  ==================================  ==========================
 
 Four beats are kept in the cycle model. With two beats the read pipe never
-holds more than two beats, so the stall in which all four places are full
-would not be reached.
+holds more than two beats, so the stall in which all three registers are
+full and the read of beat 3 waits would not be reached.
 
 The models leave out the following:
 
@@ -231,11 +254,25 @@ the RTL.
 7. Quiesce is latched until ``rst``. If the cache resumed when
    ``quiesce_request`` fell, a tag left valid by MBIST would return data
    that no fill wrote. The model failed in this way (section 7).
-8. One 512-bit skid register is placed at the west edge, and with it the
-   reads of a state need no issue condition. The model failed without the
-   skid register (section 7). An issue condition on the macro output proved
-   redundant. A scratch model without it passed, and the assertion "no read
-   over a beat held at the macro output" replaced it.
+8. The data macro output is never used as storage. A read is issued only
+   while at most two beats are in the read pipe, and the side register takes
+   the beat at the edge after the read. The count is taken from the
+   registered valid bits of the read and of the side, skid and output
+   registers, and one 512-bit skid register at the west edge keeps
+   ``jnt_st_ready`` away from the side register and the macros. The first
+   read pipe issued the four reads without condition and, during a stall,
+   kept beat 3 in the macro output. The first cycle model let that output
+   hold its last read and passed, but the kit's fakeram model drives
+   ``rd_out`` to X in every cycle with ``ce_in`` low, and the top-level
+   back-pressure run received beat 3 of state header 0x1700 as zeros. With
+   the output undefined outside the cycle after a read, the cycle model
+   fails on the first read pipe (section 7). The count costs one cycle
+   before beat 3 when no stall occurs and after a stall on beat 0 (section
+   2.2). Sending the four beats on consecutive edges would need a read
+   issued in the cycle in which beat 0 is accepted, which puts
+   ``jnt_st_ready`` on the macro enable. Beat 0 is not delayed, so the
+   turnaround stays at 10 edges. In the top-level workload run the step
+   overhead rose by one cycle and the run by 98 cycles (0.2%).
 9. The drain never stalls, because the data macros are idle during a fill
    (one lookup at a time). A beat taken into the fill buffer is written into
    the data macros at the next edge without condition, and a beat arriving
@@ -271,16 +308,26 @@ Same, credit and drop checks removed           fill beat reaches a slice in rese
 Same, with that error removed                  engine credit counter overflow      943
 Sweep may end before the engine leaves reset   credit reaches an engine in reset   25
 Quiesce follows ``quiesce_request`` level      beat is not the state of the hash   4,697
-No skid register                               read over a beat held at the macro  757
-                                               output
+No skid register                               side register overwritten           1,181
 No tag sweep after reset                       valid tag covers a whole state      1
 Tag written with the first drained beat        tag marked valid over a partial     128
                                                fill
-No issue condition on the macro output         none (passes)                       427,034
+First read pipe, beat 3 held in the macro      at most three beats in the read     516
+                                               pipe
+Same, that invariant removed                   macro output used after its read    4,679
+                                               cycle
+Read issued with three beats in the pipe       at most three beats in the read     1,659
+                                               pipe
+Same, that invariant removed                   side register overwritten           2,853
 Drain stalls one cycle on the first beat       fill buffer never overflows         132
 Drain stalls one cycle on the fourth beat      none (passes)                       433,338
 Link drain in any order (one-beat buffer)      fill buffer overflow                236
 =============================================  ==================================  ========
+
+The four read pipe rows and the row without the skid register were run on
+the cycle model as it now stands. The other rows of the cycle model were run
+on its first version, in which each macro output held its last read, and
+their state counts belong to that version.
 
 The traces, in short:
 
@@ -293,9 +340,20 @@ The traces, in short:
 * Quiesce level. Quiesce is requested and reaches idle, MBIST leaves slot 1
   valid for a hash that was never filled, ``quiesce_request`` falls, and the
   next lookup of that hash hits and sends beats that no fill wrote.
-* No skid. After a miss, ``jnt_st_ready`` stays low while the four reads
-  issue. The fourth read overwrites the macro output while beat 2 is still
-  held there.
+* No skid. The skid register is removed and the side register sends when
+  the output register is free, so ``jnt_st_ready`` reaches the side
+  register. Beats 0 and 1 fill the output and side registers while
+  ``jnt_st_ready`` is low, and the read of beat 2, allowed by the count of
+  two, returns into the full side register.
+* First read pipe. After a miss, ``jnt_st_ready`` stays low while the four
+  reads issue, so beats 0 to 2 fill the output, skid and side registers and
+  beat 3 waits in the macro output. ``jnt_st_ready`` is high for one edge,
+  no read is issued in the next cycle, and the side register then takes
+  beat 3 from an output that is no longer defined. This is the loss seen in
+  the top-level back-pressure run.
+* Read with three beats in the pipe. Beats 0 to 2 fill the output, skid and
+  side registers under a stall, and beat 3 returns into the full side
+  register.
 * Drain stall. The engine sends beats 0 and 1 in consecutive cycles. Beat 0
   is held for a second cycle, and beat 1 is taken over it.
 * Link drain in any order. With the drain free to fire at any later step,
@@ -310,8 +368,10 @@ can show is a directed case of the cache unit bench, listed in the table
 below. Cycle counts are given from edge R, the first rising edge of ``clk``
 at which ``rst`` is sampled low, and from edge H, the edge that completes the
 lookup handshake. In every case the bench also checks that each data write
-carries the fill beat sampled at the edge before. The unit bench runs every
-case and passes.
+carries the fill beat sampled at the edge before. The data memory stand-in
+drives a random word on its output in every cycle with ``ce`` low, as the
+kit's model drives X, so a beat taken from the output after its read cycle
+arrives wrong. The unit bench runs every case and passes.
 
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Case                       | Stimulus                                     | Expected outcome                                 |
@@ -324,11 +384,17 @@ case and passes.
 | (early grant)              | ``prd_fill_credit``.                         | and none before the sweep ends.                  |
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Hit timing                 | Lookup of a cached hash with                 | ``jnt_st_valid`` set at edge H+4, beats accepted |
-|                            | ``jnt_st_ready`` high.                       | at H+5 to H+8, ``lookup_done`` high after H+8.   |
+|                            | ``jnt_st_ready`` high.                       | at H+5, H+6, H+7 and H+9, ``lookup_done`` high   |
+|                            |                                              | after H+9.                                       |
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Stall over a whole fill    | Miss with ``jnt_st_ready`` low for 40        | Four beats delivered in order, none lost or      |
 | (no skid)                  | cycles, a hit with it low for 30 cycles,     | repeated, a stalled beat unchanged.              |
 |                            | then low for 1 to 4 cycles at each beat.     |                                                  |
++----------------------------+----------------------------------------------+--------------------------------------------------+
+| Stall at each beat (first  | ``jnt_st_ready`` low for 1, 3 and 8 edges    | Every beat correct and in order, and the beats   |
+| read pipe)                 | while beat 0, 1, 2 or 3 waits in the output  | after the stall accepted at the edges given in   |
+|                            | register, on a miss and on the hit that      | section 2.2.                                     |
+|                            | follows.                                     |                                                  |
 +----------------------------+----------------------------------------------+--------------------------------------------------+
 | Request stall              | ``prd_req_ready`` low for 25 cycles.         | ``prd_req_valid`` and ``prd_req_data`` held      |
 |                            |                                              | unchanged until taken.                           |
@@ -382,12 +448,16 @@ given in the table below.
 Model        States    Rules       Time       Result
 ===========  ========  ==========  =========  ==================================
 prd_link     1,234     3,303       under 1 s  no error, liveness proved
-cache_pipe   427,034   1,329,147   65 s       no error, liveness proved (7 s for
-                                              the states, 58 s for liveness)
+cache_pipe   161,048   497,248     19 s       no error, liveness proved (2 s for
+                                              the states, 17 s for liveness)
 ===========  ========  ==========  =========  ==================================
 
 The first failures met while writing the models were the model's own: a
 read of an undefined fill buffer entry when the buffer was shifted, and the
 unreached cover of a full buffer in the cycle model, which led to decision
 9. The correct models found no fault in the protocol as specified. The
-faults of section 7 show what the checks catch.
+faults of section 7 show what the checks catch. The first version of the
+cycle model let each macro output hold its last read and passed with
+427,034 states, although the read pipe that it modelled loses beat 3 under
+a stall when the output does not hold (section 6, decision 8). Leaving the outputs undefined outside the
+cycle after a read also cut the state count to the one above.

@@ -43,8 +43,10 @@ type
     beat  : BeatNumber;
   end;
 
+  PipeCount  : 0..4;
+
   Cache : record
-    -- macros and their output registers
+    -- macros, outputs defined only in the cycle after a read
     tags           : array [Slot] of TagWord;
     data           : array [Slot] of array [BeatNumber] of Word;
     tag_out        : TagWord;
@@ -68,7 +70,7 @@ type
     credit_out     : BeatCount;
     credit_pulse   : boolean;
 
-    -- read pipe: macro output, beside the macros, skid, west edge
+    -- read pipe: read in flight, beside the macros, skid, west edge
     issued         : BeatCount;
     accepted       : BeatCount;
     m_valid        : boolean;
@@ -138,7 +140,7 @@ begin
 end;
 
 -- Control registers and the engine's link end take rst. The macros keep
--- their contents and their output registers.
+-- their contents.
 procedure ResetControl();
 begin
   r.sweeping       := true;
@@ -185,6 +187,7 @@ var
   o_free       : boolean;
   s_send       : boolean;
   s_take       : boolean;
+  pipe_beats   : PipeCount;
   issue        : boolean;
   has_credit   : boolean;
   take_beat    : boolean;
@@ -202,8 +205,10 @@ begin
   accept       := c.o.valid & st_ready;
   o_free       := !c.o.valid | st_ready;
   s_send       := c.s.valid & !c.k.valid;
-  s_take       := c.m_valid & (!c.s.valid | s_send);
-  issue        := c.phase = READ & c.issued < BEATS;
+  s_take       := c.m_valid;
+  pipe_beats   := (c.m_valid ? 1 : 0) + (c.s.valid ? 1 : 0)
+                + (c.k.valid ? 1 : 0) + (c.o.valid ? 1 : 0);
+  issue        := c.phase = READ & c.issued < BEATS & pipe_beats < 3;
   has_credit   := c.credit_out > 0;
   take_beat    := c.fill_valid & has_credit & c.phase = FILL & c.received < BEATS;
   drop_credit  := c.fill_valid & has_credit & !take_beat;
@@ -221,6 +226,7 @@ begin
   end;
 
   -- tag macro
+  undefine r.tag_out;
   if c.sweeping then
     r.tags[c.sweep_index].valid := false;
     r.tags[c.sweep_index].tag   := 0;
@@ -234,7 +240,7 @@ begin
 
   -- data macros
   assert !(drain & issue) "fill write and state read in one cycle";
-  assert !(issue & c.m_valid & !s_take) "read issued over a beat held at the macro output";
+  undefine r.data_out;
   if drain then
     assert c.phase = FILL "fill write with no miss outstanding";
     assert c.buffer = WordOf(c.hash, c.written) "fill write of a beat that the miss does not own";
@@ -325,15 +331,16 @@ begin
     r.accepted := 0;
   end;
 
+  r.m_valid := issue;
   if issue then
-    r.m_valid := true;
-    r.m_beat  := c.issued;
-  elsif s_take then
-    r.m_valid := false;
+    r.m_beat := c.issued;
+  else
     undefine r.m_beat;
   end;
 
   if s_take then
+    assert !isundefined(c.data_out) "beat taken from the macro output after its read cycle";
+    assert !c.s.valid | s_send "side register overwritten";
     r.s.valid := true;
     r.s.word  := c.data_out;
     r.s.beat  := c.m_beat;
@@ -478,6 +485,9 @@ invariant "credits conserved outside reset"
   r.e_credits + r.occupancy + r.credit_pending
     + (r.fill_valid ? 1 : 0) + (r.credit_pulse ? 1 : 0) = BEATS;
 
+invariant "at most three beats in the read pipe"
+  (r.m_valid ? 1 : 0) + (r.s.valid ? 1 : 0) + (r.k.valid ? 1 : 0) + (r.o.valid ? 1 : 0) <= 3;
+
 invariant "quiesce idle means nothing outstanding"
   QuiesceIdle() ->
     (!r.req_valid & !r.e_busy & !r.fill_valid & !r.m_valid
@@ -491,7 +501,8 @@ liveness "every lookup completes"
 -- ----------------------------------------------------------------------------
 
 cover "hit read"             r.phase = READ & r.issued = 0 & r.tags[SlotOf(r.hash)].valid;
-cover "skid and macro hold"  r.m_valid & r.s.valid & r.k.valid & r.o.valid;
+cover "three registers full" r.s.valid & r.k.valid & r.o.valid;
+cover "read meets a send"    r.m_valid & r.s.valid & !r.k.valid & r.o.valid;
 cover "tag write"            r.phase = TAG_WRITE;
 cover "partial fill"         r.phase = FILL & r.written = 2;
 cover "beat meets a drain"   r.phase = FILL & r.fill_valid & r.occupancy = 1 & r.received < BEATS;

@@ -107,7 +107,8 @@ module bsd_cache (
   logic         last_accept;
   logic         out_free;
   logic         side_send;
-  logic         side_take;
+  logic [2:0]   pipe_beats;
+  logic         read_room;
   logic         read_issue;
   logic         has_credit;
   logic         take_beat;
@@ -129,13 +130,17 @@ module bsd_cache (
   assign last_accept  = accept && (out_hdr[9:8] == 2'd3);
   assign out_free     = !out_valid || jnt_st_ready;
 
-  // Upstream of the skid register only registered terms are used, so
-  // jnt_st_ready reaches no flop beyond the west edge. With four places
-  // (macro output, side, skid, output) the four reads of a lookup never
-  // wait, and the macro output holds the last beat during a stall.
+  // The macro output is valid only in the cycle after a read, so the side
+  // register takes every read beat at the next edge. A read is issued only
+  // while at most two beats are in the pipe, which leaves the side register
+  // free for it. The count uses only registered valid bits, so jnt_st_ready
+  // reaches neither the macros nor the side register, and the place left by
+  // a beat accepted at an edge is used by a read at the next edge.
   assign side_send    = side_valid && !skid_valid;
-  assign side_take    = macro_valid && (!side_valid || side_send);
-  assign read_issue   = (phase == READ) && !read_issued[2];
+  assign pipe_beats   = {2'd0, macro_valid} + {2'd0, side_valid}
+                      + {2'd0, skid_valid} + {2'd0, out_valid};
+  assign read_room    = pipe_beats < 3'd3;
+  assign read_issue   = (phase == READ) && !read_issued[2] && read_room;
 
   assign has_credit   = credit_out != 3'd0;
   assign take_beat    = prd_fill_valid && has_credit && (phase == FILL) && !fill_received[2];
@@ -349,13 +354,9 @@ module bsd_cache (
         read_issued <= 3'd0;
       end
 
-      if (read_issue) begin
-        macro_valid <= 1'b1;
-      end else if (side_take) begin
-        macro_valid <= 1'b0;
-      end
+      macro_valid <= read_issue;
 
-      if (side_take) begin
+      if (macro_valid) begin
         side_valid <= 1'b1;
       end else if (side_send) begin
         side_valid <= 1'b0;
@@ -381,7 +382,7 @@ module bsd_cache (
       macro_beat <= read_issued[1:0];
     end
 
-    if (side_take) begin
+    if (macro_valid) begin
       side_data <= data_rdata;
       side_beat <= macro_beat;
     end

@@ -21,12 +21,16 @@ module bsd_mem_data (
     rdata = {$urandom, $urandom, $urandom, $urandom};
   end
 
+  // The output is poisoned in every cycle without a read, as the kit's model
+  // drives it to X, so a beat left waiting in the macro output is lost.
   always_ff @(posedge clk) begin
     if (ce && we) begin
       memory[addr] <= wdata;
       rdata        <= ~wdata;
     end else if (ce) begin
       rdata <= memory[addr];
+    end else begin
+      rdata <= {$urandom, $urandom, $urandom, $urandom};
     end
   end
 

@@ -242,6 +242,7 @@ module cache_tb;
   bit          request_forced_low = 1'b0;
   logic [25:0] expected_hash;
   int          beats_accepted = 0;
+  int          accept_edges [$];
   int          last_accept_edge = -10;
   int          first_valid_edge = -1;
   int          first_request_edge = -1;
@@ -258,8 +259,25 @@ module cache_tb;
 
   assign expected_header = header_of(expected_hash);
 
+  // A stall armed on a beat position holds jnt_st_ready low for
+  // stall_cycles edges while that beat waits at the west edge.
+  int stall_position = 0;
+  int stall_cycles = 0;
+  bit stall_active = 1'b0;
+  int release_edge = -1;
+
   always @(negedge clk) begin
-    jnt_st_ready  <= !ready_forced_low && (int'($urandom_range(99)) < ready_percent);
+    if ((stall_cycles != 0) && jnt_st_valid && (int'(jnt_st_hdr[9:8]) == stall_position)) begin
+      jnt_st_ready <= 1'b0;
+      stall_cycles--;
+      stall_active = 1'b1;
+    end else begin
+      if (stall_active) begin
+        release_edge = cycle;
+        stall_active = 1'b0;
+      end
+      jnt_st_ready <= !ready_forced_low && (int'($urandom_range(99)) < ready_percent);
+    end
     prd_req_ready <= !request_forced_low;
   end
 
@@ -298,6 +316,7 @@ module cache_tb;
         errors++;
       end
       beats_accepted++;
+      accept_edges.push_back(cycle);
       if (beats_accepted == 4) begin
         last_accept_edge = cycle;
       end
@@ -397,6 +416,24 @@ module cache_tb;
     end
   endtask
 
+  // The last beats of a lookup, one for each offset, must be accepted at
+  // edge first plus that offset.
+  task automatic check_accept_edges(input int first, input int offsets [], input string name);
+    string edges = "";
+    for (int beat = 0; beat < accept_edges.size(); beat++) begin
+      edges = {edges, $sformatf(" %0d", accept_edges[beat] - first)};
+    end
+    $display("%s: beats accepted at edges%s after edge %0d", name, edges, first);
+    check(accept_edges.size() == 4, $sformatf("%s: %0d beats accepted", name, accept_edges.size()));
+    if (accept_edges.size() == 4) begin
+      for (int beat = 4 - offsets.size(); beat < 4; beat++) begin
+        check(accept_edges[beat] == first + offsets[beat - 4 + offsets.size()],
+              $sformatf("%s: beat %0d accepted %0d edges after edge %0d", name, beat,
+                        accept_edges[beat] - first, first));
+      end
+    end
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -443,6 +480,7 @@ module cache_tb;
     @(negedge clk);
     expected_hash         = hash;
     beats_accepted        = 0;
+    accept_edges.delete();
     first_valid_edge      = -1;
     first_request_edge    = -1;
     expected_request      = {2'(hash[1:0] % 3), hash[9:0], hash[19:10], hash};
@@ -555,7 +593,7 @@ module cache_tb;
     check(first_valid_edge == handshake_edge + 5,
           $sformatf("hit: jnt_st_valid sampled %0d edges after the handshake",
                     first_valid_edge - handshake_edge));
-    check(last_accept_edge == handshake_edge + 8, "hit: beats not in consecutive cycles");
+    check_accept_edges(handshake_edge + 5, '{0, 1, 2, 4}, "hit");
     settle();
   endtask
 
@@ -575,8 +613,8 @@ module cache_tb;
     settle();
   endtask
 
-  // jnt_st_ready held low until all four beats of a fill are inside the
-  // cache (macro output, side, skid and output registers all full).
+  // jnt_st_ready held low over a whole miss and a whole hit, so the side,
+  // skid and output registers fill and the read of beat 3 waits.
   task automatic case_stalls();
     int handshake_edge;
 
@@ -620,6 +658,37 @@ module cache_tb;
     end
     ready_percent = 100;
     settle();
+  endtask
+
+  // jnt_st_ready low for 1, 3 and 8 edges while each beat in turn waits at
+  // the west edge, on a miss and on the hit that follows. The expected
+  // edges after the release follow from the read issue rule: a read waits
+  // until at most two beats are in the pipe, so a stall on beat 0 leaves a
+  // one-cycle gap before beat 3.
+  task automatic case_stall_at_each_beat();
+    int handshake_edge;
+    int lengths [3] = '{1, 3, 8};
+    int offsets [4][$] = '{'{0, 1, 2, 4}, '{0, 1, 2}, '{0, 1}, '{0}};
+    logic [25:0] hash;
+
+    $display("case: jnt_st_ready stall at each beat position");
+    for (int position = 0; position < 4; position++) begin
+      for (int index = 0; index < 3; index++) begin
+        hash = {20'h17000 + 20'(4 * position + index), 6'(9 + 4 * position + index)};
+        for (int pass = 0; pass < 2; pass++) begin
+          release_edge   = -1;
+          stall_position = position;
+          stall_cycles   = lengths[index];
+          lookup(hash, handshake_edge);
+          check(stall_cycles == 0, $sformatf("stall on beat %0d not applied", position));
+          check(release_edge > handshake_edge, $sformatf("stall on beat %0d not released", position));
+          check_accept_edges(release_edge, offsets[position],
+                             $sformatf("%0s, beat %0d held for %0d edges",
+                                       (pass == 0) ? "miss" : "hit", position, lengths[index]));
+          settle();
+        end
+      end
+    end
   endtask
 
   task automatic case_request_stall();
@@ -943,6 +1012,7 @@ module cache_tb;
     case_miss_then_hit();
     case_conflict();
     case_stalls();
+    case_stall_at_each_beat();
     case_request_stall();
     case_dropped_beats();
     case_back_to_back_fill();
