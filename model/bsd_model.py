@@ -768,7 +768,8 @@ def run_case(utterances, beam_width=8, renormalize=True, finished_hash_bits=HASH
     for utterance in utterances:
         if utterance.reset:
             model.reset()
-        settings = (utterance.seed, utterance.context_mask, utterance.shift, utterance.blank_bias)
+        settings = (utterance.seed, utterance.context_mask, utterance.shift, utterance.blank_bias,
+                    utterance.floor)
         if settings not in engines:
             engines[settings] = utterance.engine()
         results.append(model.run_utterance(utterance.frames, engines[settings]))

@@ -8,6 +8,7 @@ import sys
 import textwrap
 from collections import Counter
 from dataclasses import dataclass
+from functools import partial
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -163,12 +164,14 @@ def build_workload(attempt):
             Utterance(frames=48, seed=seed, shift=15, blank_bias=12)]
 
 
-def build_misses(attempt):
+def build_misses(attempt, beam_width=8):
+    # Give narrow beams more frames, because the misses of a frame scale with B.
+    frames = max(6, (48 + beam_width - 1) // beam_width)
     seed = 0x6200 + 4 * attempt
-    return [Utterance(frames=6, seed=seed, shift=15, blank_bias=0, reset=True),
-            Utterance(frames=6, seed=seed, shift=15, blank_bias=0),
-            Utterance(frames=6, seed=seed + 1, shift=15, blank_bias=4, reset=True),
-            Utterance(frames=6, seed=seed + 2, shift=13, blank_bias=2)]
+    return [Utterance(frames=frames, seed=seed, shift=15, blank_bias=0, reset=True),
+            Utterance(frames=frames, seed=seed, shift=15, blank_bias=0),
+            Utterance(frames=frames, seed=seed + 1, shift=15, blank_bias=4, reset=True),
+            Utterance(frames=frames, seed=seed + 2, shift=13, blank_bias=2)]
 
 
 def build_backpressure(attempt):
@@ -194,10 +197,45 @@ def build_reset_apb(attempt):
     return [Utterance(frames=8, seed=0xB700 + attempt, shift=15, blank_bias=8, reset=True)]
 
 
-def build_node_pressure(attempt):
-    return [Utterance(frames=64, seed=39, context_mask=0x007, shift=14, blank_bias=4,
-                      reset=True),
-            Utterance(frames=10, seed=0xC811 + attempt, shift=15, blank_bias=10)]
+@dataclass
+class NodePressure:
+    frames:            int
+    seed:              int
+    context_mask:      int
+    shift:             int
+    blank_bias:        int
+    second_seed:       int
+    second_blank_bias: int
+
+
+# Twins (equal scores and equal masked context, different prefixes) never
+# merge, so every kept label step adds one node for each twin. A beam of 6 holds
+# too few twins for the B = 8 settings, so each width has its own entry, found
+# with the model. Other widths use the B = 8 entry and are checked like the rest.
+NODE_PRESSURE = {
+    6: NodePressure(frames=74, seed=0x33, context_mask=0x0C03, shift=14, blank_bias=0,
+                    second_seed=0xC82E, second_blank_bias=6),
+    8: NodePressure(frames=64, seed=0x27, context_mask=0x0007, shift=14, blank_bias=4,
+                    second_seed=0xC811, second_blank_bias=10),
+}
+
+
+def build_node_pressure(attempt, beam_width=8):
+    pressure = NODE_PRESSURE.get(beam_width, NODE_PRESSURE[8])
+    return [Utterance(frames=pressure.frames, seed=pressure.seed,
+                      context_mask=pressure.context_mask, shift=pressure.shift,
+                      blank_bias=pressure.blank_bias, reset=True),
+            Utterance(frames=10, seed=pressure.second_seed + attempt, shift=15,
+                      blank_bias=pressure.second_blank_bias)]
+
+
+def first_forced_commit(case):
+    """Utterance and frame after which the first forced commit comes, or None."""
+    for number, result in enumerate(case.results):
+        for word in result.labels:
+            if (word >> 29) & 1:
+                return number, ((word >> 16) & 0xFFF) - 1
+    return None
 
 
 def build_ties(attempt):
@@ -476,11 +514,12 @@ CASE_PURPOSES = {
 }
 
 
-def case_specs(long_utterance):
+def case_specs(long_utterance, beam_width=8):
     return [
         CaseSpec("workload",        CASE_PURPOSES["workload"],        build_workload,
                  check_workload, tries=120),
-        CaseSpec("misses",          CASE_PURPOSES["misses"],          build_misses, check_misses),
+        CaseSpec("misses",          CASE_PURPOSES["misses"],
+                 partial(build_misses, beam_width=beam_width), check_misses),
         CaseSpec("backpressure",    CASE_PURPOSES["backpressure"],    build_backpressure,
                  check_backpressure),
         CaseSpec("apb_tap",         CASE_PURPOSES["apb_tap"],         build_apb_tap, check_decodes),
@@ -491,7 +530,7 @@ def case_specs(long_utterance):
         CaseSpec("long_utterance",  CASE_PURPOSES["long_utterance"],
                  long_utterance.build, long_utterance.check, tries=8),
         CaseSpec("node_pressure",   CASE_PURPOSES["node_pressure"],
-                 build_node_pressure, check_node_pressure),
+                 partial(build_node_pressure, beam_width=beam_width), check_node_pressure),
         CaseSpec("ties",            CASE_PURPOSES["ties"],            build_ties, check_ties),
         CaseSpec("stop_rule",       CASE_PURPOSES["stop_rule"],       build_stop_rule,
                  check_stop_rule),
@@ -509,7 +548,7 @@ def main():
     beam_width = arguments.beam
 
     long_utterance = LongUtterance(beam_width)
-    specs = case_specs(long_utterance)
+    specs = case_specs(long_utterance, beam_width)
 
     failed = []
     generated = []
@@ -528,6 +567,10 @@ def main():
               f"labels {row['labels']:4d}  forced {row['forced']:3d}  "
               f"cycles {row['cycles']:8d}  merged {row['merged']}  aliased hits {row['aliased']}  "
               f"hash[15:0] coincidences {row['narrow']}", flush=True)
+        forced = first_forced_commit(case)
+        if spec.name == "node_pressure" and forced is not None:
+            print(f"{spec.name:16s} first forced commit after frame {forced[1]} "
+                  f"of utterance {forced[0]}")
         for problem in problems:
             print(f"{spec.name:16s} purpose not met: {problem}")
         if problems:
@@ -539,6 +582,13 @@ def main():
         long_case = dict(generated).get("long_utterance")
         if long_case is not None:
             purposes += "\n\n" + textwrap.fill(long_utterance.note(long_case), width=78)
+        pressure_case = dict(generated).get("node_pressure")
+        forced = pressure_case and first_forced_commit(pressure_case)
+        if forced:
+            note = (f"The first forced commit of ``node_pressure`` follows frame {forced[1]} "
+                    f"of utterance {forced[0]}, so its label word carries frame "
+                    f"{forced[1] + 1}.")
+            purposes += "\n\n" + textwrap.fill(note, width=78)
         parameters = "\n".join("   " + line for line in parameter_table(generated).splitlines())
         sizes = "\n".join("   " + line for line in rst_table(rows, COLUMNS).splitlines())
         text = README_TEXT.format(beam=beam_width, purposes=purposes, summary=sizes,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module bsd_slice #(
-  parameter int BEAM_WIDTH = 8
+  parameter int BEAM_WIDTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
