@@ -136,9 +136,9 @@ outstanding (also while the request still waits for ``prd_req_ready``), or
 beyond the fourth beat, is dropped, counted in FILL_DROPS, and its credit is
 still returned. A beat that arrives while the engine holds no credit is a
 protocol error of the engine: it is dropped and counted, and no credit is
-returned for it, since none was used. The four initial credits are pulsed in
-the cycles 67 to 70 after release, counting the first rising ``clk`` edge
-with ``rst_n`` high as cycle 1. Before MBIST starts, every credit has been
+returned for it, since none was used. The four initial credits are sampled
+high at the rising ``clk`` edges 68 to 71 after release, counting the first
+edge at which ``rst_n`` is sampled high as edge 1. Before MBIST starts, every credit has been
 returned to the engine. The engine's credit counter and
 fill pipe must be reset by the same ``rst_n`` as the slice, so a reset in the
 middle of a fill leaves no old beat to land in the next state, and the slot

@@ -21,6 +21,7 @@ module bsd_joint_engine (
   input  logic [21:0]   context_mask,
   input  logic [7:0]    shift,
   input  logic [7:0]    blank_bias,
+  input  logic [15:0]   floor,
   input  logic [7:0]    pressure,
   input  logic [31:0]   random_seed,
   input  logic          ready_rule_on,
@@ -35,11 +36,15 @@ module bsd_joint_engine (
 
   // Entry 0 is the state whose log-probabilities stream, entry 1 the state
   // held ahead of it.
-  logic [47:0]  held_request [2];
-  logic [15:0]  held_header  [2];
-  int           held_beats   [2];
+  logic [47:0]  held_request  [2];
+  logic [15:0]  held_header   [2];
+  int           held_beats    [2];
+  longint       held_complete [2];
   int           held_count;
   int           lp_beat;
+
+  // Edges since the release of rst_n, the first edge with rst_n high is 1
+  longint       edges;
 
   logic [63:0]  random_state;
   int           resets = 0;
@@ -56,10 +61,11 @@ module bsd_joint_engine (
     for (int lane = 0; lane < 16; lane++) begin
       if (beat < 64) begin
         data[16*lane +: 16] = log_prob(seed, header[7:0], request, context_mask,
-                                       16 * beat + lane, int'(shift), int'(blank_bias));
+                                       16 * beat + lane, int'(shift), int'(blank_bias),
+                                       int'(floor));
       end else if (lane == 0) begin
         data[15:0] = log_prob(seed, header[7:0], request, context_mask,
-                              1024, int'(shift), int'(blank_bias));
+                              1024, int'(shift), int'(blank_bias), int'(floor));
       end else begin
         // Lanes 1 to 15 of beat 64 carry noise, since the slice ignores them.
         logic [31:0] noise;
@@ -96,21 +102,26 @@ module bsd_joint_engine (
       st_ready     <= 1'b0;
       st_hold      <= 1'b0;
       held_beats   <= '{0, 0};
+      edges        <= 0;
       random_state <= random_start(random_seed, 32'h4a01 + resets);
       resets       <= resets + 1;
     end else begin
       int           count;
       int           next_beat;
-      logic [47:0]  entry_request [2];
-      logic [15:0]  entry_header  [2];
-      int           entry_beats   [2];
+      logic [47:0]  entry_request  [2];
+      logic [15:0]  entry_header   [2];
+      int           entry_beats    [2];
+      longint       entry_complete [2];
+      longint       edge_number;
 
-      state         = random_state;
-      count         = held_count;
-      next_beat     = lp_beat;
-      entry_request = held_request;
-      entry_header  = held_header;
-      entry_beats   = held_beats;
+      state          = random_state;
+      count          = held_count;
+      next_beat      = lp_beat;
+      entry_request  = held_request;
+      entry_header   = held_header;
+      entry_beats    = held_beats;
+      entry_complete = held_complete;
+      edge_number    = edges + 1;
 
       // Hold rule on the state link
       if (st_hold) begin
@@ -122,10 +133,12 @@ module bsd_joint_engine (
         end
       end
 
-      // Log-probability readiness
-      if (ready_rule_on && count > 0 && entry_beats[0] == 4 && !lp_ready) begin
-        bench_fail($sformatf("jnt_lp_ready low while beat %0d of state hdr %h is owed",
-                             next_beat, entry_header[0]));
+      // Log-probability readiness, from the second edge after the edge that
+      // accepted the fourth state beat until the last beat owed is accepted
+      if (ready_rule_on && count > 0 && entry_beats[0] == 4 &&
+          edge_number - entry_complete[0] >= 2 && !lp_ready) begin
+        bench_fail($sformatf("jnt_lp_ready low while beat %0d of state hdr %h is owed, %0d edges after its fourth state beat",
+                             next_beat, entry_header[0], edge_number - entry_complete[0]));
       end
 
       // State beat accepted
@@ -159,18 +172,22 @@ module bsd_joint_engine (
           end
         end
         entry_beats[count-1] = entry_beats[count-1] + 1;
+        if (entry_beats[count-1] == 4) begin
+          entry_complete[count-1] = edge_number;
+        end
       end
 
       // Log-probability beat accepted
       if (lp_valid && lp_ready) begin
         next_beat = next_beat + 1;
         if (next_beat == 65) begin
-          next_beat        = 0;
-          entry_request[0] = entry_request[1];
-          entry_header[0]  = entry_header[1];
-          entry_beats[0]   = entry_beats[1];
-          entry_beats[1]   = 0;
-          count            = count - 1;
+          next_beat         = 0;
+          entry_request[0]  = entry_request[1];
+          entry_header[0]   = entry_header[1];
+          entry_beats[0]    = entry_beats[1];
+          entry_complete[0] = entry_complete[1];
+          entry_beats[1]    = 0;
+          count             = count - 1;
         end
       end
 
@@ -191,12 +208,14 @@ module bsd_joint_engine (
       st_data_last <= st_data;
       st_hdr_last  <= st_hdr;
 
-      held_count   <= count;
-      lp_beat      <= next_beat;
-      held_request <= entry_request;
-      held_header  <= entry_header;
-      held_beats   <= entry_beats;
-      random_state <= state;
+      held_count    <= count;
+      lp_beat       <= next_beat;
+      held_request  <= entry_request;
+      held_header   <= entry_header;
+      held_beats    <= entry_beats;
+      held_complete <= entry_complete;
+      edges         <= edge_number;
+      random_state  <= state;
     end
   end
 

@@ -45,6 +45,9 @@ module bsd_predict_engine (
   // Credits after reset come back as one run of four pulses
   int              opening_credits;
 
+  // Edges since the release of rst_n, the first edge with rst_n high is 1
+  longint          edges;
+
   logic            req_hold;
   logic [47:0]     req_data_last;
   logic            last_beat_sent;
@@ -68,6 +71,7 @@ module bsd_predict_engine (
     int          credit_count;
     int          delay;
     int          span;
+    longint      edge_number;
 
     if (!rst_n) begin
       queue_count     <= 0;
@@ -79,6 +83,7 @@ module bsd_predict_engine (
       last_beat_sent  <= 1'b0;
       credits         <= 0;
       opening_credits <= 0;
+      edges           <= 0;
       stray_done      <= 1'b0;
       random_state    <= random_start(random_seed, 32'h7c02 + resets);
       resets          <= resets + 1;
@@ -87,6 +92,7 @@ module bsd_predict_engine (
       count        = queue_count;
       beat         = fill_beat_index;
       credit_count = credits;
+      edge_number  = edges + 1;
 
       // Hold rule on the request link
       if (req_hold) begin
@@ -111,6 +117,14 @@ module bsd_predict_engine (
       if (fill_credit && opening_credits < 4) begin
         opening_credits <= opening_credits + 1;
       end
+
+      // The opening pulses are driven in cycles 67 to 70, which begin at
+      // edges 67 to 70, so they are sampled at edges 68 to 71.
+      if (edge_number <= 71 && fill_credit != (edge_number >= 68)) begin
+        bench_fail($sformatf("prd_fill_credit is %b at edge %0d after the release of rst_n, the opening credits are sampled at edges 68 to 71",
+                             fill_credit, edge_number));
+      end
+      edges <= edge_number;
 
       // Request accepted, which the slice may raise only once its fill is in
       if (req_valid && req_ready) begin

@@ -162,6 +162,7 @@ module bsd_slice_tb;
   logic [21:0] engine_context_mask  = '0;
   logic [7:0]  engine_shift         = 8'd15;
   logic [7:0]  engine_blank_bias    = '0;
+  logic [15:0] engine_floor         = '0;
   logic [7:0]  engine_pressure      = '0;
   logic [31:0] engine_random_seed   = 32'd1;
   logic        ready_rule_on        = 1'b0;
@@ -187,6 +188,7 @@ module bsd_slice_tb;
     .context_mask  (engine_context_mask),
     .shift         (engine_shift),
     .blank_bias    (engine_blank_bias),
+    .floor         (engine_floor),
     .pressure      (engine_pressure),
     .random_seed   (engine_random_seed),
     .ready_rule_on (ready_rule_on),
@@ -405,6 +407,8 @@ module bsd_slice_tb;
   logic        beat64_valid;
   longint      beat64_cycle;
   int          worst_overhead;
+  int          first_overhead;
+  int          later_overhead;
   int          worst_turnaround;
   int          steps_measured;
   int          turnarounds_measured;
@@ -419,6 +423,11 @@ module bsd_slice_tb;
     if (previous_end_valid) begin
       length   = int'(step_end_cycle - previous_end_cycle);
       overhead = length - 65 * step_hypotheses;
+      if (steps_measured == 0) begin
+        first_overhead = overhead;
+      end else if (overhead > later_overhead) begin
+        later_overhead = overhead;
+      end
       steps_measured = steps_measured + 1;
       if (overhead > worst_overhead) begin
         worst_overhead = overhead;
@@ -434,6 +443,8 @@ module bsd_slice_tb;
     previous_end_valid   = 1'b0;
     beat64_valid         = 1'b0;
     worst_overhead       = -1000;
+    first_overhead       = -1000;
+    later_overhead       = -1000;
     worst_turnaround     = -1000;
     steps_measured       = 0;
     turnarounds_measured = 0;
@@ -929,6 +940,7 @@ module bsd_slice_tb;
   int       lp_beats_before;
   int       fill_beats_before;
   realtime  start_time;
+  longint   start_cycle;
   longint   utterance_budget;
 
   task automatic configure(input int u);
@@ -936,6 +948,7 @@ module bsd_slice_tb;
     word                = params[5 + 4*u];
     engine_seed         = params[3 + 4*u];
     engine_context_mask = params[4 + 4*u][21:0];
+    engine_floor        = 16'(32 * int'(params[4 + 4*u][31:22]));
     engine_shift        = word[15:8];
     engine_blank_bias   = word[7:0];
     engine_pressure     = word[31:24];
@@ -991,7 +1004,8 @@ module bsd_slice_tb;
   task automatic send_start();
     mark_start();
     apb_write(REG_CTRL, 32'h1, 4'h1);
-    start_time = $realtime;
+    start_time  = $realtime;
+    start_cycle = longint'(cycle);
   endtask
 
   function automatic logic utterance_active();
@@ -1267,6 +1281,11 @@ module bsd_slice_tb;
         apb_write(REG_FRAMES, frames_of(u));
         measure_on = 1'b1;
         send_start();
+
+        // The first step is counted from the clk edge at or before the APB
+        // edge that completes the start write.
+        previous_end_valid = 1'b1;
+        previous_end_cycle = start_cycle;
         $display("FIGURE workload_start_ns %0d", longint'(start_time));
         await_closing(u);
         $display("FIGURE workload_end_ns %0d", longint'(closing_time));
@@ -1275,6 +1294,8 @@ module bsd_slice_tb;
         check_closed(u);
         commit_cache_model(u);
         $display("steps measured %0d, turnarounds measured %0d", steps_measured, turnarounds_measured);
+        $display("step overhead %0d cycles on the first step, from the start write, and at most %0d on the others",
+                 first_overhead, later_overhead);
         $display("FIGURE step_overhead_cycles %0d", worst_overhead);
         $display("FIGURE turnaround_cycles %0d", worst_turnaround);
         if (measured_misses != 0) begin
@@ -1484,38 +1505,94 @@ module bsd_slice_tb;
     end
   endtask
 
-  // Waits for MBIST to end and checks its result on both interfaces. An
-  // utterance abandoned by MBIST never sends its closing beat, so BUSY is
-  // only checked when MBIST ran from idle.
-  task automatic await_mbist(input logic from_idle);
+  // Polls MBIST_STATUS until the run has ended, so the time returned is at
+  // most one poll late.
+  task automatic await_mbist_done(output realtime done_time);
     logic [11:0] status;
-    logic [31:0] register;
     int          polls;
     polls = 0;
     do begin
-      apb_idle(400);
+      apb_idle(40);
       tap_mbist_status(status);
       polls = polls + 1;
-      if (polls > 40) begin
+      if (polls > 400) begin
         bench_fail($sformatf("MBIST not done, MBIST_STATUS %h", status));
       end
-    end while (!status[10]);
+    end while (!status[10] || status[11]);
+    done_time = $realtime;
     if (status != MBIST_STATUS_DONE) begin
       bench_fail($sformatf("MBIST_STATUS %h after the run, expected done with no fail", status));
     end
+  endtask
+
+  // Checks the result of a finished run on the APB side.
+  task automatic check_mbist_result(input logic [31:0] status_expected, input string context_name);
+    logic [31:0] register;
     apb_idle(COPY_AGE);
     apb_read(REG_MBIST, register);
     if ((register & MBIST_FIELDS) != MBIST_DONE) begin
-      bench_fail($sformatf("MBIST register %h after the run, expected done with no fail", register));
+      bench_fail($sformatf("MBIST register %h %s, expected done with no fail", register, context_name));
     end
-    apb_expect(REG_STATUS, from_idle ? STATUS_LOCKED | STATUS_BUSY : STATUS_LOCKED, STATUS_LOCKED,
-               "STATUS after MBIST");
+    apb_expect(REG_STATUS, STATUS_FIELDS, status_expected, {"STATUS ", context_name});
   endtask
 
-  // After MBIST nothing moves until rst_n, even when asked.
-  task automatic check_refused();
-    logic [11:0] status;
+  // Sends MBIST_RUN and returns when Update-DR has passed.
+  task automatic tap_mbist_run(output realtime update_time);
     logic [63:0] unused;
+    tap_instruction(IR_MBIST_RUN);
+    tap_data(1, 64'h1, unused);
+    update_time = $realtime;
+  endtask
+
+  // Waits until MBIST_STATUS shows a run in progress.
+  task automatic await_mbist_running(input string context_name);
+    logic [11:0] status;
+    for (int poll = 0; poll < 4; poll++) begin
+      tap_mbist_status(status);
+      if (status[11]) begin
+        return;
+      end
+    end
+    bench_fail($sformatf("MBIST_STATUS %h, no run started %s", status, context_name));
+  endtask
+
+  // MBIST_RUN while LOCKED starts a new run, which locks the slice again and
+  // returns the run's length.
+  task automatic mbist_rerun(input logic [31:0] status_locked, output realtime length);
+    realtime update_time;
+    realtime done_time;
+    tap_mbist_run(update_time);
+    await_mbist_running("after MBIST_RUN while LOCKED");
+    await_mbist_done(done_time);
+    length = done_time - update_time;
+    check_mbist_result(status_locked, "after a run started while LOCKED");
+    $display("MBIST run started while LOCKED took %0t", length);
+  endtask
+
+  // MBIST_RUN while running is ignored: a run with a second request in its
+  // middle ends as if there were none, not one run length after the request.
+  task automatic mbist_run_twice(input logic [31:0] status_locked, input realtime length);
+    realtime first_time;
+    realtime second_time;
+    realtime done_time;
+    tap_mbist_run(first_time);
+    await_mbist_running("before a second MBIST_RUN");
+    while ($realtime < first_time + length / 2.0) begin
+      @(posedge apb_pclk);
+    end
+    tap_mbist_run(second_time);
+    await_mbist_done(done_time);
+    if (done_time - first_time > length * 1.25 || done_time - first_time < length * 0.75) begin
+      bench_fail($sformatf("MBIST_RUN while running: done %0t after the first request and %0t after the second, a run takes %0t",
+                           done_time - first_time, done_time - second_time, length));
+    end
+    check_mbist_result(status_locked, "after MBIST_RUN while running");
+  endtask
+
+  // After MBIST nothing moves until rst_n, even when asked, and a new MBIST
+  // run may start.
+  task automatic check_locked(input logic [31:0] status_locked, input logic run_twice);
+    realtime length;
     traffic_refused = 1'b1;
     if (jnt_lp_ready) begin
       bench_fail("jnt_lp_ready high after MBIST");
@@ -1524,13 +1601,10 @@ module bsd_slice_tb;
     apb_write(REG_FRAMES, frames_of(0));
     apb_write(REG_CTRL, 32'h1, 4'h1);
     apb_idle(300);
-    apb_expect(REG_STATUS, STATUS_LOCKED, STATUS_LOCKED, "STATUS after a start while LOCKED");
-    tap_instruction(IR_MBIST_RUN);
-    tap_data(1, 64'h1, unused);
-    apb_idle(200);
-    tap_mbist_status(status);
-    if (status != MBIST_STATUS_DONE) begin
-      bench_fail($sformatf("MBIST_STATUS %h after MBIST_RUN while LOCKED", status));
+    apb_expect(REG_STATUS, STATUS_FIELDS, status_locked, "STATUS after a start while LOCKED");
+    mbist_rerun(status_locked, length);
+    if (run_twice) begin
+      mbist_run_twice(status_locked, length);
     end
     if (states_seen != states_before || labels_seen != labels_before) begin
       bench_fail("traffic after MBIST");
@@ -1554,6 +1628,8 @@ module bsd_slice_tb;
     int          position;
     tap_state_t  parking [4];
     logic [63:0] unused;
+    realtime     update_time;
+    realtime     done_time;
 
     if (flags_of(0)[1]) begin
       bench_fail("utterance 0 of mbist is aborted");
@@ -1585,10 +1661,10 @@ module bsd_slice_tb;
     // MBIST from idle
     ready_rule_on = 1'b0;
     tap_reset();
-    tap_instruction(IR_MBIST_RUN);
-    tap_data(1, 64'h1, unused);
-    await_mbist(1'b1);
-    check_refused();
+    tap_mbist_run(update_time);
+    await_mbist_done(done_time);
+    check_mbist_result(STATUS_LOCKED | STATUS_DONE, "after MBIST from idle");
+    check_locked(STATUS_LOCKED | STATUS_DONE, 1'b1);
     core_reset(core_reset_cycles());
     ready_rule_on = 1'b1;
     check_mbist_idle("after rst_n following MBIST");
@@ -1610,14 +1686,17 @@ module bsd_slice_tb;
     tap_mbist_update();
     $display("MBIST requested after %0d of %0d states", state_pointer - utterance_state_start[0],
              state_limit - utterance_state_start[0]);
-    await_mbist(1'b0);
+    await_mbist_done(done_time);
     if (state_partial) begin
       bench_fail("a state was cut off by MBIST");
     end
     if (fill_pending) begin
       bench_fail("a fill was left outstanding by MBIST");
     end
-    check_refused();
+
+    // The abandoned utterance is neither busy nor done.
+    check_mbist_result(STATUS_LOCKED, "after MBIST in the middle of an utterance");
+    check_locked(STATUS_LOCKED, 1'b0);
     core_reset(core_reset_cycles());
     ready_rule_on = 1'b1;
     replay_first();

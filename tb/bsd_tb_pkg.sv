@@ -68,7 +68,8 @@ package bsd_tb_pkg;
                                            input logic [21:0] context_mask,
                                            input int          label,
                                            input int          shift,
-                                           input int          blank_bias);
+                                           input int          blank_bias,
+                                           input int          floor);
     logic [31:0] key;
     logic [31:0] value;
     logic [31:0] magnitude;
@@ -77,6 +78,10 @@ package bsd_tb_pkg;
     value     = mix32(mix32(seed ^ {24'h0, frame}) ^ mix32(key) ^ mix32(label | 32'h80000000));
     amount    = (label == 1024) ? 32 - shift + blank_bias : 32 - shift;
     magnitude = (amount >= 32) ? 32'h0 : value >> amount;
+    magnitude = magnitude + 32'(floor);
+    if (magnitude > 32'd32767) begin
+      magnitude = 32'd32767;
+    end
     return 16'(-magnitude);
   endfunction
 
