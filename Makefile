@@ -55,14 +55,15 @@ ci-signoff:
 
 -include flow/flow.mk
 
-early:
+early: place_gp
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Whole runs
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff model-test place_gp check-floorplan early
+# The sign-off checks on the sources and the flow run side by side (make -j).
+ci: ci-signoff model-test check-floorplan early
 
 signoff: views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/bsd_slice
