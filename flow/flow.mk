@@ -26,7 +26,9 @@ ORFS_ARGS = DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
             VERILOG_FILES="$(FLOW_RTL)" \
             SDC_FILE=$(FLOW_SDC)
 
-ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+# ORFS's do- targets have no prerequisites among themselves, so they must run
+# one after another even when the top make runs with -j.
+ORFS = cd $(FLOW_WORK) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 # Paths relative to the checkout, so that a checkout laid in another folder
 # hashes alike.
