@@ -91,5 +91,8 @@ covers it. Bench runs are named by their ``+test`` value.
 ============
 
 A forced commit with long unsent paths (finding 18) still delays the second
-hypothesis of that frame by the length of the walk, which can exceed the
-40-cycle step overhead in that frame. The turnaround itself is not affected.
+hypothesis of that frame by the length of the walk, about the total path
+length of the dropped hypotheses. In the frame controller's unit case with
+481 nodes in use this is several hundred cycles, far past the 40-cycle step
+overhead in that frame. The turnaround is not affected, and the sustained
+workload, which never forces a commit, measures 18 cycles of overhead.

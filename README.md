@@ -20,7 +20,7 @@ the latest measured figure, with the commit and run that produced it.
 | Core clock | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | worst setup slack +17.1 ps, TNS 0 after placement and repair, ideal clocks, placement wires | 9fb239b, run place-b6 | open: no tree, route or sign-off timing yet |
 | Hold at FF, 8 ps uncertainty | no violation | +0.03 ps after placement repair, ideal clocks | 9fb239b, place-b6 | open: not judged by sign-off |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met at placement (APB worst +1,811 ps) | 9fb239b, place-b6 | open, as above |
-| Modes and constraints | func, shift, capture, mbist SDCs, port budgets 427/480/587/2,500/8,000 ps | `signoff --early` lock, sdc, constrained, exceptions passed on a synthesized netlist; placement taps passed | 3265cb3, 9fb239b; early | open: whole-run timing not run |
+| Modes and constraints | func, shift, capture, mbist SDCs, port budgets 427/480/587/2,500/8,000 ps | `signoff --early` on the placed database: sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, taps 2 of 2 | database of 9fb239b, early run at b125506 | open: whole-run timing not run |
 | Step overhead | at most 40 cycles | 18 cycles (`bench_step_overhead_cycles`) | 03bf87f, `signoff --only bench` | met in simulation |
 | Turnaround | at most 10 cycles | 10 cycles (`bench_turnaround_cycles`) | 03bf87f, `signoff --only bench` | met in simulation |
 | Testbench | self-checking, 12 runs | 12 of 12 pass, 17 of 17 items | 03bf87f, `signoff --only bench` | closed on RTL |
@@ -68,3 +68,25 @@ and `rumur` (Debian package) for `make model`.
 | `make signoff` | every stage and the whole sign-off run |
 
 `build/` holds every result and is not committed.
+
+## Status
+
+The RTL, the testbench, the reference model, the Murphi models, the
+constraints and the flow through placement are in place, at `BEAM_WIDTH` 6.
+The RTL is not frozen, so the outline above is the current one, not the
+frozen one. Open items, each with its figure:
+
+- The mutant bar (23 of 30 caught) stands in `signoff/pending`; its survivors
+  need directed bench cases.
+- Clock tree, scan stitching in the flow, routing, GDS, the whole sign-off
+  run, IR drop, DRC and LVS have not been run. Coverage joins CI at RTL
+  freeze.
+- A forced commit with long unsent paths delays the second hypothesis of
+  that frame by the length of its trie walk (design review, section 2).
+- Scan shift and MBIST on the final netlist wait for the final netlist.
+  `scripts/scan_shift_sim.py` and `scripts/reset_x_sim.py` were run only on
+  trial netlists.
+
+The project's own checks (`scripts/check_floorplan.tcl`,
+`scripts/strip_macro_power.py`, `scripts/scan_shift_sim.py`,
+`scripts/vt_share.py`) each have a self test or a recorded failing input.
