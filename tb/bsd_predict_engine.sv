@@ -21,6 +21,7 @@ module bsd_predict_engine (
   input  int            delay_max,
   input  logic [31:0]   random_seed,
   input  logic          stray_request,
+  input  logic          request_hold,
   output logic          stray_done,
   output int            credits,
   output logic          fill_pending
@@ -167,7 +168,7 @@ module bsd_predict_engine (
         stray_done   <= 1'b1;
       end
 
-      req_ready       <= (count < QUEUE) && !draw(pressure, state);
+      req_ready       <= (count < QUEUE) && !draw(pressure, state) && !request_hold;
       req_hold        <= req_valid && !req_ready;
       req_data_last   <= req_data;
 

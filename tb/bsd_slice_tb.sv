@@ -169,6 +169,7 @@ module bsd_slice_tb;
   int          fill_delay_min       = 4;
   int          fill_delay_max       = 12;
   logic        stray_request        = 1'b0;
+  logic        request_hold         = 1'b0;
   logic        stray_done;
   int          engine_credits;
   logic        state_partial;
@@ -209,6 +210,7 @@ module bsd_slice_tb;
     .delay_max     (fill_delay_max),
     .random_seed   (engine_random_seed),
     .stray_request (stray_request),
+    .request_hold  (request_hold),
     .stray_done    (stray_done),
     .credits       (engine_credits),
     .fill_pending  (fill_pending)
@@ -1612,6 +1614,60 @@ module bsd_slice_tb;
     traffic_refused = 1'b0;
   endtask
 
+  // MBIST_RUN while a miss request waits for prd_req_ready. The request is
+  // outstanding, so the run must not begin before the engine takes it,
+  // however long that is held off.
+  task automatic mbist_during_request();
+    logic [11:0] status;
+    realtime     done_time;
+    int          guard;
+
+    tap_reset();
+    tap_arm_mbist_run();
+    rewind(0);
+    apb_write(REG_FRAMES, frames_of(0));
+    send_start();
+    confirm_start();
+
+    // Next miss after the first state
+    request_hold = 1'b1;
+    @(posedge clk);
+    guard = 0;
+    while (!(prd_req_valid && !prd_req_ready)) begin
+      @(posedge clk);
+      guard = guard + 1;
+      if (guard > 20000) begin
+        bench_fail("no miss request after a reset cleared the cache");
+      end
+    end
+    ready_rule_on = 1'b0;
+    tap_mbist_update();
+
+    // Held for longer than a whole run
+    apb_idle(8000);
+    if (!prd_req_valid) begin
+      bench_fail("prd_req_valid dropped before prd_req_ready");
+    end
+    tap_mbist_status(status);
+    if (status[10]) begin
+      bench_fail($sformatf("MBIST_STATUS %h, MBIST ran while a miss request waited for prd_req_ready", status));
+    end
+
+    request_hold = 1'b0;
+    await_mbist_done(done_time);
+    if (state_partial) begin
+      bench_fail("a state was cut off by MBIST");
+    end
+    if (fill_pending) begin
+      bench_fail("a fill was left outstanding by MBIST");
+    end
+    if (engine_credits != 4) begin
+      bench_fail($sformatf("prediction engine holds %0d credits after MBIST, expected 4", engine_credits));
+    end
+    check_mbist_result(STATUS_LOCKED, "after MBIST with a miss request held");
+    check_locked(STATUS_LOCKED, 1'b0);
+  endtask
+
   task automatic replay_first();
     rewind(0);
     cache_clear();
@@ -1697,6 +1753,8 @@ module bsd_slice_tb;
     // The abandoned utterance is neither busy nor done.
     check_mbist_result(STATUS_LOCKED, "after MBIST in the middle of an utterance");
     check_locked(STATUS_LOCKED, 1'b0);
+    core_reset(core_reset_cycles());
+    mbist_during_request();
     core_reset(core_reset_cycles());
     ready_rule_on = 1'b1;
     replay_first();
