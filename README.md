@@ -24,7 +24,7 @@ the latest measured figure, with the commit and run that produced it.
 | Step overhead | at most 40 cycles | 18 cycles (`bench_step_overhead_cycles`) | 03bf87f, `signoff --only bench` | met in simulation |
 | Turnaround | at most 10 cycles | 10 cycles (`bench_turnaround_cycles`) | 03bf87f, `signoff --only bench` | met in simulation |
 | Testbench | self-checking, 12 runs | 12 of 12 pass, 17 of 17 items | 03bf87f, `signoff --only bench` | closed on RTL |
-| Mutants | 26 of 30 overall, 14 of 20 control | 23 of 30 overall (fail), control bar passed | 03bf87f, `signoff --only mutants` | open, pending |
+| Mutants | 26 of 30 overall, 14 of 20 control | 24 of 30 overall (fail), control bar passed | 8bc66f6 tree, `signoff --only mutants` | open, pending |
 | Size | about 49,000 instances planned, ceiling 98,000 | 63,952 synthesized cells at `BEAM_WIDTH` 6 (71,843 at 8, 92,351 at 12) | 9fb239b, beam-width record | width 6 chosen as nearest |
 | Outline | 1.3:1, 47% utilization | core 154.3 x 200.6 um, 1.2999, 46.99% | 9fb239b, place-b6, `check-floorplan` | met at placement; frozen at RTL freeze (not declared) |
 | Pin edges, macro placement, M2 to M7, a third of M7 free | as planned | 85 of 85 floorplan checks pass; bands hold 33.5% of M7 tracks | 9fb239b, place-b6 | met at placement |
@@ -76,7 +76,7 @@ constraints and the flow through placement are in place, at `BEAM_WIDTH` 6.
 The RTL is not frozen, so the outline above is the current one, not the
 frozen one. Open items, each with its figure:
 
-- The mutant bar (23 of 30 caught) stands in `signoff/pending`; its survivors
+- The mutant bar (24 of 30 caught) stands in `signoff/pending`; its survivors
   need directed bench cases.
 - Clock tree, scan stitching in the flow, routing, GDS, the whole sign-off
   run, IR drop, DRC and LVS have not been run. Coverage joins CI at RTL
