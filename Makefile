@@ -46,7 +46,7 @@ views:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-ci-signoff:
+ci-signoff: views
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 # ----------------------------------------------------------------------------
@@ -55,7 +55,7 @@ ci-signoff:
 
 -include flow/flow.mk
 
-early: place_gp
+early: place_gp views
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
