@@ -21,9 +21,9 @@ the latest measured figure, with the commit and run that produced it.
 | Hold at FF, 8 ps uncertainty | no violation | +0.03 ps after placement repair, ideal clocks | 9fb239b, place-b6 | open: not judged by sign-off |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met at placement (APB worst +1,811 ps) | 9fb239b, place-b6 | open, as above |
 | Modes and constraints | func, shift, capture, mbist SDCs, port budgets 427/480/587/2,500/8,000 ps | `signoff --early` on the placed database: sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, taps 2 of 2 | database of 9fb239b, early run at b125506 | open: whole-run timing not run |
-| Step overhead | at most 40 cycles | 18 cycles (`bench_step_overhead_cycles`) | 03bf87f, `signoff --only bench` | met in simulation |
-| Turnaround | at most 10 cycles | 10 cycles (`bench_turnaround_cycles`) | 03bf87f, `signoff --only bench` | met in simulation |
-| Testbench | self-checking, 12 runs | 12 of 12 pass, 17 of 17 items | 03bf87f, `signoff --only bench` | closed on RTL |
+| Step overhead | at most 40 cycles | 18 cycles (`bench_step_overhead_cycles`) | 8bc66f6, `signoff --only bench` | met in simulation |
+| Turnaround | at most 10 cycles | 10 cycles (`bench_turnaround_cycles`) | 8bc66f6, `signoff --only bench` | met in simulation |
+| Testbench | self-checking, 12 runs | 12 of 12 pass, 17 of 17 items | 8bc66f6, `signoff --only bench` | closed on RTL |
 | Mutants | 26 of 30 overall, 14 of 20 control | 24 of 30 overall (fail), control bar passed | 8bc66f6 tree, `signoff --only mutants` | open, pending |
 | Size | about 49,000 instances planned, ceiling 98,000 | 63,952 synthesized cells at `BEAM_WIDTH` 6 (71,843 at 8, 92,351 at 12) | 9fb239b, beam-width record | width 6 chosen as nearest |
 | Outline | 1.3:1, 47% utilization | core 154.3 x 200.6 um, 1.2999, 46.99% | 9fb239b, place-b6, `check-floorplan` | met at placement; frozen at RTL freeze (not declared) |
