@@ -25,13 +25,13 @@ the latest measured figure, with the commit and run that produced it.
 | Turnaround | at most 10 cycles | 10 cycles (`bench_turnaround_cycles`) | 8bc66f6, `signoff --only bench` | met in simulation |
 | Testbench | self-checking, 12 runs | 12 of 12 pass, 17 of 17 items | 8bc66f6, `signoff --only bench` | closed on RTL |
 | Mutants | 26 of 30 overall, 14 of 20 control | 24 of 30 overall (fail), control bar passed | 8bc66f6 tree, `signoff --only mutants` | open, pending |
-| Size | about 49,000 instances planned, ceiling 98,000 | 63,952 synthesized cells at `BEAM_WIDTH` 6 (71,843 at 8, 92,351 at 12) | 9fb239b, beam-width record | width 6 chosen as nearest |
+| Size | about 49,000 instances planned, ceiling 98,000 | 63,952 synthesized cells at `BEAM_WIDTH` 6 (71,843 at 8, 92,351 at 12) | 5019047, beam-width record | width 6 chosen as nearest |
 | Outline | 1.3:1, 47% utilization | core 154.3 x 200.6 um, 1.2999, 46.99% | 9fb239b, place-b6, `check-floorplan` | met at placement; frozen at RTL freeze (not declared) |
 | Pin edges, macro placement, M2 to M7, a third of M7 free | as planned | 85 of 85 floorplan checks pass; bands hold 33.5% of M7 tracks | 9fb239b, place-b6 | met at placement |
 | SLVT share | at most 28% of instances | 6.9% of 72,081 | 9fb239b, place-b6, `vt_share.py` | met at placement |
 | Static IR drop | 2.4% per rail at workload power | not run | | open |
 | Scan | 32 chains within 4 flops, lockups, placement order | stitching script written, not in the flow; flops swapped | 9fb239b | open |
-| MBIST | March C- on all ten macros, TAP and APB | passes in the RTL bench (`mbist` run); netlist simulation not run | 03bf87f | open on netlist |
+| MBIST | March C- on all ten macros, TAP and APB | passes in the RTL bench (`mbist` run); netlist simulation not run | 8bc66f6 | open on netlist |
 | Routing, DRC, LVS, GDS, hand-off views | clean | not run | | open |
 
 ## Layout of the repository
