@@ -61,7 +61,7 @@ and `rumur` (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test: `signoff run --only lock,design,bench,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls, about 16 minutes here): `signoff run --only lock,design,bench,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan and placement with repair at both corners |
