@@ -5,17 +5,17 @@
 SHELL       := /bin/bash
 BUILD       := build
 CONFIG      := signoff/bsd_slice.toml
-BEAM_WIDTH  ?= 8
+BEAM_WIDTH  ?= 6
 CORES       ?= 8
 
 .PHONY: all help views lint model cases model-test bench ci-signoff early check-floorplan \
-        ci signoff clean
+        ci signoff bump-sources clean
 
 all: place
 
 help:
 	@echo "targets: lint model cases model-test bench synth floorplan place_gp place"
-	@echo "         check-floorplan early ci signoff"
+	@echo "         cts grt route final check-floorplan early bump-sources checks ci signoff"
 
 # ----------------------------------------------------------------------------
 # RTL and reference model
@@ -54,6 +54,7 @@ ci-signoff: views
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include mk/checks.mk
 
 early: place_gp views
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
@@ -65,8 +66,23 @@ early: place_gp views
 # The sign-off checks on the sources and the flow run side by side (make -j).
 ci: ci-signoff model-test check-floorplan early
 
-signoff: views
-	signoff run $(CONFIG) --out $(BUILD)/signoff/bsd_slice
+# The whole sign-off, then the project's own checks on the final netlist and
+# layout, which run whatever the command's verdict was.
+signoff: final views
+	@status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/bsd_slice || status=1; \
+	$(MAKE) --no-print-directory checks FINAL_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# Bump array offset and the supply feed points that sign-off reads. The
+# output is committed, so this runs only when the power grid changes.
+bump-sources: place
+	@mkdir -p $(BUILD)/bumps
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_ODB=$(FLOW_RESULTS)/3_place.odb \
+	BUMP_WORK=$(BUILD)/bumps/work BUMP_OUT=signoff/bsd_slice_power.toml \
+	BUMP_REPORT=$(BUILD)/bumps/offsets.txt \
+	    openroad -no_init -threads 4 -exit scripts/bump_sources.tcl > $(BUILD)/bumps/bump_sources.log
+	@grep FLW-0954 $(BUILD)/bumps/bump_sources.log
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

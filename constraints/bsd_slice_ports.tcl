@@ -89,15 +89,20 @@ budget_ports $tap_edge $tap_budget \
 # Scan
 # ============================================================================
 
-# Chains start and end in either scan domain, so every scan port is budgeted
-# against both clocks.
+# Chains 0 to 30 hold the clk flops and chain 31 the apb_pclk flops, a split
+# that the flow's stitching keeps, so each scan port has its chain's clock.
+set core_scan_ports {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 budget_ports $core_edge $scan_core_budget \
-    {scan_in[*] scan_en scan_mode} \
-    {scan_out[*]}
-budget_ports $apb_edge $scan_apb_budget \
-    {scan_in[*] scan_en scan_mode} \
-    {scan_out[*]} \
-    -add_delay
+    [lsearch -all -inline $core_scan_ports scan_in*] \
+    [lsearch -all -inline $core_scan_ports scan_out*]
+budget_ports $apb_edge $scan_apb_budget {scan_in[31]} {scan_out[31]}
+
+# The test controls are quasi-static and set up from either clock.
+budget_ports $core_edge $scan_core_budget {scan_en scan_mode} {}
+budget_ports $apb_edge $scan_apb_budget {scan_en scan_mode} {} -add_delay
 
 # ============================================================================
 # Resets

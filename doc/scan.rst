@@ -51,10 +51,14 @@ two reset synchronizers are not scanned.
 ------------------------------
 
 The chains are shared between the two domains so that each chain holds flops
-of one domain only, provided that some share keeps all lengths within the
-balance. Otherwise the flops are dealt out in domain order, ``clk`` first,
-into chains of near-equal length, and each chain that spans both domains
-takes a lockup latch where the domain changes.
+of one domain only. With 7,640 ``clk`` flops and 249 ``apb_pclk`` flops at
+``BEAM_WIDTH`` 6, chains 0 to 30 hold the ``clk`` flops (246 or 247 each)
+and chain 31 holds the ``apb_pclk`` flops (249). The scan ports of each chain
+are constrained against its own clock, so the flow stops when a change of the
+design would give another split. Should the domains ever have to share a
+chain, the flops are dealt out in domain order, ``clk`` first, and the chain
+takes a lockup latch where the domain changes, and the port constraints must
+then follow.
 
 The lockup latch is clocked from the clock net of the flop that launches into
 it. It opens on the falling edge and holds through the high phase, so the

@@ -101,16 +101,13 @@ export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
-# ============================================================================
-# Clock tree
-# ============================================================================
-
-# Port budgets follow the built tree. The tree step skips its own repair,
-# which belongs in POST_CTS_TCL after FLOW_SDC_FILE is read again.
-export SKIP_CTS_REPAIR_TIMING = 1
+# Scan chains are stitched once global placement has set every flop's
+# place, and the chain definition is written beside the database.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ============================================================================
-# Routing
+# Clock tree, routing and finishing
 # ============================================================================
 
-export OR_SEED                = 1
+# Kept apart, so that a change there reruns only the stages after placement
+include $(FLOW_SCRIPTS)/config_backend.mk

@@ -68,7 +68,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place_gp place check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place_gp place cts grt route final check-floorplan check-floorplan-selftest
 
 synth:
 	@test -n "$(FLOW_RTL)" || { echo "synth: no RTL under rtl/"; exit 1; }
@@ -83,7 +83,7 @@ floorplan: synth
 	  $(ORFS) do-floorplan)
 
 place_gp: floorplan
-	$(call flow_stage,place_gp,floorplan,,3_3_place_gp.odb, \
+	$(call flow_stage,place_gp,floorplan,flow/scan_stitch.tcl,3_3_place_gp.odb, \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # The repaired database replaces ORFS's copy of the detailed placement, so
@@ -92,6 +92,22 @@ place: place_gp
 	$(call flow_stage,place,place_gp,,3_place.odb, \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing && \
 	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,place,flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl,4_cts.odb, \
+	  $(ORFS) do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call flow_stage,grt,cts,flow/config_backend.mk,5_1_grt.odb, \
+	  $(ORFS) do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,grt,flow/config_backend.mk flow/decap.tcl,5_route.odb, \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow_stage,final,route,flow/config_backend.mk,6_final.gds, \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # ============================================================================
 # Floorplan check

@@ -18,19 +18,21 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 
-# Rails and straps up to M6 as the platform has them
+# Rails, and M5 and M6 straps at twice the platform's density. At its 5.4 um
+# pitch the drop at the east macros was 5.4%, at 2.7 um 3.0%.
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {5.4}  -offset {0.300}
-add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4}  -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {2.7}  -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {2.7}  -offset {0.513}
 
 # M7 joins M6 to the mesh. Its straps are cut out of the bus bands by the
 # M7 obstructions that blockages.tcl leaves there.
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.32}  -pitch {10.8} -offset {2.0}
 
-# Mesh
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6}   -spacing {0.8}   -pitch {10.8} -offset {2.7}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6}   -spacing {0.8}   -pitch {10.8} -offset {2.7}
+# Mesh at the layers' widest straps, twice as dense as before. With straps
+# of 1.6 um every 10.8 um the drop was 6.8%, with 2.0 um every 5.4 um 5.4%.
+add_pdn_stripe -grid {core} -layer {M8} -width {2.0}   -spacing {0.7}   -pitch {5.4}  -offset {2.7}
+add_pdn_stripe -grid {core} -layer {M9} -width {2.0}   -spacing {0.7}   -pitch {5.4}  -offset {2.7}
 
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

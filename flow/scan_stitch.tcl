@@ -149,6 +149,12 @@ foreach split [scan_compositions $chain_count [llength $domains]] {
   }
 }
 
+# The scan port constraints give chains 0 to 30 the clk domain and chain 31
+# the apb_pclk domain.
+if { $best_spread > $balance_limit || $domains != {clk apb_pclk} || $best_split != {31 1} } {
+  utl::error FLW 931 "Chains split as {$best_split} over {$domains}, not {31 1}, which the scan port constraints assume."
+}
+
 # Chain pieces as {chain domain size}
 set pieces {}
 if { $best_spread <= $balance_limit } {
