@@ -2,7 +2,7 @@
 # bsd_slice.toml -- sign-off configuration of the decoder slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/bsd_slice.limits.toml"
+include = ["signoff/bsd_slice.limits.toml", "signoff/bsd_slice_power.toml"]
 design  = "design.json"
 
 # ============================================================================
