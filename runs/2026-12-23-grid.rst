@@ -48,7 +48,8 @@ pins of the macros and to the rails. The flow took the last grid.
 =============
 
 Eight offsets were evaluated on the last grid, two steps in each direction
-and both colourings of the checkerboard.
+and both colourings of the checkerboard, by ``make bump-sources`` on the
+placed database of a8c5647 (run place-a8c5647).
 
 .. table:: Worst drop by bump offset
    :widths: 12 14 14 20 20 20
@@ -56,14 +57,14 @@ and both colourings of the checkerboard.
    ====== ======== ======== ============ ============ ==============
    Parity x (um)   y (um)   VDD bumps    VSS bumps    Worst drop
    ====== ======== ======== ============ ============ ==============
-   0      0.0      0.0      10           10           3.016%
-   0      0.0      25.0     8            8            3.130%
-   0      25.0     0.0      8            7            2.984%
-   0      25.0     25.0     6            6            3.427%
-   1      0.0      0.0      10           10           3.016%
-   1      0.0      25.0     8            8            3.187%
-   1      25.0     0.0      7            8            3.051%
-   1      25.0     25.0     6            6            3.357%
+   0      0.0      0.0      10           10           3.094%
+   0      0.0      25.0     8            8            3.232%
+   0      25.0     0.0      8            7            3.056%
+   0      25.0     25.0     6            6            3.541%
+   1      0.0      0.0      10           10           3.106%
+   1      0.0      25.0     8            8            3.284%
+   1      25.0     0.0      7            8            3.122%
+   1      25.0     25.0     6            6            3.469%
    ====== ======== ======== ============ ============ ==============
 
 The worst offset, (25, 25) with parity 0, is kept, and its feed points (the
@@ -72,7 +73,7 @@ M9 straps of each rail under each pad) are in ``signoff/bsd_slice_power.toml``.
 4 Open
 ======
 
-At this estimate the kept offset is 1.0 point over the 2.4% limit. The
+At this estimate the kept offset is 1.1 points over the 2.4% limit. The
 sign-off figure at the workload's power, with the macros at their budgets,
 decides whether the grid must go further. A denser macro grid over the east
 heap macros is the next step if it does.
