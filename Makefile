@@ -47,7 +47,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 ci-signoff: views
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # ----------------------------------------------------------------------------
 # Physical flow

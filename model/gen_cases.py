@@ -10,6 +10,7 @@ from collections import Counter
 from dataclasses import dataclass
 from functools import partial
 from pathlib import Path
+from unittest import mock
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
@@ -36,6 +37,74 @@ def estimate_cycles(utterance, result):
     if utterance.backpressure:
         cycles = cycles * 256 // (256 - utterance.backpressure)
     return cycles
+
+
+# ============================================================================
+# Traced model
+# ============================================================================
+
+class TracedSlice(model.Slice):
+    """The model, with the live-list positions that each commit pass drops."""
+
+    def _commit(self, live, frames_done):
+        kept = super()._commit(live, frames_done)
+        survivors = {id(hypothesis) for hypothesis in kept}
+        dropped = [position for position, hypothesis in enumerate(live)
+                   if id(hypothesis) not in survivors]
+        if dropped:
+            self.result.__dict__.setdefault("dropped_positions", []).append(dropped)
+        return kept
+
+
+def run_traced(utterances, beam_width):
+    with mock.patch.object(model, "Slice", TracedSlice):
+        return model.run_case(utterances, beam_width)
+
+
+def dropped_positions(result):
+    return [position for dropped in getattr(result, "dropped_positions", [])
+            for position in dropped]
+
+
+# ============================================================================
+# Held list of the selector
+# ============================================================================
+
+def held_moves(values, beam_width):
+    """Beat-by-beat held list of a step that expands one hypothesis of score 0.
+
+    Each beat's best B candidates (lower lane first on equal scores) are merged
+    into the held list, held entries ahead of new ones of equal score. Returns
+    every move of a held entry as (position, places, beat, label), and the
+    final list as (score, label) pairs.
+    """
+    held = []
+    moves = []
+    for beat in range(64):
+        lanes = [(values[16 * beat + lane], 16 * beat + lane) for lane in range(16)]
+        fresh = sorted(lanes, key=lambda item: -item[0])[:beam_width]
+        for position, (score, label) in enumerate(held):
+            places = sum(1 for other, _ in fresh if other > score)
+            if places:
+                moves.append((position, places, beat, label))
+        held = sorted(held + fresh, key=lambda item: -item[0])[:beam_width]
+    return moves, held
+
+
+def last_place_moves(values, beam_width):
+    """Moves from position 1 to the last place that hold to the end of the step
+    and that a later candidate at most 7 below would take over if the moved
+    score were 8 lower."""
+    moves, held = held_moves(values, beam_width)
+    found = []
+    for position, places, beat, label in moves:
+        if position != 1 or places != beam_width - 2 or held[-1][1] != label:
+            continue
+        score = values[label]
+        later = values[16 * (beat + 1):64 * 16]
+        if any(score - 8 < other <= score for other in later):
+            found.append((beat, label))
+    return found
 
 
 # ============================================================================
@@ -121,6 +190,8 @@ def check_node_pressure(case):
         problems.append("no forced commit")
     if sum(result.root_best_misses for result in case.results) == 0:
         problems.append("no best hypothesis at the emitted prefix that misses")
+    if not any(4 in dropped_positions(result) for result in case.results):
+        problems.append("no forced commit drops the hypothesis in position 4")
     return problems
 
 
@@ -131,6 +202,13 @@ def check_ties(case):
         problems.append("fewer than five tied held candidates a step")
     if result.stop_on_equal == 0:
         problems.append("no frame stops on an equal score")
+    if case.beam_width in LAST_PLACE_SEEDS:
+        moved = case.utterances[1]
+        values = moved.engine().log_probs(0, 0).values
+        if not last_place_moves(values, case.beam_width):
+            problems.append("no held entry moves from position 1 to the last place and stays")
+        if case.results[1].frame_steps[0] < 2:
+            problems.append("the first step of the second utterance ends its frame")
     return problems
 
 
@@ -213,7 +291,7 @@ class NodePressure:
 # too few twins for the B = 8 settings, so each width has its own entry, found
 # with the model. Other widths use the B = 8 entry and are checked like the rest.
 NODE_PRESSURE = {
-    6: NodePressure(frames=74, seed=0x33, context_mask=0x0C03, shift=14, blank_bias=0,
+    6: NodePressure(frames=92, seed=0x167, context_mask=0x0C03, shift=14, blank_bias=0,
                     second_seed=0xC82E, second_blank_bias=6),
     8: NodePressure(frames=64, seed=0x27, context_mask=0x0007, shift=14, blank_bias=4,
                     second_seed=0xC811, second_blank_bias=10),
@@ -238,8 +316,21 @@ def first_forced_commit(case):
     return None
 
 
-def build_ties(attempt):
-    return [Utterance(frames=36, seed=0xD900 + attempt, shift=2, blank_bias=0, reset=True)]
+# Seeds whose first step moves held entry 1 to the last place in one beat,
+# found by a search over the first step. Moves by B - 2 places in one beat are
+# rare, so each width needs its own seed, and widths without one omit the
+# utterance.
+LAST_PLACE_SEEDS = {
+    6: 0x4AF505,
+}
+
+
+def build_ties(attempt, beam_width=8):
+    utterances = [Utterance(frames=36, seed=0xD900 + attempt, shift=2, blank_bias=0, reset=True)]
+    if beam_width in LAST_PLACE_SEEDS:
+        utterances.append(Utterance(frames=3, seed=LAST_PLACE_SEEDS[beam_width], shift=12,
+                                    blank_bias=0))
+    return utterances
 
 
 def build_stop_rule(attempt):
@@ -324,7 +415,7 @@ def search(spec, beam_width):
     problems = []
     for attempt in range(spec.tries):
         utterances = spec.build(attempt)
-        case = model.run_case(utterances, beam_width)
+        case = run_traced(utterances, beam_width)
         problems = common_problems(case) + spec.check(case)
         if not problems:
             return case, []
@@ -503,10 +594,17 @@ CASE_PURPOSES = {
     "reset_apb":       "a short utterance around which the APB domain is reset.",
     "long_utterance":  "full-scale log-probabilities over more frames than it takes the "
                        "scores to saturate without renormalization.",
-    "node_pressure":   "twin prefixes that fill the trie until forced commits happen, then an "
+    "node_pressure":   "twin prefixes that fill the trie until forced commits happen, one of "
+                       "which drops the hypothesis in position 4 of the live list, then an "
                        "utterance in which the best hypothesis ends at the emitted prefix and "
                        "misses.",
-    "ties":            "SHIFT 2, so most scores are equal and every tie rule decides.",
+    "ties":            "SHIFT 2, so most scores are equal and every tie rule decides. The "
+                       "testbench holds ``lbl_ready`` low in this utterance until the full "
+                       "label queue stops the decoding. Where "
+                       "the width has a seed for it, a second utterance follows whose first "
+                       "step moves held entry 1 to the last place in one beat and keeps it "
+                       "there, with a later candidate less than 8 below it, so a moved score "
+                       "that is 8 too low changes the held list.",
     "stop_rule":       "frames stopping after 1, 2, 3 and 4 steps, with candidates on both "
                        "sides of the best finished score.",
     "empty_utterance": "F = 0, then F = 1 with a blank-dominated frame, so only closing "
@@ -531,7 +629,8 @@ def case_specs(long_utterance, beam_width=8):
                  long_utterance.build, long_utterance.check, tries=8),
         CaseSpec("node_pressure",   CASE_PURPOSES["node_pressure"],
                  partial(build_node_pressure, beam_width=beam_width), check_node_pressure),
-        CaseSpec("ties",            CASE_PURPOSES["ties"],            build_ties, check_ties),
+        CaseSpec("ties",            CASE_PURPOSES["ties"],
+                 partial(build_ties, beam_width=beam_width), check_ties),
         CaseSpec("stop_rule",       CASE_PURPOSES["stop_rule"],       build_stop_rule,
                  check_stop_rule),
         CaseSpec("empty_utterance", CASE_PURPOSES["empty_utterance"], build_empty, check_empty,

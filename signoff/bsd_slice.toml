@@ -139,6 +139,25 @@ names  = ["lbl_data[10]", "lbl_data[11]", "lbl_data[12]", "lbl_data[13]", "lbl_d
 reason = "reserved bits of the label word, sent as zero"
 
 # ============================================================================
+# Coverage exclusions
+# ============================================================================
+
+[[coverage.exclude]]
+module = "bsd_cache"
+text   = ["default: begin"]
+reason = "phase is reset to IDLE and only ever assigned its six named codes, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "bsd_trie"
+text   = ["default: state <= S_IDLE"]
+reason = "the frame controller queues only the six named command codes, so head_op is never 6 or 7"
+
+[[coverage.exclude]]
+module = "bsd_trie"
+text   = ["default: begin"]
+reason = "state is reset to S_IDLE and only ever assigned its 25 named codes, so the other seven never occur"
+
+# ============================================================================
 # Power
 # ============================================================================
 

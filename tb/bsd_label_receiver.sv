@@ -13,7 +13,8 @@ module bsd_label_receiver (
   input  logic [31:0]  lbl_data,
 
   input  logic [7:0]   pressure,
-  input  logic [31:0]  random_seed
+  input  logic [31:0]  random_seed,
+  input  logic         stall
 );
 
   import bsd_tb_pkg::*;
@@ -45,7 +46,7 @@ module bsd_label_receiver (
       end
 
       value        = next_random(state);
-      lbl_ready    <= !(value[7:0] < pressure);
+      lbl_ready    <= !(value[7:0] < pressure) && !stall;
       hold         <= lbl_valid && !lbl_ready;
       data_last    <= lbl_data;
       random_state <= state;

@@ -170,6 +170,7 @@ module bsd_slice_tb;
   int          fill_delay_max       = 12;
   logic        stray_request        = 1'b0;
   logic        request_hold         = 1'b0;
+  logic        label_stall          = 1'b0;
   logic        stray_done;
   int          engine_credits;
   logic        state_partial;
@@ -223,7 +224,8 @@ module bsd_slice_tb;
     .lbl_ready   (lbl_ready),
     .lbl_data    (lbl_data),
     .pressure    (engine_pressure),
-    .random_seed (engine_random_seed)
+    .random_seed (engine_random_seed),
+    .stall       (label_stall)
   );
 
   // ==========================================================================
@@ -647,6 +649,11 @@ module bsd_slice_tb;
   int      apb_sample_closings;
   realtime apb_reset_ended = 0;
 
+  // The inputs change one nanosecond after the rising edge, like those of a
+  // clocked master. Changed at the edge itself, they race the slave's flops
+  // in some Verilator builds (line coverage), and every read returns zero.
+  localparam real APB_HOLD = 1.0;
+
   task automatic apb_access(input  logic        write,
                             input  logic [11:0] address,
                             input  logic [31:0] data,
@@ -655,16 +662,18 @@ module bsd_slice_tb;
                             output logic        error);
     logic [31:0] noise;
     @(posedge apb_pclk);
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= write;
-    apb_paddr   <= address;
-    apb_pwdata  <= write ? data : random_word();
-    apb_pstrb   <= write ? strobe : 4'h0;
-    noise        = random_word();
-    apb_pprot   <= noise[2:0];
+    #(APB_HOLD);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : random_word();
+    apb_pstrb   = write ? strobe : 4'h0;
+    noise       = random_word();
+    apb_pprot   = noise[2:0];
     @(posedge apb_pclk);
-    apb_penable <= 1'b1;
+    #(APB_HOLD);
+    apb_penable = 1'b1;
     @(negedge apb_pclk);
     read_data           = apb_prdata;
     error               = apb_pslverr;
@@ -673,9 +682,16 @@ module bsd_slice_tb;
     if (apb_pready !== 1'b1) begin
       bench_fail($sformatf("apb_pready low in the access phase at %h", address));
     end
+    // The task returns at the edge that completes the access, which is
+    // where a start write is timed from.
     @(posedge apb_pclk);
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
+    fork
+      begin
+        #(APB_HOLD);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic apb_write(input logic [11:0] address,
@@ -796,6 +812,50 @@ module bsd_slice_tb;
     if (captured != IR_CAPTURE) begin
       bench_fail($sformatf("IR captured %b, expected %b", captured, IR_CAPTURE));
     end
+  endtask
+
+  // As tap_instruction, with the shift broken by Pause-IR after two bits and
+  // again after the last
+  task automatic tap_instruction_paused(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_step(1'b0, code[2], captured[2]);
+    tap_step(1'b1, code[3], captured[3]);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (captured != IR_CAPTURE) begin
+      bench_fail($sformatf("IR captured %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+    end
+  endtask
+
+  // Capture-IR straight to Exit1-IR and Update-IR
+  task automatic tap_instruction_unshifted();
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR
+  task automatic tap_data_unshifted();
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
   endtask
 
   task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -1457,6 +1517,30 @@ module bsd_slice_tb;
       end
     end
 
+    // TAP: IDCODE loaded through Pause-IR, after BYPASS
+    tap_instruction(IR_BYPASS);
+    tap_instruction_paused(IR_IDCODE);
+    tap_data(32, 64'h0, data);
+    if (data[31:0] != IDCODE) begin
+      bench_fail($sformatf("IDCODE loaded through Pause-IR reads %h", data[31:0]));
+    end
+
+    // TAP: a DR scan with no Shift-DR leaves IDCODE selected
+    tap_data_unshifted();
+    tap_data(32, 64'h0, data);
+    if (data[31:0] != IDCODE) begin
+      bench_fail($sformatf("IDCODE after a DR scan with no shift reads %h", data[31:0]));
+    end
+
+    // TAP: an IR scan with no Shift-IR updates the captured 0101, which selects BYPASS
+    tap_instruction_unshifted();
+    pattern = {random_word(), random_word()};
+    tap_data(24, pattern, data);
+    if (data[23:0] != {pattern[22:0], 1'b0}) begin
+      bench_fail($sformatf("IR scan with no shift: shifted out %h for %h, expected a one-bit bypass",
+                           data[23:0], pattern[23:0]));
+    end
+
     // TAP: MBIST status before any run
     tap_mbist_status(status);
     if (status != 12'h0) begin
@@ -1490,6 +1574,70 @@ module bsd_slice_tb;
     end
     check_totals();
     apb_expect(REG_SCRATCH, 32'hFFFFFFFF, scratch, "SCRATCH after decoding");
+  endtask
+
+  // ==========================================================================
+  // Case: ties
+  // ==========================================================================
+
+  // With lbl_ready held low the label queue fills and the commit pass waits,
+  // so the decoding stops at a frame change before its last state.
+  task automatic await_label_stall(input int u);
+    longint deadline;
+    int     quiet;
+    int     beats;
+    deadline = longint'(cycle) + utterance_budget;
+    quiet    = 0;
+    beats    = state_beats_seen;
+    while (quiet < 2000) begin
+      @(posedge clk);
+      quiet = (state_beats_seen == beats) ? quiet + 1 : 0;
+      beats = state_beats_seen;
+      if (longint'(cycle) > deadline) begin
+        bench_fail($sformatf("utterance %0d: decoding never stopped with lbl_ready held low", u));
+      end
+    end
+    if (state_pointer >= state_limit) begin
+      bench_fail($sformatf("utterance %0d sent every state with lbl_ready held low", u));
+    end
+    if (!lbl_valid) begin
+      bench_fail($sformatf("utterance %0d stopped with no label word offered", u));
+    end
+    wait_copy_after($realtime);
+    apb_expect(REG_STATUS, STATUS_FIELDS, STATUS_BUSY, "STATUS while the label queue is full");
+    apb_expect(REG_LABELS_SENT, 32'hFFFFFFFF, 32'h0, "LABELS_SENT while the label queue is full");
+    $display("utterance %0d stopped after %0d of %0d states with lbl_ready held low",
+             u, state_pointer - utterance_state_start[u], state_limit - utterance_state_start[u]);
+  endtask
+
+  task automatic case_ties();
+    for (int u = 0; u < utterances; u++) begin
+      if (flags_of(u)[1]) begin
+        bench_fail($sformatf("utterance %0d of ties is aborted", u));
+      end
+      if (u != 0) begin
+        run_utterance(u);
+        continue;
+      end
+      if (flags_of(u)[0]) begin
+        core_reset(core_reset_cycles());
+        apb_idle(4);
+      end
+      prepare(u);
+      if (label_limit - label_pointer < 18) begin
+        bench_fail("utterance 0 of ties has too few label words to fill the label queue");
+      end
+      apb_write(REG_FRAMES, frames_of(u));
+      label_stall = 1'b1;
+      send_start();
+      confirm_start();
+      await_label_stall(u);
+      label_stall = 1'b0;
+      await_closing(u);
+      check_closed(u);
+      commit_cache_model(u);
+    end
+    check_totals();
   endtask
 
   // ==========================================================================
@@ -2093,7 +2241,8 @@ module bsd_slice_tb;
       "mbist":      case_mbist();
       "reset_core": case_reset_core();
       "reset_apb":  case_reset_apb();
-      "backpressure", "long_utterance", "node_pressure", "ties", "stop_rule", "empty_utterance":
+      "ties":       case_ties();
+      "backpressure", "long_utterance", "node_pressure", "stop_rule", "empty_utterance":
         run_all();
       default:      bench_fail($sformatf("unknown case %s", test_name));
     endcase
