@@ -55,6 +55,7 @@ ci-signoff: views
 
 -include flow/flow.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 
 early: place_gp views
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
@@ -72,6 +73,7 @@ signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/bsd_slice || status=1; \
 	$(MAKE) --no-print-directory checks FINAL_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Bump array offset and the supply feed points that sign-off reads. The

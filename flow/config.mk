@@ -69,9 +69,9 @@ export ABC_AREA               = 1
 # Floorplan
 # ============================================================================
 
-# DIE_AREA and CORE_AREA come from the synthesized area (flow/floorplan.tcl,
-# run between synthesis and floorplan) until the outline is frozen.
--include $(WORK_HOME)/outline.mk
+# The outline is frozen. make outline reports what the synthesized area
+# would give now.
+include $(FLOW_SCRIPTS)/outline.mk
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/dont_touch.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -37,7 +37,7 @@ flow_relative = $(patsubst $(FLOW_ROOT)/%,%,$(1))
 # The flow SDC sources the Tcl files beside it.
 FLOW_SYNTH_INPUTS     = $(call flow_relative,$(FLOW_RTL) $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)) \
                         flow/config.mk flow/parasitics.tcl
-FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/dont_touch.tcl flow/scan_swap.tcl flow/pins.tcl \
+FLOW_FLOORPLAN_INPUTS = flow/outline.mk flow/dont_touch.tcl flow/scan_swap.tcl flow/pins.tcl \
                         flow/macros.tcl flow/blockages.tcl flow/pdn.tcl
 
 # ============================================================================
@@ -68,7 +68,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place_gp place cts grt route final check-floorplan check-floorplan-selftest
+.PHONY: synth outline floorplan place_gp place cts grt route final check-floorplan check-floorplan-selftest
 
 synth:
 	@test -n "$(FLOW_RTL)" || { echo "synth: no RTL under rtl/"; exit 1; }
@@ -78,9 +78,15 @@ synth:
 
 floorplan: synth
 	$(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),2_floorplan.odb, \
-	  OUTLINE_ODB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_MK=$(FLOW_WORK)/outline.mk \
-	    openroad -no_init -threads 8 -exit $(FLOW_ROOT)/flow/floorplan.tcl && \
 	  $(ORFS) do-floorplan)
+
+# The outline that the current synthesis would give, beside the frozen one
+outline: synth
+	@OUTLINE_ODB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_MK=$(FLOW_WORK)/outline.mk \
+	  openroad -no_init -threads 8 -exit $(FLOW_ROOT)/flow/floorplan.tcl
+	@diff $(FLOW_ROOT)/flow/outline.mk $(FLOW_WORK)/outline.mk | grep '^[<>] export' || \
+	  echo "outline: the synthesized area gives the frozen outline"
+
 
 place_gp: floorplan
 	$(call flow_stage,place_gp,floorplan,flow/scan_stitch.tcl,3_3_place_gp.odb, \
