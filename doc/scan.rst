@@ -189,5 +189,17 @@ the table below.
 
 ``--self-test`` runs three defective copies of the definition after the real
 one: two flops of chain 0 swapped, one flop of chain 1 left out, and the
-inversion of the first flop of chain 2 flipped. Each must fail, and the script
-fails if the real definition fails or any defect passes.
+inversion of the first flop of chain 2 flipped. A fourth run takes the real
+definition with a copy of the netlist in which the SI pin of a flop in the
+middle of chain 3 is left open, and must fail on chain 3 alone. The script
+fails if the real run fails or any defect passes.
+
+The other checks on the final netlist and layout are run by ``make checks``
+(``mk/checks.mk``): ``scripts/mbist_sim.py`` runs March C- from the TAP and
+reads each macro's result on the TAP and on APB, ``scripts/reset_x_sim.py``
+checks that no control output is unknown after reset, and
+``scripts/layout_figures.tcl`` gives the figures that sign-off does not
+measure. ``make checks-selftest`` runs the self-test of each. In four-state
+simulation the TAP's MBIST start toggle, which has no reset, stays unknown,
+so ``mbist_sim.py`` forces its D pin to a level for one TCK edge once the TAP
+state is known, standing in for the level that it takes at power-up.

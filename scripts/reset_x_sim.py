@@ -4,12 +4,15 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import sys
+import time
 from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift_sim import PROJECT, TOP, compile_and_run, prepare_models, top_ports, write_netlist  # noqa: E402
+from scan_shift_sim import (PROJECT, TOP, compile_and_run, cut_pin, netlist_instances,  # noqa: E402
+                            prepare_models, top_ports, write_netlist)
 
 # Control outputs by reset domain
 CONTROL_OUTPUTS = [
@@ -35,21 +38,27 @@ TAP_RESET_CYCLES      = 5
 
 READY_INPUTS = {"jnt_st_ready", "prd_req_ready", "lbl_ready"}
 
+# Scan ports as in functional mode (Beam-search decoder slice specification,
+# section 6.3)
+FUNCTIONAL_MODE = {"scan_mode": "1'b0", "scan_en": "1'b0"}
+
 
 def write_testbench(ports, path, after_cycles):
     names = {name for _, name, _ in ports}
     missing = [name for name, _ in CONTROL_OUTPUTS if name not in names]
+    missing += [name for name in FUNCTIONAL_MODE if name not in names]
     if missing:
-        sys.exit(f"netlist lacks the outputs {', '.join(missing)}")
+        sys.exit(f"netlist lacks the ports {', '.join(missing)}")
 
     lines = ["`timescale 1ns/1ps", "", "module reset_x_tb;", ""]
 
-    # Ports, with every input idle and known
+    # Ports, with every input idle and known and scan off
     connections = []
     for direction, name, width in ports:
         vector = f"[{width - 1}:0] " if width > 1 else ""
         if direction == "input":
             value = "1'b1" if name in READY_INPUTS or name == "tap_tms" else f"{width}'d0"
+            value = FUNCTIONAL_MODE.get(name, value)
             lines.append(f"  reg  {vector}{name} = {value};")
         else:
             lines.append(f"  wire {vector}{name};")
@@ -139,6 +148,47 @@ def write_testbench(ports, path, after_cycles):
     path.write_text("\n".join(lines) + "\n")
 
 
+# ============================================================================
+# Self-test
+# ============================================================================
+
+def unknown_netlist(text, output, work):
+    """A copy of the netlist whose flop behind a control output has its D pin open."""
+    instances = netlist_instances(text)
+    drivers = {}
+    for name, (cell, pins, _) in instances.items():
+        for pin in ("Y", "Q", "QN"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    net = output
+    for _ in range(16):
+        if net not in drivers:
+            break
+        name = drivers[net]
+        cell, pins, _ = instances[name]
+        if cell.startswith(("SDFH", "DFF")):
+            path = work / f"unknown_{output}.v"
+            path.write_text(cut_pin(text, instances, name, "D"))
+            print(f"unknown: D of {name} behind {output} left open")
+            return path
+        if not cell.startswith(("BUF", "HB", "INV")) or "A" not in pins:
+            break
+        net = pins["A"]
+    sys.exit(f"self-test: no flop behind {output} through buffers and inverters")
+
+
+def reset_run(netlist, models, ports, work, label, after):
+    bench = work / f"reset_x_tb_{label}.v"
+    write_testbench(ports, bench, after)
+    timescale = work / "timescale.v"
+    timescale.write_text("`timescale 1ns/1ps\n")
+    output, seconds = compile_and_run(work, "reset_x_tb", [timescale, netlist, *models, bench],
+                                      timeout=3600, label=label)
+    lines = [line for line in output.splitlines() if line.startswith(("UNKNOWN", "RESET X"))]
+    passed = any(line.startswith("RESET X PASS") for line in lines)
+    return passed, lines, seconds
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that the control outputs are known after reset from an unknown start.")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -146,8 +196,12 @@ def main():
     source.add_argument("--odb", type=Path, help="database to write the netlist from")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/scan/reset")
     parser.add_argument("--after", type=int, default=200, help="clk cycles checked after the last reset")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also run a netlist whose flop behind one control output never gets a value")
+    parser.add_argument("--unknown-output", default="lbl_valid", choices=[name for name, _ in CONTROL_OUTPUTS])
     args = parser.parse_args()
 
+    started = time.monotonic()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist = args.netlist
@@ -157,19 +211,31 @@ def main():
     netlist = netlist.resolve()
     text = netlist.read_text()
     models = prepare_models(text, work)
+    ports = top_ports(text)
 
-    bench = work / "reset_x_tb.v"
-    write_testbench(top_ports(text), bench, args.after)
-    timescale = work / "timescale.v"
-    timescale.write_text("`timescale 1ns/1ps\n")
-    output, seconds = compile_and_run(work, "reset_x_tb", [timescale, netlist, *models, bench], timeout=3600)
+    runs = {"netlist": netlist}
+    if args.self_test:
+        runs["unknown"] = unknown_netlist(text, args.unknown_output, work)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(runs)) as pool:
+        futures = {label: pool.submit(reset_run, path, models, ports, work, label, args.after)
+                   for label, path in runs.items()}
+        results = {label: future.result() for label, future in futures.items()}
 
-    for line in output.splitlines():
-        if line.startswith(("UNKNOWN", "RESET X")):
-            print(line)
-    passed = any(line.startswith("RESET X PASS") for line in output.splitlines())
-    print(f"RESET X {'PASS' if passed else 'FAIL'} ({seconds:.1f} s)")
-    return 0 if passed else 1
+    passed, lines, seconds = results["netlist"]
+    print("\n".join(f"netlist: {line}" for line in lines) + f"\nnetlist: {seconds:.1f} s")
+    status = 0 if passed else 1
+
+    note = ""
+    if args.self_test:
+        passed, lines, seconds = results["unknown"]
+        caught = not passed and any(line.startswith(f"UNKNOWN {args.unknown_output} ") for line in lines)
+        print("\n".join(f"unknown: {line}" for line in lines) +
+              f"\nunknown: {seconds:.1f} s, {'caught' if caught else 'NOT CAUGHT'}")
+        status |= not caught
+        note = f", self-test {'caught' if caught else 'missed'} the unknown {args.unknown_output}"
+
+    print(f"RESET X {'PASS' if status == 0 else 'FAIL'}{note} ({time.monotonic() - started:.0f} s)")
+    return status
 
 
 if __name__ == "__main__":

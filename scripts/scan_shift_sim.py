@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import copy
 import json
 import os
@@ -40,8 +41,10 @@ RAM_MODELS = {
 # value in the same edge.
 STORAGE_DELAY = "#0.02"
 
-INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*(\S)", re.M)
-KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+INSTANCE  = re.compile(r"^[ \t]*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*(\S)", re.M)
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN       = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+KEYWORDS  = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 
 # ============================================================================
@@ -77,6 +80,31 @@ def top_ports(text, top=TOP):
         for name in names.split(","):
             ports.append((direction, name.strip(), width))
     return ports
+
+
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def netlist_instances(text):
+    """Instances of a flat netlist by plain name: (cell, pins, pin span by pin)."""
+    instances = {}
+    for match in STATEMENT.finditer(text):
+        cell, name, body = match.groups()
+        if cell in KEYWORDS:
+            continue
+        pins, spans = {}, {}
+        for pin in PIN.finditer(body):
+            pins[pin.group(1)] = pin.group(2)
+            spans[pin.group(1)] = (match.start(3) + pin.start(2), match.start(3) + pin.end(2))
+        instances[plain_name(name)] = (cell, pins, spans)
+    return instances
+
+
+def cut_pin(text, instances, instance, pin):
+    """Returns the netlist with one input pin of an instance left open."""
+    start, end = instances[instance][2][pin]
+    return text[:start] + text[end:]
 
 
 def kit_library(suffix):
@@ -132,16 +160,18 @@ def prepare_models(netlist_text, work):
     return files
 
 
-def compile_and_run(work, name, sources, timeout):
-    binary = work / f"{name}.vvp"
+def compile_and_run(work, name, sources, timeout, label=None):
+    stem = f"{name}_{label}" if label else name
+    binary = work / f"{stem}.vvp"
     started = time.monotonic()
     build = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", name] + [str(s) for s in sources],
                            capture_output=True, text=True)
-    (work / f"{name}.build.log").write_text(build.stdout + build.stderr)
+    (work / f"{stem}.build.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:
-        sys.exit(f"iverilog failed, see {work / (name + '.build.log')}")
+        sys.exit(f"iverilog failed, see {work / (stem + '.build.log')}")
     run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=timeout)
-    (work / f"{name}.log").write_text(run.stdout + run.stderr)
+    (work / f"{stem}.log").write_text(run.stdout + run.stderr)
+    binary.unlink()
     return run.stdout, time.monotonic() - started
 
 
@@ -170,8 +200,7 @@ def check_definition(definition, netlist_text, ports):
         if bool(parity) != chain["inverting"]:
             errors.append(f"chain {chain['chain']}: inversion flag disagrees with its elements")
 
-    scan_flops = {name[1:] if name.startswith("\\") else name
-                  for cell, name, _ in INSTANCE.findall(netlist_text) if cell.startswith("SDFH")}
+    scan_flops = {plain_name(name) for cell, name, _ in INSTANCE.findall(netlist_text) if cell.startswith("SDFH")}
     missing = scan_flops - listed
     if missing:
         errors.append(f"{len(missing)} scan flops of the netlist are in no chain, e.g. {sorted(missing)[0]}")
@@ -323,23 +352,20 @@ def write_testbench(definition, ports, path, seed):
 # ============================================================================
 
 def shift_run(definition, netlist, netlist_text, ports, models, work, label, seed):
-    """Returns (passed, seconds, summary) for one definition."""
+    """Returns (passed, seconds, summary, notes) for one definition and netlist."""
     errors = check_definition(definition, netlist_text, ports)
-    for error in errors:
-        print(f"{label}: {error}")
     bench = work / f"scan_shift_tb_{label}.v"
     write_testbench(definition, ports, bench, seed)
     timescale = work / "timescale.v"
     timescale.write_text("`timescale 1ns/1ps\n")
-    output, seconds = compile_and_run(work, "scan_shift_tb", [timescale, netlist, *models, bench], timeout=3600)
-    (work / f"scan_shift_{label}.log").write_text(output)
+    output, seconds = compile_and_run(work, "scan_shift_tb", [timescale, netlist, *models, bench],
+                                      timeout=3600, label=label)
     verdicts = [line for line in output.splitlines() if line.startswith(("SHIFT PASS", "SHIFT FAIL"))]
-    for line in output.splitlines()[:8]:
-        if line.startswith("MISMATCH"):
-            print(f"{label}: {line}")
+    mismatches = [line for line in output.splitlines() if line.startswith("MISMATCH")]
+    notes = [f"{label}: {line}" for line in errors + mismatches[:8]]
     summary = verdicts[-1] if verdicts else "SHIFT FAIL: no verdict from the simulation"
     passed = not errors and summary.startswith("SHIFT PASS")
-    return passed, seconds, summary
+    return passed, seconds, summary, notes
 
 
 def faulty_definitions(definition):
@@ -366,6 +392,20 @@ def faulty_definitions(definition):
     return {"swapped": swapped, "shortened": shortened, "inversion": inverted}
 
 
+def cut_netlist(definition, netlist_text, work):
+    """A copy of the netlist with the chain input of one flop left open, and that chain."""
+    chain = definition["chains"][3]
+    flops = [element for element in chain["elements"] if element["kind"] == "flop"]
+    victim = flops[len(flops) // 2]
+    instances = netlist_instances(netlist_text)
+    if victim["instance"] not in instances or victim["input"] not in instances[victim["instance"]][1]:
+        sys.exit(f"self-test: no pin {victim['input']} on {victim['instance']} in the netlist")
+    path = work / "cut_netlist.v"
+    path.write_text(cut_pin(netlist_text, instances, victim["instance"], victim["input"]))
+    print(f"cut: {victim['input']} of {victim['instance']} (chain {chain['chain']}) left open")
+    return path, chain["chain"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -374,10 +414,13 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="scan_chains.json")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/scan/shift")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4, help="simulations run at once in the self-test")
     parser.add_argument("--self-test", action="store_true",
-                        help="also run definitions with a known defect, each of which must fail")
+                        help="also run definitions with a known defect and a netlist with a cut chain, "
+                             "each of which must fail")
     args = parser.parse_args()
 
+    started = time.monotonic()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist = args.netlist
@@ -390,23 +433,38 @@ def main():
     models = prepare_models(netlist_text, work)
     definition = json.loads(args.chains.read_text())
 
-    passed, seconds, summary = shift_run(definition, netlist, netlist_text, ports, models, work, "listed", args.seed)
-    print(f"listed: {summary} ({seconds:.1f} s)")
+    # Real definition and netlist, then the defects side by side
+    runs = {"listed": (definition, netlist)}
+    if args.self_test:
+        runs.update({label: (faulty, netlist) for label, faulty in faulty_definitions(definition).items()})
+        cut_path, cut_chain = cut_netlist(definition, netlist_text, work)
+        runs["cut"] = (definition, cut_path)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {label: pool.submit(shift_run, run_definition, run_netlist, netlist_text, ports, models,
+                                      work, label, args.seed)
+                   for label, (run_definition, run_netlist) in runs.items()}
+        results = {label: future.result() for label, future in futures.items()}
+
+    passed, seconds, summary, notes = results.pop("listed")
+    print("\n".join(notes + [f"listed: {summary} ({seconds:.1f} s)"]))
     status = 0 if passed else 1
 
     note = ""
     if args.self_test:
-        defects = faulty_definitions(definition)
         caught_count = 0
-        for label, faulty in defects.items():
-            passed, seconds, summary = shift_run(faulty, netlist, netlist_text, ports, models, work, label, args.seed)
-            print(f"{label}: {summary} ({seconds:.1f} s), {'NOT CAUGHT' if passed else 'caught'}")
-            caught_count += not passed
-        if caught_count < len(defects):
+        for label, (passed, seconds, summary, notes) in results.items():
+            caught = not passed
+            # A cut must show up on its own chain and nowhere else.
+            if label == "cut":
+                chains = {int(match) for match in re.findall(r"MISMATCH chain (\d+)", "\n".join(notes))}
+                caught = caught and chains == {cut_chain}
+            print("\n".join(notes + [f"{label}: {summary} ({seconds:.1f} s), {'caught' if caught else 'NOT CAUGHT'}"]))
+            caught_count += caught
+        if caught_count < len(results):
             status = 1
-        note = f", self-test caught {caught_count} of {len(defects)} defects"
+        note = f", self-test caught {caught_count} of {len(results)} defects"
 
-    print("SCAN SHIFT " + ("PASS" if status == 0 else "FAIL") + note)
+    print("SCAN SHIFT " + ("PASS" if status == 0 else "FAIL") + note + f" ({time.monotonic() - started:.0f} s)")
     return status
 
 
