@@ -2,14 +2,17 @@
 # bsd_slice_shift.sdc -- scan shift mode
 # ----------------------------------------------------------------------------
 
-# clk and apb_pclk come from one tester clock during shift, in phase, and
-# lockup latches join the chains that cross between them. Only tap_tck stays
-# asynchronous.
+# clk and apb_pclk come from one tester clock during shift, in phase. No
+# chain crosses between them (chains 0 to 30 hold clk flops, chain 31 the
+# apb_pclk flops), so every path between the two ends on a D pin that
+# scan_en deselects, at a synchronizer of the clock crossings. They are
+# therefore kept apart as in functional mode, where those paths carry their
+# functional bound and no hold check.
 set mode                 shift
 set clk_period           10000
 set apb_pclk_period      10000
 set tap_tck_period       20000
-set asynchronous_clocks  {{clk apb_pclk} tap_tck}
+set asynchronous_clocks  {clk apb_pclk tap_tck}
 
 set constraints [file dirname [info script]]
 source $constraints/bsd_slice_clocks.tcl

@@ -42,6 +42,7 @@ two reset synchronizers are not scanned.
    Scan flop                ``SDFHx*``, output QN only
    Lockup latch             ``DLLx1_ASAP7_75t_L``, transparent while its clock
                             is low
+   Input buffer             ``BUFx2_ASAP7_75t_L`` behind each ``scan_in`` bit
    Output buffer            ``BUFx2_ASAP7_75t_L`` ahead of each ``scan_out`` bit
    Last flop of a chain     never a synchronizer's first stage (a register
                             whose name contains ``sync_stage1``)

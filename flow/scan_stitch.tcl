@@ -245,11 +245,20 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   if { $scan_in == "NULL" || $scan_out == "NULL" } {
     utl::error FLW 925 "Port scan_in\[$chain\] or scan_out\[$chain\] is missing."
   }
-  set previous [$scan_in getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+
+  # Input buffer at the port, as the flow gives every other input
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set pin_box [$scan_in getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
 
   set elements {}
   set previous_flop  ""

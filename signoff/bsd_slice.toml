@@ -82,7 +82,7 @@ reason = "the reset synchronizers are not scanned and stay in the reset path in 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.reset_stage2", "u_apb_reset.reset_stage2"]
+from   = ["u_core_reset.rst_n", "u_apb_reset.rst_n"]
 reason = "each domain's synchronized reset enters the other domains through the request synchronizer of bsd_cdc_word"
 
 # Held-word handshakes between clk, apb_pclk and tap_tck
