@@ -71,7 +71,7 @@ ci: ci-signoff model-test check-floorplan early
 # layout, which run whatever the command's verdict was.
 signoff: final views
 	@status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/bsd_slice || status=1; \
+	signoff run $(CONFIG) --record --out $(BUILD)/signoff/bsd_slice || status=1; \
 	$(MAKE) --no-print-directory checks FINAL_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

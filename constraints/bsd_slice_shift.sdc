@@ -17,9 +17,9 @@ set asynchronous_clocks  {clk apb_pclk tap_tck}
 set constraints [file dirname [info script]]
 source $constraints/bsd_slice_clocks.tcl
 
-# Scan test mode selected for shift
+# The tester holds scan_mode high for the whole of the shift
 set_case_analysis 1 [get_ports scan_mode]
-# Chains shift through the scan inputs of every flop
+# With scan_en high every scan flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
 source $constraints/bsd_slice_ports.tcl

@@ -50,8 +50,15 @@ foreach inst [$block getInsts] {
 # Macro clock pins
 # ============================================================================
 
-# Each pin joins the ungated leaf net of the nearest register, so that the
-# macro is clocked within a leaf wire of the flops around it.
+# Each macro gets a clock buffer of its own at its clock pin, driven from the
+# net that feeds the ungated leaf of the nearest register, so that it sits one
+# buffer below the same branch as the flops around it. Hung on the leaf
+# itself, the long wire to the pin took the leaf's slew to 100 ps at the
+# typical corner (limit 60).
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers [dict create]
+
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -60,31 +67,52 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 944 "No location for $inst_name/$pin_name."
   }
 
-  set best_net  ""
-  set best_dist -1
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![string match *DFF* $master] && ![string match SDF* $master] } {
-      continue
+  if { ![dict exists $macro_buffers $inst_name] } {
+    set best_net  ""
+    set best_dist -1
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if { ![string match *DFF* $master] && ![string match SDF* $master] } {
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      if { $net == "NULL" || ![dict get $leaf_nets [$net getName]] || [$net getName] == "clk" } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set dist [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best_dist < 0 || $dist < $best_dist } {
+        set best_dist $dist
+        set best_net  $net
+      }
     }
-    set net [[$inst findITerm CLK] getNet]
-    if { $net == "NULL" || ![dict get $leaf_nets [$net getName]] || [$net getName] == "clk" } {
-      continue
+    if { $best_net == "" } {
+      utl::error FLW 945 "No ungated clock leaf for $inst_name/$pin_name."
     }
-    lassign [$inst getLocation] x y
-    set dist [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best_dist < 0 || $dist < $best_dist } {
-      set best_dist $dist
-      set best_net  $net
+
+    set leaf_buffer ""
+    foreach net_iterm [$best_net getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        set leaf_buffer [$net_iterm getInst]
+      }
     }
+    set branch_net [[$leaf_buffer findITerm A] getNet]
+
+    set buffer_name "macro_clock_buffer_[string map {. _} $inst_name]"
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    $buffer setLocation [expr { $pin_x - 2 * $dbu }] $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $branch_net
+    set macro_net [odb::dbNet_create $block "${buffer_name}_y"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    dict set macro_buffers $inst_name $macro_net
+    utl::info FLW 946 [format "%s clocked by %s from %s, %.1f um from its nearest register" $inst_name \
+      $buffer_name [$branch_net getName] [expr { $best_dist / double($dbu) }]]
   }
-  if { $best_net == "" } {
-    utl::error FLW 945 "No ungated clock leaf for $inst_name/$pin_name."
-  }
-  $iterm connect $best_net
-  utl::info FLW 946 [format "%s/%s on %s, %.1f um from its nearest register" $inst_name $pin_name \
-    [$best_net getName] [expr { $best_dist / double([$block getDbUnitsPerMicron]) }]]
+  $iterm connect [dict get $macro_buffers $inst_name]
 }
+global_connect
 
 # ============================================================================
 # Constraints after the tree

@@ -58,10 +58,14 @@ pin of the clock gate that it enables. That is the gate's own early clock,
 not skew between registers. The clock pins of ``u_heap_mem0`` sit 37 um
 from the nearest register and arrive at 453 ps, the latest of the tree.
 
-4 Open
-======
+4 Macro clock buffers
+=====================
 
-The macro clock pins take whatever leaf is nearest. A buffer of its own for
-each macro, placed at its clock pin and driven from the leaf's parent,
-would bring ``u_heap_mem0`` back towards the mean. Skew at the port
-registers is judged by sign-off.
+In the routed layout of a8c5647 the leaf that took ``u_heap_mem0`` and
+``u_tag_mem`` also drove 16 flops, and its slew at the typical corner reached
+100.5 ps against the 60 ps limit (run signoff-927f2b9). Each macro now gets a
+``BUFx12f`` of its own at its clock pin, driven from the net that feeds the
+chosen leaf buffer. On the placement of aa0e967 this moved the latest macro
+clock pin from 387 ps to 367 ps and the tree's worst hold skew from -183.9 to
+-163.7 ps, and hold repair grew the area by 1.3% instead of 1.6%. The change
+has not yet been through routing.
