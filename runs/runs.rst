@@ -7,10 +7,12 @@ Flow runs
 ==============
 
 Each flow run that decided something is listed in the table below, newest
-last. Slack is at the slow corner with the flow's SDC and ideal clocks (no
-tree yet), so it is the placement-stage figure. Overflow is from a trial
-global route where one was made. Area is the synthesized standard-cell area
-by LEF. No run has been routed, so there is no DRC count yet.
+last. Slack and hold are at the slow corner, with ideal clocks and placement
+wires up to placement, with the tree and placement wires after the tree, with
+global-route wires after global routing, and with extracted parasitics in
+every mode at sign-off, where hold is the worst of all corners. Overflow is
+from global routing (a trial one before the tree), the DRC count from the
+router and the sign-off deck, and area is the standard-cell area by LEF.
 
 .. table:: Flow runs
    :widths: 16 12 9 12 12 10 10 8 11
@@ -20,9 +22,22 @@ by LEF. No run has been routed, so there is no DRC count yet.
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
    place-b8-scan-en (place)        7698aa6+   place     -1,338.8     -12,719      not read   not run    --     not read
    place-b6 (place)                9fb239b    place     +17.1        0            +0.03      0 (trial)  --     7,582 (B 6)
+   place-4d04ecb (below)           4d04ecb    place     -1,085.9     -70.98       -5.7       not run    --     not read
+   cts-trial (cts)                 aa0e967    cts       +1.2         0            +9.6       --         --     not read
+   full-a8c5647 (signoff)          a8c5647    place     +42.3        0            +0.02      --         --     8,312
+   full-a8c5647 (signoff)          a8c5647    cts       +2.2         0            -3.2       --         --     8,518
+   full-a8c5647 (signoff)          a8c5647    grt       +0.9         0            +10.0      0          --     8,846
+   full-a8c5647 (signoff)          a8c5647    GDS       -18.4        -0.056       -118.7     0          0 / 0  8,716
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
 before the frame controller and the selector had landed in full; its area
 is the flow's report for that netlist (76,167 cells at width 8 with the
-four-beat fill buffer).
+four-beat fill buffer). The third row is the stitched placement whose scan
+inputs carried a 2 ns apb_pclk delay into clk flops; the scan ports were
+then constrained against their chain's clock. The cts-trial row rebuilt the
+tree on the placement of place-b6 with the HB delay cells freed for hold
+repair. The GDS row is sign-off run signoff-927f2b9 on that layout; its
+hold figure is the shift mode's, which 3b359c7 brings to -1.5 ps on the same
+layout. The placement-stage areas are the flow's design area less the
+6,966 um2 of macros.
