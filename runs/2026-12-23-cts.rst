@@ -9,7 +9,7 @@ Run record: clock tree, macro clocks and hold repair
 1 First trial
 =============
 
-The first tree was built on the placed database of aa0e967 (run place-b6)
+The first tree was built on the placed database of 9fb239b (run place-b6)
 with ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``: the twelve macro clock
 pins leave ``clk`` before the tree, ``set_wire_rc -clock -layer M5`` sets the
 clock wires, and after the tree each pin joins the ungated leaf net of its
@@ -65,7 +65,7 @@ In the routed layout of a8c5647 the leaf that took ``u_heap_mem0`` and
 ``u_tag_mem`` also drove 16 flops, and its slew at the typical corner reached
 100.5 ps against the 60 ps limit (run signoff-927f2b9). Each macro now gets a
 ``BUFx12f`` of its own at its clock pin, driven from the net that feeds the
-chosen leaf buffer. On the placement of aa0e967 this moved the latest macro
+chosen leaf buffer. On the placement of 9fb239b this moved the latest macro
 clock pin from 387 ps to 367 ps and the tree's worst hold skew from -183.9 to
 -163.7 ps, and hold repair grew the area by 1.3% instead of 1.6%. The change
 has not yet been through routing.

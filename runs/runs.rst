@@ -22,8 +22,8 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
    place-b8-scan-en (place)        7698aa6+   place     -1,338.8     -12,719      not read   not run    --     not read
    place-b6 (place)                9fb239b    place     +17.1        0            +0.03      0 (trial)  --     7,582 (B 6)
-   place-4d04ecb (below)           4d04ecb    place     -1,085.9     -70.98       -5.7       not run    --     not read
-   cts-trial (cts)                 aa0e967    cts       +1.2         0            +9.6       --         --     not read
+   place-stitch (below)            aa0e967+   place     -1,085.9     -70.98       -5.7       not run    --     not read
+   cts-trial (cts)                 9fb239b+   cts       +1.2         0            +9.6       --         --     not read
    full-a8c5647 (signoff)          a8c5647    place     +42.3        0            +0.02      --         --     8,312
    full-a8c5647 (signoff)          a8c5647    cts       +2.2         0            -3.2       --         --     8,518
    full-a8c5647 (signoff)          a8c5647    grt       +0.9         0            +10.0      0          --     8,846
@@ -33,7 +33,8 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
 The first row ran the RTL of the working tree on top of the commit named,
 before the frame controller and the selector had landed in full; its area
 is the flow's report for that netlist (76,167 cells at width 8 with the
-four-beat fill buffer). The third row is the stitched placement whose scan
+four-beat fill buffer). The third row is the first stitched placement, with the
+stitching hook on top of aa0e967, whose scan
 inputs carried a 2 ns apb_pclk delay into clk flops; the scan ports were
 then constrained against their chain's clock. The cts-trial row rebuilt the
 tree on the placement of place-b6 with the HB delay cells freed for hold
