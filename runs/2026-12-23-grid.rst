@@ -12,7 +12,7 @@ Run record: power grid and bump offset
 The bump model is a checkerboard on a 50 um pitch with 16 um pads. Drop was
 read with the flow's own grid analysis (``analyze_power_grid`` with a
 voltage-source file of the bumps, ``scripts/bump_sources.tcl``) on the placed
-database of aa0e967 (run place-b6), with the grid rebuilt by ``pdngen`` for
+database of 9fb239b (run place-b6), with the grid rebuilt by ``pdngen`` for
 each variant. Instance power is OpenROAD's default-activity estimate
 (56 mW at 937.5 MHz), not the workload's, and the macros carry their kit
 views' power, so these figures rank grids and offsets and are not the
