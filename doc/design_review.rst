@@ -56,11 +56,11 @@ covers it. Bench runs are named by their ``+test`` value.
         score narrows the beam.                                   candidate beats the best finished
                                                                   score (2.7).
    11   A bump every 50 um on each rail doubles the      high     Checkerboard array on a 50 um       sign-off ``ir`` with bump
-        feed sites of a 50 um alternating array.                  pitch, worst offset kept, sources   sources (not run yet)
-                                                                  at pad footprints (8.4).
+        feed sites of a 50 um alternating array.                  pitch, worst offset kept, sources   sources (0.87% at the
+                                                                  at pad footprints (8.4).            worst of eight offsets)
    12   Macro power counted twice, 44 mW against a       medium   Sign-off reads macro views with     ``strip_macro_power.py``
         budget of 12.8 mW.                                        their power groups removed.         self test; sign-off
-                                                                                                      ``power`` (not run yet)
+                                                                                                      ``power`` (macros 12.84 mW)
    13   Power via stacks through M7 land on the          medium   Free third of M7 held as            floorplan check script in
         reserved M7 tracks.                                       full-height bands with no power     CI
                                                                   shape (8.3).
