@@ -14,7 +14,8 @@ control. The server part carries eight slices and the on-device part one.
 
 **The design is not signed off.** The first full pass reached GDS and ran
 every sign-off check: 23 checks pass and six fail (slack, clocks, electrical,
-crossings, exceptions, record). The table gives each target against its
+crossings, exceptions, record). Crossings and exceptions pass on the same
+layout with the constraints and configuration as they now stand. The table gives each target against its
 latest measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
 
@@ -26,7 +27,7 @@ described in `runs/`.
 | Slew, capacitance, port buffers | Liberty and SDC limits | one pin 0.3255 ns against 0.32 ns; 8 scan inputs without a buffer | signoff-927f2b9 | open, pending; scan input buffers in 3b359c7 |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met | signoff-927f2b9 | met |
 | Port skew | registers on port paths within 5% of the period | 36.8 ps (sign-off); the project's own wider register set reads 58.6 ps against 53.3 ps | signoff-927f2b9, `make checks` | sign-off item met; own figure open |
-| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33; exceptions: 2 of 15 without a reason | signoff-927f2b9 | open, pending |
+| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33; exceptions 3 of 3 with the shift mode's reworded comments (2 of 15 without a reason before) | signoff-927f2b9; 0bb3879 (`--only exceptions`) | met |
 | Clock crossings | every crossing listed and synchronized | 8 of 12 with 927f2b9's names; 12 of 12 with 3b359c7's | 3b359c7 (`--only crossings`) | met |
 | Step overhead | at most 40 cycles | 18 cycles | cb2e9ca, signoff-927f2b9 (bench) | met in simulation |
 | Turnaround | at most 10 cycles | 10 cycles | cb2e9ca, signoff-927f2b9 (bench) | met in simulation |
@@ -80,7 +81,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls, about 17 minutes here): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; 21 min 55 s in a fresh clone with an empty HOME, beside a routing run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place`, `make final` | the flow to placement, or on to GDS (stages synth, floorplan, place_gp, place, cts, grt, route, final) |
@@ -104,8 +105,7 @@ Open items, each with its figure, stand in `signoff/pending`:
 - Hold misses by 1.5 ps on `scan_in[22]`, and eight scan inputs meet logic
   unbuffered. The stitching now buffers every scan input (3b359c7), not yet
   through a full run.
-- The shift mode's two case-analysis lines are counted as exceptions
-  without a reason, and `runs/signoff.csv` has no recorded row yet.
+- `runs/signoff.csv` has no recorded row yet; `make signoff` now records.
 - A forced commit with long unsent paths delays the second hypothesis of
   that frame by the length of its trie walk (design review, section 2).
 - The hand-off views were made on a globally routed database only.
