@@ -43,7 +43,7 @@ described in `runs/`.
 | Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 246 to 249; chain 31 is the APB domain, so no lockup is needed; shift passes on the final netlist | full-a8c5647, `make checks` | met |
 | MBIST | March C- on all ten macros, TAP and APB | passes on the final netlist, all ten on both | full-a8c5647, `make checks` | met |
 | Reset | no control output unknown after reset | 8 of 8 known on the final netlist | full-a8c5647, `make checks` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | built and checked on a globally routed database; not yet on the final one | `make handoff` | open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | all built from the final database (flow extraction for the SPEF), 1,549 ports alike in netlist, LEF and the three Liberty models; chain definition checked | full-a8c5647, `make handoff` at 44a97fa | built; the block is not signed off |
 
 ## RTL freeze
 
@@ -108,7 +108,6 @@ Open items, each with its figure, stand in `signoff/pending`:
 - `runs/signoff.csv` has no recorded row yet; `make signoff` now records.
 - A forced commit with long unsent paths delays the second hypothesis of
   that frame by the length of its trie walk (design review, section 2).
-- The hand-off views were made on a globally routed database only.
 - A `make signoff` from a clean checkout at 927f2b9 was started and had not
   ended when this README was written; the figures above come from the run in
   the working build (full-a8c5647 and signoff-927f2b9).
