@@ -130,3 +130,34 @@ except the port-register skew of ``clk``, which the project's own script
 reads as 58.6 ps against 53.3 ps (5% of the period), where sign-off reads a
 port skew of 36.8 ps and passes. The two measure different register sets,
 and the script's set is the wider one.
+
+5 Clean checkout
+================
+
+Run clean-927f2b9 was ``make signoff`` in a fresh clone of 927f2b9 with an
+empty build folder. It rebuilt every stage (detailed route 7,677 s, with
+another flow running beside it for the first hour) and ran the whole
+sign-off, then ``make checks``. The verdict was SIGNOFF FAIL with 24 checks
+passed and crossings, slack, clocks, electrical and record failed.
+
+.. table:: signoff-927f2b9 against clean-927f2b9
+   :widths: 40 30 30
+
+   ================================== ================ ================
+   Figure                             signoff-927f2b9  clean-927f2b9
+   ================================== ================ ================
+   setup slack, func SS               -18.4 ps         -24.1 ps
+   hold slack, shift SS               -118.7 ps        -119.6 ps
+   hold slack, func FF                +2.7 ps          -10.5 ps
+   clock pin slew at TT               100.5 ps         121.2 ps
+   port skew                          36.8 ps          36.9 ps
+   static IR drop                     0.87%            0.87%
+   power                              35.06 mW         35.05 mW
+   router and DRC deck violations     0 and 0          0 and 0
+   own port-register skew             58.6 ps          58.5 ps
+   ================================== ================ ================
+
+The two layouts are not identical: detailed routing began with 20,098 and
+20,132 violations. Exceptions passed in the clean run with the shift mode's
+original comments, so the earlier failure of that check came from the file
+being edited while the first run read it.

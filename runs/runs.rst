@@ -28,6 +28,7 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    full-a8c5647 (signoff)          a8c5647    cts       +2.2         0            -3.2       --         --     8,518
    full-a8c5647 (signoff)          a8c5647    grt       +0.9         0            +10.0      0          --     8,846
    full-a8c5647 (signoff)          a8c5647    GDS       -18.4        -0.056       -118.7     0          0 / 0  8,716
+   clean-927f2b9 (signoff)         927f2b9    GDS       -24.1        -0.070       -119.6     0          0 / 0  8,716
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -40,5 +41,7 @@ then constrained against their chain's clock. The cts-trial row rebuilt the
 tree on the placement of place-b6 with the HB delay cells freed for hold
 repair. The GDS row is sign-off run signoff-927f2b9 on that layout; its
 hold figure is the shift mode's, which 3b359c7 brings to -1.5 ps on the same
-layout. The placement-stage areas are the flow's design area less the
-6,966 um2 of macros.
+layout. The last row is ``make signoff`` from a clean checkout of 927f2b9,
+whose flow inputs equal a8c5647's apart from the outline, which was frozen
+at the same values; its detailed route took 7,677 s. The placement-stage
+areas are the flow's design area less the 6,966 um2 of macros.

@@ -108,6 +108,13 @@ Open items, each with its figure, stand in `signoff/pending`:
 - `runs/signoff.csv` has no recorded row yet; `make signoff` now records.
 - A forced commit with long unsent paths delays the second hypothesis of
   that frame by the length of its trie walk (design review, section 2).
-- A `make signoff` from a clean checkout at 927f2b9 was started and had not
-  ended when this README was written; the figures above come from the run in
-  the working build (full-a8c5647 and signoff-927f2b9).
+- `make signoff` from a clean checkout of 927f2b9 (run clean-927f2b9) ran
+  every stage and the whole sign-off: 24 checks pass and crossings, slack,
+  clocks, electrical and record fail, with the same causes as signoff-927f2b9
+  (setup -24.1 ps at `u_heap_mem0`, shift hold -119.6 ps, clock pin slew
+  121.2 ps, the same slew pin and scan inputs), IR 0.87%, DRC 0. Its own
+  checks: scan shift, MBIST and reset X pass, the layout figures fail only
+  the own port-register skew (58.5 ps). Its layout differs slightly from
+  full-a8c5647 (detailed routing began with 20,132 violations, not 20,098),
+  so the figures above, which are from full-a8c5647, are not bit-exact
+  repeats.
