@@ -159,5 +159,5 @@ passed and crossings, slack, clocks, electrical and record failed.
 
 The two layouts are not identical: detailed routing began with 20,098 and
 20,132 violations. Exceptions passed in the clean run with the shift mode's
-original comments, so the earlier failure of that check came from the file
-being edited while the first run read it.
+original comments, so the earlier failure of that check most likely came
+from the file being edited while the first run read it.

@@ -27,7 +27,7 @@ described in `runs/`.
 | Slew, capacitance, port buffers | Liberty and SDC limits | one pin 0.3255 ns against 0.32 ns; 8 scan inputs without a buffer | signoff-927f2b9 | open, pending; scan input buffers in 3b359c7 |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met | signoff-927f2b9 | met |
 | Port skew | registers on port paths within 5% of the period | 36.8 ps (sign-off); the project's own wider register set reads 58.6 ps against 53.3 ps | signoff-927f2b9, `make checks` | sign-off item met; own figure open |
-| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33; exceptions 3 of 3 with the shift mode's reworded comments (2 of 15 without a reason before) | signoff-927f2b9; 0bb3879 (`--only exceptions`) | met |
+| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33; exceptions 3 of 3 in clean-927f2b9 and with the reworded comments of 0bb3879 (2 of 15 in signoff-927f2b9, whose shift SDC was edited while it ran) | signoff-927f2b9, clean-927f2b9, `--only exceptions` | met |
 | Clock crossings | every crossing listed and synchronized | 8 of 12 with 927f2b9's names; 12 of 12 with 3b359c7's | 3b359c7 (`--only crossings`) | met |
 | Step overhead | at most 40 cycles | 18 cycles | cb2e9ca, signoff-927f2b9 (bench) | met in simulation |
 | Turnaround | at most 10 cycles | 10 cycles | cb2e9ca, signoff-927f2b9 (bench) | met in simulation |
