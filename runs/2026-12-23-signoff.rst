@@ -137,8 +137,10 @@ and the script's set is the wider one.
 Run clean-927f2b9 was ``make signoff`` in a fresh clone of 927f2b9 with an
 empty build folder. It rebuilt every stage (detailed route 7,677 s, with
 another flow running beside it for the first hour) and ran the whole
-sign-off, then ``make checks``. The verdict was SIGNOFF FAIL with 24 checks
-passed and crossings, slack, clocks, electrical and record failed.
+sign-off, then ``make checks`` and ``make handoff``, whose port checks
+passed 6 of 6. The make ended with an error, as it must while sign-off
+fails. The verdict was SIGNOFF FAIL with 24 checks passed and crossings,
+slack, clocks, electrical and record failed.
 
 .. table:: signoff-927f2b9 against clean-927f2b9
    :widths: 40 30 30
