@@ -363,7 +363,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # ============================================================================
 
 set ties_removed 0
-foreach net [lsort -unique $freed_nets] {
+# The nets go in id order. Sorted as handles, they would follow their memory
+# addresses, and the order of the destroys decides which ids the cells and
+# nets of later steps reuse, and with them the detailed router's order.
+set freed_ids {}
+foreach net $freed_nets {
+  lappend freed_ids [$net getId]
+}
+foreach id [lsort -integer -unique $freed_ids] {
+  set net [odb::dbNet_getNet $block $id]
   set loads  0
   set driver ""
   foreach iterm [$net getITerms] {
