@@ -6,7 +6,198 @@
 Beam-search decoder slice: integration notes
 ===============================================
 
-1 Resets
+1 Block
+=======
+
+The slice is delivered as a flat hard block, ``bsd_slice``, with the views
+listed in the Beam-search decoder slice hand-off views document. The server
+part places eight slices and the on-device part one.
+
+The figures in these notes come from the layout of run full-a8c5647 and its
+sign-off, run signoff-927f2b9. That layout is not signed off. Sign-off ended
+in FAIL, with the worst setup slack at SS 18.4 ps short at ``u_heap_mem0``
+and the clock pin slew over its limit, and the open items stand in the
+sign-off pending list.
+
+The totals of each part follow from the per-slice figures of the later
+sections, as given in the table below.
+
+.. table:: Totals by part
+   :widths: 30 14 14 14 28
+
+   ============================ ========= ============ ============== ===============
+   Figure                       Per slice Server part  On-device part Run
+   ============================ ========= ============ ============== ===============
+   die area (um2)               31,943    255,545      31,943         full-a8c5647
+   signal ports                 1,549     12,392       1,549          full-a8c5647
+   scan chains                  32        256          32             full-a8c5647
+   power at the workload (mW)   35.06     280.5        35.06          signoff-927f2b9
+   ============================ ========= ============ ============== ===============
+
+The power of the server part is eight times that of a slice, with all eight
+running the workload. It was not simulated as a whole.
+
+2 Pins
+======
+
+Signal pins sit on M4 on the west edge and on M5 on the north and south
+edges, as the interfaces are assigned in the specification, section 5. The
+table below is generated from the hand-off LEF of run full-a8c5647, which
+``make handoff`` built at 44a97fa, and ``make pin-table`` makes it again.
+The Beam-search decoder slice pin table document lists the rectangle of
+every pin.
+
+.. include:: pin_table.rst
+   :start-after: .. ports-start
+   :end-before: .. ports-end
+
+3 Routing over the block
+========================
+
+Signals inside the block route on M2 to M7, and M8 and M9 carry only its
+power mesh. The abstract obstructs all layers over the whole block except
+three full-height M7 bands, which are left free for the chip's north-south
+buses (specification, section 8.3). No power strap or via of the block lies
+in a band, and the bands hold 819 of the 2,445 M7 tracks (33.5%). The bands
+are listed in the table below, in um from the block origin (run
+full-a8c5647, from the block's M7 routing obstructions and the hand-off LEF).
+
+.. table:: Free M7 bands
+   :widths: 12 16 16 14 12 30
+
+   ====== ========== ========== ========== ======= ==============================
+   Band   From x     To x       Width      Tracks  Over
+   ====== ========== ========== ========== ======= ==============================
+   1      25.968     43.440     17.472     273     data macros 0 and 1
+   2      79.280     96.752     17.472     273     data macros 2 and 3
+   3      137.904    155.376    17.472     273     east strip past the tag macro
+   ====== ========== ========== ========== ======= ==============================
+
+Wires of the chip in a band must keep the M7 spacing to the obstruction
+edges on either side. The obstructions of the abstract end at x = 155.980 um
+on all layers, 0.512 um short of the east edge, because no shape of the
+block lies beyond it.
+
+4 Power
+=======
+
+4.1 Supply pins and mesh
+------------------------
+
+The slice has one supply domain, ``VDD`` and ``VSS``. Its grid runs from the
+M1 rails and M2 followpins through M5, M6 and M7 straps to a mesh of
+horizontal M8 and vertical M9 straps, each 2.0 um wide every 5.4 um per
+supply, with the two supplies' straps 2.7 um apart (run full-a8c5647). The
+M9 straps are the block's supply pins, listed in the table below, which is
+generated from the same LEF as the pin table.
+
+.. include:: pin_table.rst
+   :start-after: .. supply-start
+   :end-before: .. supply-end
+
+The M9 straps stop 2.421 um inside the south edge and 1.071 um inside the
+north edge, and a grid of the chip cannot join them at the block edge. The
+chip must feed them from the bumps above M9, onto the straps of each supply.
+M8 is obstructed and has no pins.
+
+The sign-off drop assumes bumps on a 50 um pitch with ``VDD`` and ``VSS`` in a
+checkerboard, at the worst of the eight offsets evaluated, with 20 feed
+points per supply on the M9 straps under the pads. The offsets and the feed
+points are given in the Beam-search decoder slice power and static IR drop
+document, section 4. A chip whose bumps are sparser, or lie at an offset to
+the block other than the eight evaluated, is not covered by a measurement.
+
+4.2 Power and drop
+------------------
+
+A slice takes 35.06 mW at the workload (TT, ``func`` mode, ``clk`` at
+1.066 ns), of which 12.84 mW is the macros' budget (run signoff-927f2b9). The
+static drop inside the block at that power is 0.870% (6.09 mV) on ``VDD`` and
+0.752% (5.26 mV) on ``VSS`` with ideal supplies at the feed points (run
+signoff-927f2b9). The drop of the chip's grid, bumps and package adds to it.
+The split of the power, the drop limit and the share of the chip's budget
+are given in the power and static IR drop document, sections 2, 3 and 7.
+
+5 Clocks
+========
+
+The three clock ports are asynchronous to each other, and each drives a tree
+of its own inside the block. The port budgets of the specification, section
+5, count from the clock pin of the register whose arrival is nearest the
+mean of its clock. The engine at the other end of each link must therefore
+see its clock edge later than the edge at the slice's clock port by the mean
+insertion delay of the table below.
+
+The figures were measured by ``make clock-report`` on the final database of
+run full-a8c5647, with its extracted SPEF, the functional constraints with
+propagated clocks and no timing derate, and one session per corner with that
+corner's cell Liberty and the macro views. The same SPEF serves all three
+corners, because the kit has one RC corner. Times are those of the rising edge, in ps
+from the clock edge at the port. The sinks are the clock pins of the
+registers and of the macros (the clock gates pass the clock on and are not
+sinks), and ``clk`` has 12 macro clock pins among its sinks, because each
+register file macro has a read and a write clock. Min is the earliest early
+arrival over the sinks, max the latest late arrival, mean the mean of each
+sink's early and late arrival, and skew is max less min. The two pair columns
+give the largest skew that ``report_clock_skew`` finds between the launch
+and capture clock pins of one timed path, in setup and in hold checks, as
+the launch latency less the capture latency plus the pessimism removal,
+without clock uncertainty.
+
+.. table:: Insertion delay and skew (ps), full-a8c5647
+   :widths: 12 8 9 9 9 9 9 12 12
+
+   ============ ====== ====== ====== ====== ====== ====== ========== =========
+   Clock        Corner Sinks  Min    Mean   Max    Skew   Setup pair Hold pair
+   ============ ====== ====== ====== ====== ====== ====== ========== =========
+   ``clk``      SS     7,654  215.0  267.1  353.8  138.8  170.1      150.1
+   ``clk``      TT     7,654  165.4  200.4  280.1  114.7  123.5      -100.5
+   ``clk``      FF     7,654  138.9  163.7  240.0  101.1  96.8       -94.3
+   ``apb_pclk`` SS     251    110.7  117.7  125.4  14.6   11.0       -16.8
+   ``apb_pclk`` TT     251    81.7   86.9   93.1   11.4   7.9        -11.5
+   ``apb_pclk`` FF     251    65.4   70.0   75.5   10.1   6.5        -9.8
+   ``tap_tck``  SS     97     73.2   78.6   84.1   10.9   5.9        -13.5
+   ``tap_tck``  TT     97     53.1   57.6   61.8   8.8    4.4        -9.4
+   ``tap_tck``  FF     97     41.9   46.1   49.8   7.9    3.8        -7.9
+   ============ ====== ====== ====== ====== ====== ====== ========== =========
+
+The latest ``clk`` sink at all three corners is a clock pin of
+``u_heap_mem0``. The largest setup pair of ``clk`` at each corner, and its largest hold pair
+at SS, run from the register ``u_select.rank_valid`` to the clock pin of the
+clock gate ``u_select.u_place_gate.u_icg``, which sits near the root of the
+tree. At TT and FF the largest hold pair ends at the write clock of
+``u_heap_mem0``. The mean ``clk`` arrival that sign-off reads at SS is
+267.4 ps (run signoff-927f2b9), against 267.1 ps here.
+
+The constraints drive each input port through a ``BUFx4``, and its delay is
+counted into the arrivals above. The drive column of the table below gives
+it, as the arrival at the nearest load of the port, so that a chip which
+times from the output of its driver can take it off. The table also
+gives the worst transition at a sink, and at a register clock pin alone.
+
+.. table:: Port drive and clock pin transition (ps), full-a8c5647
+   :widths: 14 10 12 16 16 32
+
+   ============ ====== ====== ========== ========== ==============================
+   Clock        Corner Drive  Worst pin  Registers  Worst sink
+   ============ ====== ====== ========== ========== ==============================
+   ``clk``      SS     38.1   164.2      131.2      ``u_heap_mem0.u_macro/wclk``
+   ``clk``      TT     27.9   149.1      100.5      ``u_heap_mem0.u_macro/wclk``
+   ``clk``      FF     22.7   141.5      87.0       ``u_heap_mem0.u_macro/wclk``
+   ``apb_pclk`` SS     30.8   25.5       25.5       ``u_apb_reset.reset_stage1``
+   ``apb_pclk`` TT     22.9   20.1       20.1       ``u_apb_reset.reset_stage1``
+   ``apb_pclk`` FF     18.5   17.7       17.7       ``u_apb_reset.reset_stage1``
+   ``tap_tck``  SS     18.9   24.0       24.0       ``u_tap.tdo``
+   ``tap_tck``  TT     13.6   19.5       19.5       ``u_tap.tdo``
+   ``tap_tck``  FF     10.7   17.8       17.8       ``u_tap.tdo``
+   ============ ====== ====== ========== ========== ==============================
+
+Sign-off judges the clock pin slew on register clock pins at TT against
+60 ps and read 100.5 ps (run signoff-927f2b9), the figure of the registers
+column. The macro clock pins, at 149.1 ps at TT, are not among the pins it
+judges.
+
+6 Resets
 ========
 
 The joint engine's end of the joint link, including its held state and its
@@ -19,9 +210,37 @@ its fill pipe, must also be reset by ``rst_n``. After reset it holds no
 credit until the slice returns the four initial credits.
 
 ``rst_n`` and ``apb_presetn`` must be held for the minimum lengths of the
-interface document, section 7, with their clocks running.
+interface document, section 7, with their clocks running. A chip that shares
+one ``rst_n`` among several slices must also reset the engines of all of
+them with it.
 
-2 TAP
+7 Registers
+===========
+
+Each slice is an APB4 slave with a 12-bit byte address. The chip gives it a
+window of 4 KB and drives its ``apb_psel`` for that window. The window is
+laid out as in the table below, and the registers are specified in the
+interface document, section 5.
+
+.. table:: APB window of one slice
+   :widths: 24 76
+
+   ================= ==========================================================
+   Offset            Contents
+   ================= ==========================================================
+   0x000 to 0x02C    twelve 32-bit registers, ID first and SCRATCH last
+   0x030 to 0xFFC    unmapped, the access answers ``apb_pslverr`` = 1
+   not word-aligned  unmapped, the access answers ``apb_pslverr`` = 1
+   ================= ==========================================================
+
+``apb_pready`` is always 1. The read data and the error response are
+registered in the setup phase and are 0 outside the access phase of a
+transfer to the slice. The chip can therefore combine the ``apb_prdata`` and
+``apb_pslverr`` of several slices by OR. The ID register of all slices reads
+the same value (0xB5D50106 at ``BEAM_WIDTH`` 6), and software tells the
+slices apart by their windows.
+
+8 TAP
 =====
 
 The TAP has no TRST. The chip's test controller must drive five TCK cycles
@@ -29,20 +248,31 @@ with TMS high after power-up, before the first instruction. MBIST cannot
 start until the TAP has passed through Test-Logic-Reset after the last
 ``rst_n`` release, so a TAP left in any other state never starts it.
 
-3 Physical
-==========
+Several slices can share one TAP chain, with ``tap_tck`` and
+``tap_tms`` common and each ``tap_tdo`` driving the next slice's
+``tap_tdi``. Five TCK cycles with TMS high then reset all TAPs of the chain
+at once. The IDCODE is fixed at 0x0B5D5001, and no port or parameter sets
+any of its fields. The slices of a chain therefore return the same IDCODE
+and are told apart only by their position in it. The lengths that a chain of n
+slices presents are given in the table below.
 
-The slice is delivered as a hard block with its LEF, Liberty and GDS. A third
-of the M7 tracks is left free as full-height vertical bands for the chip's
-north-south buses. Inside the block the bands are held by routing
-obstructions, and the LEF leaves them open. M8 and M9 carry only power, as
-2.0 um straps every 5.4 um, and the block's M9 mesh is fed from bumps on a
-50 um pitch with VDD and VSS in a checkerboard. The feed points assume the
-bump array's worst offset of those evaluated (the run record of the power
-grid gives them). The static drop allowed inside the block is part of the
-chip's budget and adds to the drop of the chip's own grid.
+.. table:: TAP chain of n slices
+   :widths: 40 20 40
 
-4 Test
+   ============================== ========= =====================================
+   Register                       Bits      Eight slices
+   ============================== ========= =====================================
+   instruction                    4 n       32
+   IDCODE, after Test-Logic-Reset 32 n      256, eight times 0x0B5D5001
+   BYPASS                         n         8
+   ============================== ========= =====================================
+
+To address one slice, the others are loaded with BYPASS (1111). TDO changes
+on the falling edge of TCK and TDI is sampled on the rising edge, which gives
+each hop from one slice to the next half a TCK period. The hop is timed at
+the chip with the timing models of the slices.
+
+9 Test
 ======
 
 Scan uses 32 chains between ``scan_in`` and ``scan_out``, shifted at 100 MHz
@@ -51,3 +281,39 @@ phase. Chains 0 to 30 hold the ``clk`` flops and chain 31 the ``apb_pclk``
 flops, and each chain's scan ports are timed against its own clock. Capture
 runs at the functional clock with ``scan_mode`` high and ``scan_en`` low. The
 chain definition is delivered with the netlist.
+
+Each slice has 66 scan ports: 32 ``scan_in``, 32 ``scan_out``, ``scan_en``
+and ``scan_mode``. Its chains hold 246 to 249 flops (run full-a8c5647). The
+block has no compression. The server part thus presents 256 chains, which
+the chip brings out, concatenates or compresses. The constraints of each
+scan port leave 40% of the shift period (4 ns at 100 MHz) outside the block
+(specification, section 5), and the wiring of the chip must meet it.
+
+10 Estimates
+============
+
+The kit's macro views are typical only. Every figure that passes through a
+macro at SS or FF therefore rests on typical macro timing and pin
+capacitance, which the constraints widen by 10% each way. Such figures are
+estimates, as listed below:
+
+- the setup and hold slack on paths to and from the macros at SS and FF,
+  among them the worst setup slack at SS (-18.4 ps at ``u_heap_mem0``, run
+  signoff-927f2b9)
+- the arcs to and from macro pins in the slow and fast timing models
+- the ``clk`` max, skew and worst transition at SS and FF in section 5, which
+  are those of a macro clock pin
+
+Sign-off reads the macros without their power groups and counts each at its
+budget (specification, section 8.4). The 12.84 mW of macro power, the
+35.06 mW of the slice and the static drop are therefore estimates as well. The activity
+comes from a simulation without cell delays, which leaves glitch power out.
+
+The following was not measured:
+
+- the insertion delay from the output of a clock driver of the chip, which
+  differs from the figures of section 5 by that driver and its wire
+- the macro clock pins' transition against any limit
+- the server part as a whole, in simulation, timing or power
+- a chain of several TAPs, or several slices on one APB bus
+- the drop with the bumps at an offset other than the eight evaluated

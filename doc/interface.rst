@@ -199,10 +199,10 @@ word, so a read returns a value at most 64 ``apb_pclk`` cycles old.
 =====
 
 The TAP follows IEEE 1149.1 without TRST. Its instruction register is 4 bits
-wide, captures 0101 and holds IDCODE in Test-Logic-Reset. The slice has no
-pads, so there is no boundary register and no EXTEST or SAMPLE. The
-instructions are listed in the table below, and every other code selects
-BYPASS.
+wide, captures 0101 and holds IDCODE in Test-Logic-Reset, which also clears
+the MBIST start toggle. The slice has no pads, so there is no boundary
+register and no EXTEST or SAMPLE. The instructions are listed in the table
+below, and every other code selects BYPASS.
 
 .. table:: TAP instructions
    :widths: 18 10 72
@@ -236,7 +236,10 @@ length is counted while the named clocks run.
                     results and the lock after MBIST
    ``apb_presetn``  the ``apb_pclk`` domain: FRAMES,          4 ``apb_pclk`` cycles and 8 ``clk``
                     SCRATCH, the APB ends of the crossings    cycles
-   TAP              five TCK cycles with TMS high             five ``tap_tck`` cycles
+   TAP              the ``tap_tck`` domain: the instruction   five ``tap_tck`` cycles with TMS high
+                    (IDCODE is selected) and the MBIST start
+                    toggle. An MBIST run in progress
+                    continues.
    ================ ========================================= ==========================================
 
 A reset of one domain alone leaves the other domains running. During a core

@@ -11,7 +11,7 @@ FINAL_SPEF    ?= $(wildcard $(basename $(FINAL_ODB)).spef)
 
 CHECK_THREADS ?= 4
 
-.PHONY: checks checks-selftest scan-shift mbist-sim reset-x layout-figures
+.PHONY: checks checks-selftest scan-shift mbist-sim mbist-sim-selftest reset-x layout-figures
 
 # ============================================================================
 # Commands
@@ -67,6 +67,12 @@ checks:
 
 CHECKS_SELFTEST := $(CHECKS_WORK)/selftest
 
+# The MBIST sequence must pass on the netlist and fail on a copy whose stuck
+# macro and the next one drive each other's mismatch bit.
+mbist-sim-selftest:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@$(call check_run,selftest-mbist-sim,$(MBIST_SIM) --self-test --work $(CHECKS_SELFTEST)/mbist)
+
 # The layout figures must fail a copy of the database with u_trie_mem1
 # turned from MY to R0, an M7 wire laid across the core through every band
 # and every other LVT cell swapped for its SLVT twin, and pass those three
@@ -120,3 +126,29 @@ checks-selftest:
 	     "damaged copy: $$(tail -n 1 $(CHECKS_SELFTEST)/figures_damaged.log)" | \
 	  tee $(CHECKS_WORK)/selftest-layout-figures.result; \
 	exit $$(( failed | layout ))
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+CLOCK_REPORT_DIR ?= $(CHECKS_WORK)/clock_report
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+FLOW_HOME        ?= /opt/orfs/flow
+
+.PHONY: clock-report
+
+# Insertion delay, skew and clock pin slew of each clock at SS, TT and FF,
+# with the Liberty lists that ORFS gives for the design's config
+clock-report:
+	@mkdir -p $(CLOCK_REPORT_DIR)/orfs
+	@cd $(CLOCK_REPORT_DIR)/orfs && \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk \
+	    WORK_HOME=$(CLOCK_REPORT_DIR)/orfs print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES \
+	    print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS > $(CLOCK_REPORT_DIR)/libraries.txt
+	@$(call check_run,clock-report, \
+	  CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_LIBRARIES=$(CLOCK_REPORT_DIR)/libraries.txt \
+	  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report.txt CLOCK_THREADS=$(CHECK_THREADS) \
+	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/clock_report.tcl); \
+	status=$$?; \
+	grep -h '^\(CLOCK\|FAIL\) ' $(CHECKS_WORK)/clock-report.log; \
+	exit $$status

@@ -95,6 +95,7 @@ module bsd_mbist (
   // --------------------------------------------------------------------------
 
   logic run_level;
+  logic run_delayed;
   logic run_reference;
   logic tap_reset_seen;
   logic armed;
@@ -118,22 +119,27 @@ module bsd_mbist (
     .data_out (tap_reset_seen)
   );
 
-  // The TAP has no reset pin and its toggle may hold any level. The engine arms
-  // only once the TAP has been seen in Test-Logic-Reset since rst_n, and a start
-  // is a change of the toggle after that. A change while busy is dropped. Both
-  // synchronizers refill on the same edge after rst_n, and the toggle does not
-  // move in Test-Logic-Reset, so a stale level never appears as a change.
+  // The TAP has no reset pin, so the engine arms only once the TAP has been
+  // seen in Test-Logic-Reset since rst_n, and a start is a change of the
+  // toggle after that. A change while busy is dropped.
+  //
+  // Test-Logic-Reset clears the toggle on the TCK edge that raises
+  // tap_in_reset, and the two synchronizers may resolve that edge one cycle
+  // apart. The toggle therefore passes one more flop, so that the change it
+  // makes always meets tap_reset_seen high and is never taken as a start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed         <= 1'b0;
+      run_delayed   <= 1'b0;
       run_reference <= 1'b0;
     end else begin
       armed         <= armed || tap_reset_seen;
-      run_reference <= run_level;
+      run_delayed   <= run_level;
+      run_reference <= run_delayed;
     end
   end
 
-  assign start_event = armed && (run_level != run_reference);
+  assign start_event = armed && !tap_reset_seen && (run_delayed != run_reference);
 
   // --------------------------------------------------------------------------
   // Sequencer

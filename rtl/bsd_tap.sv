@@ -167,10 +167,13 @@ module bsd_tap (
     end
   end
 
-  // The toggle has no reset. The engine ignores its level until it has seen
-  // this TAP in Test-Logic-Reset.
+  // Test-Logic-Reset clears the toggle on the edge that enters it, the same
+  // edge that raises tap_in_reset. The engine ignores the change that this
+  // makes, because it comes while the TAP is in reset.
   always_ff @(posedge tck) begin
-    if ((state == UPDATE_DR) && (instruction == MBIST_RUN) && run_shift) begin
+    if (state_following == TEST_LOGIC_RESET) begin
+      mbist_run_toggle <= 1'b0;
+    end else if ((state == UPDATE_DR) && (instruction == MBIST_RUN) && run_shift) begin
       mbist_run_toggle <= !mbist_run_toggle;
     end
   end

@@ -50,7 +50,8 @@ MEMORY := $(RTL)/bsd_mbist_collar.sv $(RTL)/bsd_mem_trie.sv $(RTL)/bsd_mem_tag.s
 SOURCES_tb_basic    := $(RTL)/bsd_sync.sv $(RTL)/bsd_reset_sync.sv $(RTL)/bsd_clock_gate.sv $(CELLS)
 SOURCES_tb_cdc_word := $(RTL)/bsd_sync.sv $(RTL)/bsd_reset_sync.sv $(RTL)/bsd_cdc_word.sv
 SOURCES_tb_collar   := $(MEMORY) $(MODELS)
-SOURCES_tb_tap      := $(RTL)/bsd_sync.sv $(RTL)/bsd_reset_sync.sv $(RTL)/bsd_cdc_word.sv $(RTL)/bsd_tap.sv
+SOURCES_tb_tap      := $(RTL)/bsd_sync.sv $(RTL)/bsd_reset_sync.sv $(RTL)/bsd_cdc_word.sv $(RTL)/bsd_tap.sv \
+                       $(RTL)/bsd_mbist.sv $(CELLS)
 SOURCES_tb_mbist    := $(RTL)/bsd_sync.sv $(RTL)/bsd_reset_sync.sv $(RTL)/bsd_cdc_word.sv $(RTL)/bsd_tap.sv \
                        $(RTL)/bsd_mbist.sv $(MEMORY) $(MODELS) $(CELLS)
 SOURCES_tb_apb      := $(RTL)/bsd_sync.sv $(RTL)/bsd_reset_sync.sv $(RTL)/bsd_cdc_word.sv $(RTL)/bsd_apb.sv

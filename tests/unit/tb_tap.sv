@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tb_tap.sv -- TAP controller bench
+// tb_tap.sv -- TAP controller and MBIST start bench
 // ----------------------------------------------------------------------------
 
 module tb_tap;
@@ -59,6 +59,56 @@ module tb_tap;
     .mbist_fail       (mbist_fail)
   );
 
+  // --------------------------------------------------------------------------
+  // MBIST engine on the TAP's start signals
+  // --------------------------------------------------------------------------
+
+  // The Test-Logic-Reset flag reaches the engine 1 ns after the toggle, so
+  // that its synchronizer mostly resolves one clk cycle later than the
+  // toggle's, which is the worst order that two synchronizers can give.
+  logic       tap_in_reset_late;
+  logic       engine_running;
+  logic       engine_done;
+  logic       engine_locked;
+  logic [9:0] engine_fail;
+  int         engine_starts = 0;
+
+  assign #1.0 tap_in_reset_late = tap_in_reset;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  bsd_mbist u_engine (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .tap_run_toggle   (mbist_run_toggle),
+    .tap_in_reset     (tap_in_reset_late),
+    .quiesce_request  (),
+    .quiesce_done     (1'b1),
+    .locked           (engine_locked),
+    .running          (engine_running),
+    .done             (engine_done),
+    .fail             (engine_fail),
+    .mbist_select     (),
+    .mbist_enable     (),
+    .mbist_write      (),
+    .mbist_address    (),
+    .mbist_background (),
+    .mbist_compare    (),
+    .mbist_expected   (),
+    .mbist_mismatch   (10'd0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always @(posedge engine_running) engine_starts++;
+
+  task automatic await_engine_done(input string message);
+    int cycles = 0;
+    while (!(engine_done && !engine_running) && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(engine_done && !engine_running, message);
+  endtask
+
   initial begin
     #2ms;
     $display("BENCH FAIL watchdog");
@@ -89,6 +139,7 @@ module tb_tap;
         #(TCK_HALF) tck = 1'b0;
       end
       check(tap_in_reset === 1'b1, "not in Test-Logic-Reset after five TMS-high edges");
+      check(mbist_run_toggle === 1'b0, "MBIST_RUN toggle not cleared in Test-Logic-Reset");
       tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
       check(tap_in_reset === 1'b0, "tap_in_reset held in Run-Test/Idle");
       shift_dr(32'h0, 32, 0, dr_out);
@@ -154,8 +205,61 @@ module tb_tap;
     shift_ir(4'b1111, ir_out);
     shift_dr(32'h1, 1, 0, dr_out);
     check(mbist_run_toggle === toggle_before, "toggle moved under BYPASS");
+
+    // ------------------------------------------------------------------------
+    // Test-Logic-Reset clears a raised toggle
+    // ------------------------------------------------------------------------
+    shift_ir(4'b1000, ir_out);
+    if (mbist_run_toggle !== 1'b1) shift_dr(32'h1, 1, 0, dr_out);
+    check(mbist_run_toggle === 1'b1, "toggle not raised before Test-Logic-Reset");
     tap_reset();
-    check(mbist_run_toggle === toggle_before, "toggle moved in Test-Logic-Reset");
+    check(mbist_run_toggle === 1'b0, "raised toggle not cleared by Test-Logic-Reset");
+
+    // ------------------------------------------------------------------------
+    // Engine: one run per MBIST_RUN, none from Test-Logic-Reset
+    // ------------------------------------------------------------------------
+    // The toggles above may have started runs. A core reset ends them and
+    // disarms the engine, and Test-Logic-Reset arms it again.
+    raw_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    raw_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    engine_starts = 0;
+    tap_reset();
+    repeat (40) @(posedge clk);
+    check(!engine_running && !engine_locked, "engine busy after rst_n and Test-Logic-Reset");
+    check(engine_starts == 0, $sformatf("%0d engine starts before any MBIST_RUN", engine_starts));
+    shift_ir(4'b1000, ir_out);
+    shift_dr(32'h1, 1, 0, dr_out);
+    await_engine_done("first run did not finish");
+    check(engine_starts == 1, $sformatf("%0d engine starts after one MBIST_RUN", engine_starts));
+    check(engine_locked && (engine_fail == '0), "engine state after the first run");
+
+    // the raised toggle is cleared while the engine waits in FINISH
+    for (int trial = 0; trial < 8; trial++) begin
+      if (mbist_run_toggle !== 1'b1) begin
+        shift_ir(4'b1000, ir_out);
+        shift_dr(32'h1, 1, 0, dr_out);
+        await_engine_done("run before a Test-Logic-Reset did not finish");
+      end
+      // vary the TCK phase against clk
+      #(0.13 * trial);
+      tap_reset();
+      repeat (40) @(posedge clk);
+      check(!engine_running, $sformatf("Test-Logic-Reset %0d started a run", trial));
+    end
+    check(engine_starts == 8, $sformatf("%0d engine starts after eight MBIST_RUN", engine_starts));
+
+    // a run is still started after a Test-Logic-Reset, and one in progress
+    // is not stopped by one
+    shift_ir(4'b1000, ir_out);
+    shift_dr(32'h1, 1, 0, dr_out);
+    repeat (100) @(posedge clk);
+    check(engine_running === 1'b1, "no run after MBIST_RUN that follows Test-Logic-Reset");
+    tap_reset();
+    await_engine_done("run across a Test-Logic-Reset did not finish");
+    repeat (40) @(posedge clk);
+    check(engine_starts == 9, $sformatf("%0d engine starts after nine MBIST_RUN", engine_starts));
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -1,0 +1,518 @@
+.. ----------------------------------------------------------------------------
+.. test.rst -- TAP, MBIST and scan test of the slice
+.. ----------------------------------------------------------------------------
+
+=============================================
+Beam-search decoder slice: test
+=============================================
+
+1 Test access
+=============
+
+The slice is tested in two ways. March C- MBIST tests the ten SRAM macros at
+core speed and is started and read over an IEEE 1149.1 TAP, with the results
+also readable on APB. Scan tests the standard-cell logic of the ``clk`` and
+``apb_pclk`` domains through 32 chains with an at-speed capture. The test
+ports are listed in the table below.
+
+.. table:: Test ports
+   :widths: 16 6 8 14 56
+
+   ============== ===== ====== ============ ==========================================
+   Port           Dir   Width  Clock        Function
+   ============== ===== ====== ============ ==========================================
+   ``tap_tck``    in    1                   test clock, at most 50 MHz
+   ``tap_tms``    in    1      ``tap_tck``  test mode select, sampled on the rising
+                                            edge
+   ``tap_tdi``    in    1      ``tap_tck``  test data in, sampled on the rising edge
+   ``tap_tdo``    out   1      ``tap_tck``  test data out, changes on the falling edge
+   ``tap_tdo_en`` out   1      ``tap_tck``  high in Shift-IR and Shift-DR, changes on
+                                            the falling edge
+   ``scan_in``    in    32     ``clk``,     bit k feeds chain k
+                               ``apb_pclk``
+   ``scan_out``   out   32     ``clk``,     bit k is the output of chain k
+                               ``apb_pclk``
+   ``scan_en``    in    1      static       1 shifts the chains
+   ``scan_mode``  in    1      static       1 in shift and capture
+   ============== ===== ====== ============ ==========================================
+
+The other ports, their clocks and the minimum reset lengths are given in the
+Beam-search decoder slice interface document, sections 1 and 7. The four
+test and functional modes are timed by their own constraints (``func``,
+``shift``, ``capture`` and ``mbist``), which sign-off reads.
+
+2 TAP and MBIST
+===============
+
+2.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 and has no TRST. TMS and TDI are sampled on the
+rising edge of TCK, and TDO and its enable change on the falling edge, so a
+host samples TDO before the next rising edge. Every register is shifted least
+significant bit first, and the codes below are written most significant bit
+first, so 1000 enters TDI as 0, 0, 0, 1. The instruction register is 4 bits
+wide and captures 0101. Test-Logic-Reset selects IDCODE and clears the MBIST start toggle. The
+slice has no pads, so there is no boundary register and no EXTEST or SAMPLE.
+
+The instructions are listed in the table below. Every code that is not listed
+selects BYPASS.
+
+.. table:: Instructions and data registers
+   :widths: 16 8 8 24 44
+
+   ============== ====== ====== ======================== ===========================
+   Instruction    Code   Length Captured at Capture-DR   Update-DR
+   ============== ====== ====== ======================== ===========================
+   IDCODE         0001   32     0x0B5D5001               none
+   MBIST_RUN      1000   1      0                        a 1 starts MBIST
+   MBIST_STATUS   1001   12     11 running, 10 done,     none
+                                9:0 fail per macro
+   BYPASS         1111   1      0                        none
+   ============== ====== ====== ======================== ===========================
+
+The IDCODE fields are given in the table below.
+
+.. table:: IDCODE
+   :widths: 20 20 60
+
+   ========= ========== ==========================
+   Bits      Value      Field
+   ========= ========== ==========================
+   31:28     0x0        version
+   27:12     0xB5D5     part number
+   11:1      0x000      manufacturer identity
+   0         1          fixed by IEEE 1149.1
+   ========= ========== ==========================
+
+2.2 Power-up without TRST
+-------------------------
+
+Every TAP flop powers up at an unknown level. Five TCK cycles with TMS high
+reach Test-Logic-Reset from any state, so the test controller must give them
+after power-up before the first instruction. The MBIST engine arms only once
+it has seen the TAP in Test-Logic-Reset after the last release of ``rst_n``,
+so a TAP reset must also follow that release. A TAP left in any other state,
+or a toggle level from before the reset, never starts a run.
+
+Test-Logic-Reset clears the MBIST start toggle. The engine ignores the change
+that this makes, because it arrives while the TAP is seen in reset, so a TAP
+reset neither starts a run nor stops one in progress.
+
+2.3 Starting MBIST
+------------------
+
+MBIST is started by Update-DR of MBIST_RUN with the bit at 1. Each such
+update is one start, and a start while a run is in progress is dropped. The
+slice first stops accepting functional transfers, with every ready low, and
+waits until no transfer or prediction fill is outstanding. An utterance in
+progress is abandoned. The engine then runs March C- on the ten macros, one
+after another, in the order of section 2.6, and destroys their contents,
+which it leaves all zero.
+
+When the run ends, the slice is locked. It accepts no functional transfer,
+ignores a START written on APB and reads LOCKED = 1 in the APB STATUS
+register. Only ``rst_n`` ends the locked state, and it also clears the MBIST
+results. Neither ``apb_presetn`` nor a TAP reset does. MBIST_RUN while
+locked starts a new run, which leaves the slice locked again. After
+``rst_n`` a further run needs a TAP reset first, as in section 2.2.
+
+2.4 MBIST test sequence
+-----------------------
+
+The sequence below tests the macros from power-up. It holds ``scan_mode``,
+``scan_en``, ``apb_psel`` and the functional valid inputs (``jnt_lp_valid``,
+``prd_fill_valid``) at 0 and the ready inputs (``jnt_st_ready``,
+``prd_req_ready``, ``lbl_ready``) at 1. It runs ``clk`` at 937.5 MHz,
+``apb_pclk`` at 200 MHz and TCK at 50 MHz, and TMS and TDI change while TCK
+is low.
+
+1. Power up with ``rst_n`` and ``apb_presetn`` low and TMS high, and give
+   five TCK cycles. The TAP is then in Test-Logic-Reset.
+2. Release ``apb_presetn`` and ``rst_n``. Both have then been held for more
+   than their minimum lengths.
+3. Give five more TCK cycles with TMS high, which arm the engine, then one
+   with TMS low to reach Run-Test/Idle.
+4. Optionally, scan 32 bits of DR and compare them with 0x0B5D5001. IDCODE
+   is selected from Test-Logic-Reset.
+5. Scan IR with 1000 (MBIST_RUN) and check that it captures 0101.
+6. Scan one bit of DR at 1. The run starts at Update-DR.
+7. Wait 1,000 TCK cycles in Run-Test/Idle (20 us).
+8. Scan IR with 1001 (MBIST_STATUS), then scan 12 bits of DR. Running
+   (bit 11) must read 0 and done (bit 10) must read 1. Bits 9 to 0 are the
+   macro results.
+9. Read the APB MBIST register (offset 0x028). Bits 17 and 16 must read 0
+   and 1, and bits 9 to 0 must equal those of step 8. STATUS (offset 0x00C)
+   reads LOCKED = 1.
+10. Hold ``rst_n`` low for 32 ``clk`` cycles to end the locked state, then
+    give 16 TCK cycles in Run-Test/Idle. STATUS then reads LOCKED = 0, and
+    the MBIST register and MBIST_STATUS read 0.
+
+The wait of step 7 must cover the run time of section 2.5. At a slower
+``clk`` it grows in proportion, and 1,000 TCK cycles suffice down to
+881 MHz. The TAP's copy of the status crosses into the TCK domain and moves
+only while TCK runs. The instruction scan of step 8 gives it the cycles that
+it needs after the wait, and the 16 cycles of step 10 after ``rst_n``. A
+host can instead read MBIST_STATUS repeatedly until running reads 0 and done
+reads 1. The APB copy of the results is at most 64 ``apb_pclk`` cycles
+(320 ns) old, which steps 8 and 10 cover.
+
+2.5 Run time
+------------
+
+March C- takes 10 operations per word (up w0, up r0 w1, up r1 w0, down r0
+w1, down r1 w0, up r0). A write-only or read-only element takes one ``clk``
+cycle per word and a read-write element two, and the engine moves from word
+to word, element to element and macro to macro without a gap. The cycles per
+macro are given in the table below.
+
+.. table:: March C- cycles per macro
+   :widths: 30 20 20 30
+
+   ============================ ========= ========== ===============
+   Macros                       Words     Count      ``clk`` cycles
+   ============================ ========= ========== ===============
+   trie, data (256 words)       256       6          15,360
+   tag, heap (64 words)         64        3          1,920
+   finished set                 32        1          320
+   total                        1,760     10         17,600
+   ============================ ========= ========== ===============
+
+Around the March steps come six cycles of start and four of drain. The start
+is two synchronizer cycles for the toggle, one more flop, one cycle to accept
+the start and two to quiesce when no transfer is outstanding (the quiesce
+request and the units' halted flags are registers). The drain lets the last
+read pass the collar and the macro into the fail bits. Done therefore rises
+17,610 ``clk`` cycles after the Update-DR edge of MBIST_RUN, which is
+18.78 us at 937.5 MHz. A synchronizer that takes a cycle longer to resolve
+adds one cycle. The gate-level run of section 4.2 measured exactly 6 cycles
+to the collar select, 17,604 cycles with the collars selected and 17,610
+cycles to done.
+
+2.6 Results
+-----------
+
+A fail bit is 1 when at least one read of its macro returned a word that
+differs from the expected one. The bits are cleared by the next start and by
+``rst_n``. Fail bit k is bit k of MBIST_STATUS on the TAP and bit k of the
+MBIST register on APB. Done is bit 10 of MBIST_STATUS and bit 16 of the
+register, and running is bit 11 and bit 17. The fail bits are given in the
+table below, in MBIST order, with the wrapper instance of each macro (the
+macro itself is ``u_macro`` inside it, for example ``u_data_mem2.u_macro``).
+
+.. table:: Fail bits in MBIST order
+   :widths: 12 30 32 26
+
+   ======= ==================== ======================= ==============
+   Bit     Instance             Macro                   Words x bits
+   ======= ==================== ======================= ==============
+   0       ``u_trie_mem0``      ``fakeram7_256x34``     256 x 34
+   1       ``u_trie_mem1``      ``fakeram7_256x34``     256 x 34
+   2       ``u_tag_mem``        ``fakeram7_64x21``      64 x 21
+   3       ``u_data_mem0``      ``fakeram_256x128``     256 x 128
+   4       ``u_data_mem1``      ``fakeram_256x128``     256 x 128
+   5       ``u_data_mem2``      ``fakeram_256x128``     256 x 128
+   6       ``u_data_mem3``      ``fakeram_256x128``     256 x 128
+   7       ``u_heap_mem0``      ``fakeregfile_64x64``   64 x 64
+   8       ``u_heap_mem1``      ``fakeregfile_64x64``   64 x 64
+   9       ``u_finished_mem``   ``fakeram_32x46``       32 x 46
+   ======= ==================== ======================= ==============
+
+3 Scan
+======
+
+3.1 Chains
+----------
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 30 hold the
+``clk`` flops and chain 31 the ``apb_pclk`` flops, so no chain crosses a
+domain, and each chain's scan ports are timed against its own clock. The
+chain properties are given in the table below.
+
+.. table:: Chain structure
+   :widths: 30 70
+
+   ======================== ===================================================
+   Property                 Value
+   ======================== ===================================================
+   Chains                   32
+   Balance                  the longest chain has at most four flops more than
+                            the shortest
+   Scan flop                ``SDFHx*``, output QN only, so every flop inverts
+   Lockup latch             ``DLLx1_ASAP7_75t_L`` where a chain changes domain,
+                            transparent while its clock is low (none at
+                            present)
+   Input buffer             ``BUFx2_ASAP7_75t_L`` behind each ``scan_in`` bit
+   Output buffer            ``BUFx2_ASAP7_75t_L`` ahead of each ``scan_out`` bit
+   Last flop of a chain     never a synchronizer's first stage
+   Clock gates              ``scan_en`` is their test enable, so they are open
+                            during shift and follow their functional enables in
+                            capture
+   ======================== ===================================================
+
+The chain definition of run full-a8c5647, written by ``flow/scan_stitch.tcl``,
+has 7,889 scan flops. Chains 0 to 13 hold 247 ``clk`` flops and chains 14
+to 30 hold 246, 7,640 in all, and chain 31 holds the 249 ``apb_pclk`` flops.
+Fifteen chains have an odd length and are inverting. The definition changes
+with every netlist, so a test program takes its lengths from the delivered
+file.
+
+After the n-th rising edge of its clock in shift, a chain of n flops gives
+at ``scan_out`` the bit that ``scan_in`` carried before the first edge,
+inverted when n is odd. Lockup latches neither invert nor add a cycle.
+
+3.2 What is not scanned
+-----------------------
+
+The flops not in any chain are listed in the table below. In run
+full-a8c5647 they were 101 of the 7,990 flops.
+
+.. table:: Flops outside the chains
+   :widths: 28 10 62
+
+   ============================ ======= ==============================================
+   Flops                        Count   Reason
+   ============================ ======= ==============================================
+   TAP (``u_tap``, ``tap_tck``  97      the TAP gives test access and runs on the test
+   domain)                              controller's clock, and it must keep its
+                                        state while the chains shift
+   reset synchronizers          4       the only flops with an asynchronous reset,
+   (``u_core_reset``,                   which no ASAP7 scan flop has
+   ``u_apb_reset``)
+   ============================ ======= ==============================================
+
+The first stages of the clock-crossing synchronizers are scanned, and no
+chain ends on one. The ten macros are not in the chains and are tested by
+MBIST, so a pattern generator must treat their read data as unknown in
+capture.
+
+During scan the TAP stays in Test-Logic-Reset with TCK low. Its outputs into
+the scanned logic are then constant: the Test-Logic-Reset flag at 1 and the
+MBIST start toggle at 0, so MBIST cannot start, and the two handshake
+flags of the TAP's status crossing at levels that a pattern generator must
+treat as unknown. ``rst_n`` and ``apb_presetn`` stay high, so the reset
+synchronizers give 1 after two edges of their clocks and the logic behind
+them sees no reset in capture. Faults that only a reset can show are left to
+functional test.
+
+3.3 Chain definition file
+-------------------------
+
+The definition is a JSON file, ``scan_chains.json``. The flow writes it in
+its results folder, and it is delivered beside the netlist as
+``build/handoff/scan_chains.json``, with each cell taken from the delivered
+netlist. Instance names are the flat names of the netlist without escape
+characters. The top-level keys are given in the table below.
+
+.. table:: Top-level keys
+   :widths: 20 80
+
+   ============ ===============================================================
+   Key          Value
+   ============ ===============================================================
+   ``format``   ``"bsd_slice scan chains 1"``
+   ``design``   ``"bsd_slice"``
+   ``shift``    port values during shift, ``{"scan_mode": 1, "scan_en": 1}``
+   ``chains``   one entry per chain, in chain order
+   ============ ===============================================================
+
+The keys of each chain are given in the table below.
+
+.. table:: Chain keys
+   :widths: 20 80
+
+   ============= ==============================================================
+   Key           Value
+   ============= ==============================================================
+   ``chain``     chain number k
+   ``scan_in``   input port bit, ``"scan_in[k]"``
+   ``scan_out``  output port bit, ``"scan_out[k]"``
+   ``length``    number of flops, which is the number of shift cycles
+   ``lockups``   number of lockup latches
+   ``inverting`` true when ``scan_out`` carries the inverse of the shifted bit
+   ``elements``  flops and lockup latches from ``scan_in`` to ``scan_out``
+   ============= ==============================================================
+
+The keys of each element are given in the table below.
+
+.. table:: Element keys
+   :widths: 20 80
+
+   ============= ==============================================================
+   Key           Value
+   ============= ==============================================================
+   ``instance``  instance name
+   ``cell``      library cell
+   ``kind``      ``"flop"`` or ``"lockup"``
+   ``clock``     clock port of the domain, ``"clk"`` or ``"apb_pclk"``. A
+                 lockup latch carries the domain of its launching flop.
+   ``input``     pin that takes the chain (``SI`` or ``D``)
+   ``output``    pin that passes it on (``QN`` or ``Q``)
+   ``inverts``   true when the output is the inverse of the stored bit
+   ============= ==============================================================
+
+3.4 Pin states per mode
+-----------------------
+
+The pin states of each mode are given in the table below. ``scan_mode`` is
+a strap that no logic of the slice reads. It is held as shown so that the
+tester matches the constraints of each mode.
+
+.. table:: Pin states per mode
+   :widths: 16 17 21 25 21
+
+   ================= ============== ================ =================== ================
+   Pin               ``func``       ``shift``        ``capture``         ``mbist``
+   ================= ============== ================ =================== ================
+   ``scan_mode``     0              1                1                   0
+   ``scan_en``       0              1                0                   0
+   ``rst_n``,        functional     1                1                   1 after the
+   ``apb_presetn``                                                       power-up of
+                                                                         section 2.4
+   ``clk``           937.5 MHz      100 MHz, in      two pulses          937.5 MHz
+                                    phase with       1.066667 ns apart,
+                                    ``apb_pclk``     or low
+   ``apb_pclk``      200 MHz        100 MHz          low, or two pulses  200 MHz
+                                                     5 ns apart
+   ``tap_tck``       at most        low              low                 at most
+                     50 MHz                                              50 MHz
+   ``tap_tms``       functional     1                1                   as section 2.4
+   other inputs      functional     from the pattern from the pattern    idle
+   ================= ============== ================ =================== ================
+
+Before the first shift the TAP is put in Test-Logic-Reset by five TCK cycles
+with TMS high, and ``rst_n`` and ``apb_presetn`` are released.
+
+3.5 Shift
+---------
+
+``clk`` and ``apb_pclk`` are driven from one tester clock at 100 MHz, rising
+together. Every chain moves one flop on each rising edge. ``scan_in`` may
+change from the rising edge up to 4 ns after it, and ``scan_out`` is valid
+from 6 ns after a rising edge until the next rising edge, where the tester
+strobes it. Shorter chains take their first bits as padding, so a load or
+unload takes as many cycles as the longest chain, and the unload of one
+pattern overlaps the load of the next.
+
+3.6 At-speed capture
+--------------------
+
+Capture is launched from a functional edge (launch on capture). After the
+last shift edge both clocks stay low, ``scan_en`` falls to 0 and
+``scan_mode`` stays at 1. The ``clk`` domain is then captured in the steps
+below, with ``apb_pclk`` held low throughout, so that chain 31 keeps its
+loaded state and drives the crossings into the ``clk`` domain with constant
+values.
+
+1. The first ``clk`` rising edge (launch) loads every ``clk`` flop from its
+   functional input, which launches the transitions.
+2. The second ``clk`` rising edge (capture) follows 1.066667 ns later and
+   takes the response at speed.
+3. Both clocks stay low, ``scan_en`` returns to 1 and the chains are
+   unloaded.
+
+``scan_en`` changes only while both clocks are low, at least one shift period
+away from the neighbouring edges. The ``apb_pclk`` domain is captured in the
+same way with two ``apb_pclk`` edges 5 ns apart and ``clk`` held low. Paths
+between the two domains cross through synchronizers or held words and are not
+tested at speed.
+
+3.7 Chain construction
+----------------------
+
+The flow swaps the flops for ``SDFHx*`` scan flops at floorplan and stitches
+the chains right after global placement (``flow/scan_stitch.tcl``). Each
+domain's flops are cut from west to east into regions, one for each chain or
+part of a chain. Inside a region the chain runs north through the western
+half, in order of height, and comes back south through the eastern half, so
+it begins and ends at the south edge near the scan ports. A synchronizer's
+first stage that would end a region is swapped with the nearest earlier flop
+that is not one. The stitching reconnects the SI pins that the swap tied low,
+removes the tie cells left without loads, inserts the port buffers and any
+lockup latches, and writes the chain definition. Later repair adds only
+non-inverting buffers on chain nets, so the definition stays valid.
+
+Should the domains ever share a chain, the flops are dealt out in domain
+order, ``clk`` first, and a lockup latch, clocked from the net of the flop
+that launches into it, is inserted where the domain changes. It opens on the
+falling edge and holds through the high phase, so the capturing flop takes
+the bit of the previous cycle even when its clock arrives late. The port
+constraints of section 3.1 must then follow the new split.
+
+4 Verification runs
+===================
+
+4.1 Shift simulation
+--------------------
+
+``scripts/scan_shift_sim.py`` checks a gate-level netlist against a chain
+definition in Icarus with four-state cell models. The kit ships Verilog models
+of the RVT cells only, so run-time copies renamed to the LVT and SLVT names
+are used, with 20 ps on the output of every flop and latch so that zero-delay
+clock buffers cannot race the data.
+
+With ``scan_mode``, ``scan_en``, ``rst_n`` and ``apb_presetn`` high and
+every other input low, both clocks run in phase at 10 ns and TCK at 20 ns.
+Every chain receives its own pseudo-random sequence for twice the longest
+chain plus 16 cycles, starting from an unknown state. One nanosecond after
+each falling edge the bench compares, for every element whose position has
+been filled, the element's output pin and the ``scan_out`` bit with the value
+that the definition predicts. The run fails
+on the conditions in the table below.
+
+.. table:: Shift simulation failures
+   :widths: 36 64
+
+   ================================== =========================================
+   Condition                          Cause shown
+   ================================== =========================================
+   any compared value differs         elements out of order, a wrong inversion,
+                                      a chain longer or shorter than listed
+   any compared value unknown         a break in the chain, a clock that does
+                                      not reach a flop
+   a scan flop in no chain            netlist and definition disagree
+   ``scan_out`` bits not all listed   a chain missing from the definition
+   ``length`` or ``inverting`` wrong  a definition that contradicts itself
+   ================================== =========================================
+
+Its self-test runs three defective copies of the definition (two flops of
+chain 0 swapped, one flop of chain 1 left out, the inversion of the first flop
+of chain 2 flipped) and a copy of the netlist with the SI pin of a flop in the
+middle of chain 3 left open, which must fail on chain 3 alone.
+
+4.2 MBIST sequence simulation
+-----------------------------
+
+``scripts/mbist_sim.py`` (``make mbist-sim``) runs the sequence of section
+2.4 on a gate-level netlist in Icarus, with the cell models of section 4.1,
+the kit's macro models with plain writes and the project's register file
+model. Every flop and macro word starts unknown and nothing is forced, so the
+power-up of section 2.2 is exercised as it is. The script makes two runs. The
+first must read every fail bit 0, and the second, with one cell (word 21,
+bit 5) of one macro stuck at 1 in its model, must read exactly that macro's
+bit at 1 on both the TAP and APB. Both runs must read IDCODE, the IR capture,
+done, running, LOCKED and the cleared state after ``rst_n`` as section 2.4
+gives them, and must take the cycle counts of section 2.5, which the bench
+measures on the collar select. ``make mbist-sim-selftest`` adds a copy of the
+netlist whose mismatch flops of the stuck macro and the next macro drive each
+other's net, and requires the check to fail on it with the next macro's bit
+set.
+
+The runs are given in the table below.
+
+.. table:: Gate-level runs
+   :widths: 24 44 32
+
+   ===================== ============================================ ============================
+   Check                 Netlist                                      Result
+   ===================== ============================================ ============================
+   shift simulation      final netlist of run full-a8c5647            32 chains pass
+   MBIST sequence and    synthesized netlist (synthesis stage of      all ten pass, exactly bit 5
+   its self-test         ``flow/config.mk``) of the RTL that clears   with ``u_data_mem2`` stuck,
+                         the toggle in Test-Logic-Reset               6, 17,604 and 17,610 cycles,
+                                                                      swapped bits caught
+   MBIST sequence        final netlist of run full-a8c5647, whose     fails, the status reads
+                         toggle has no reset                          unknown after the start
+   ===================== ============================================ ============================
+
+The MBIST sequence has not yet run on a final netlist with the toggle clear.
