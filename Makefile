@@ -56,6 +56,7 @@ ci-signoff: views
 -include flow/flow.mk
 -include mk/checks.mk
 -include mk/handoff.mk
+-include mk/pictures.mk
 
 early: place_gp views
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early

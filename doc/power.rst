@@ -1,0 +1,286 @@
+.. ----------------------------------------------------------------------------
+.. power.rst -- workload power and static IR drop for integration
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Beam-search decoder slice: power and static IR drop
+=====================================================
+
+1 Supply and grid
+=================
+
+The slice has one supply domain, ``VDD`` and ``VSS``, at 0.70 V in the
+typical corner. Its grid runs from M1 rails to an M8 and M9 mesh whose M9
+straps are the block's supply pins and are fed from the chip's bumps. The
+grid is listed below, with widths and pitches in um (the pitch is that of one
+rail's straps).
+
+.. table:: Power grid
+   :widths: 12 16 12 12 48
+
+   ====== =============== ======= ======= =========================================
+   Layer  Shape           Width   Pitch   Note
+   ====== =============== ======= ======= =========================================
+   M1     rails           0.018   0.54    cell rows
+   M2     followpins      0.018   0.54    over the M1 rails
+   M5     vertical straps 0.120   2.7     twice the platform's density
+   M6     horiz. straps   0.288   2.7     twice the platform's density
+   M7     vertical straps 0.544   10.8    cut out of the three M7 bands
+   M8     horiz. straps   2.0     5.4     mesh
+   M9     vertical straps 2.0     5.4     mesh and block supply pins
+   M4     macro pins      --      --      joined to the M5 straps above, 2.0 um halo
+   ====== =============== ======= ======= =========================================
+
+The M7 straps are cut out of the three M7 bands, which are kept free of
+straps and via stacks for the chip's north-south buses (Beam-search decoder
+slice specification, section 8.3).
+
+2 Workload power
+================
+
+2.1 Activity
+------------
+
+Power is read on the final netlist with the switching activity of a
+simulation of that netlist without cell delays, running the testbench's
+``+test=workload`` at a 1.066 ns ``clk`` period. The run holds two
+utterances at beam width 6. The first (291 states, 19 misses) fills the
+prediction cache and closes at 21,377 ns. The second (291 states) is the
+measured one, from 21,813 ns to 42,842 ns, and every one of its steps is a
+cache hit, so the joint link and the selector stream without a wait for a
+fill. The whole run takes 43,527.87 ns and 40,832 ``clk`` cycles, and its
+activity annotates 100% of the 240,934 pins (run signoff-927f2b9).
+
+The share of streaming cycles is read from that activity, not from a separate
+simulation. The selector's first clock gate is enabled by ``cand_valid``,
+which is high in each cycle in which a beat of 16 candidates enters the
+selector, and that enable is high in 91.2% of the ``clk`` cycles. The
+ingress's beat gate, enabled by each accepted log-probability beat, is
+enabled in 92.6%. Both shares are over the whole run, including reset,
+configuration and the first utterance, because the activity is averaged over
+the run. The share within the measured utterance alone was not measured.
+
+2.2 Power by group
+------------------
+
+The sign-off power at the typical corner in mode ``func`` is 35.06 mW, the
+1,525.95 nJ of the run over its 43,527.87 ns (run signoff-927f2b9). Each
+macro is counted at its budget (2.0 mW for each ``fakeram_256x128``, 0.8 mW
+for every other macro) plus the switching power of its pins. The groups are
+given below.
+
+.. table:: Power at the workload, TT, func
+   :widths: 40 20 40
+
+   ======================= ========== ================================
+   Group                   Power (mW) Note
+   ======================= ========== ================================
+   clock network           7.00
+   sequential cells        9.30
+   combinational cells     5.92
+   macros                  12.84      budgets of 12.80 mW and pins
+   total                   35.06      of which leakage 0.12
+   ======================= ========== ================================
+
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+3 Drop limit
+============
+
+The specification sets the static drop limit at 3% per rail at 1.25 times
+the peak workload's power (Beam-search decoder slice specification,
+section 8.4). The factor 1.25 is the margin over the measured workload. It
+must cover what the estimate leaves out, among it glitch power and any macro
+power above the budgets. Static drop is linear in the current for a given
+grid and current distribution, so the limit is checked as 3% / 1.25 = 2.4%
+per rail (16.8 mV) at the workload's own power of section 2.2.
+
+4 Bump array and feed points
+============================
+
+The bump model is an array on a 50 um pitch with 16 um pads, ``VDD`` and
+``VSS`` alternating in a checkerboard. A bump counts when its centre lies on
+the die. Because the block's position under the chip's array is not known,
+``make bump-sources`` evaluates eight offsets (x and y of 0 or 25 um, each
+with both colourings of the checkerboard) with the flow's grid analysis and
+keeps the worst. That analysis runs at OpenROAD's default activity
+(section 6), so its drops below rank the offsets and are not sign-off
+figures. They come from the placed database of run place-a8c5647.
+
+.. table:: Offsets evaluated, flow's grid analysis
+   :widths: 12 14 14 16 16 28
+
+   ====== ======== ======== ========== ========== ====================
+   Parity x (um)   y (um)   VDD bumps  VSS bumps  Worst drop
+   ====== ======== ======== ========== ========== ====================
+   0      0.0      0.0      10         10         3.094%
+   0      0.0      25.0     8          8          3.232%
+   0      25.0     0.0      8          7          3.056%
+   0      25.0     25.0     6          6          3.541%, kept
+   1      0.0      0.0      10         10         3.106%
+   1      0.0      25.0     8          8          3.284%
+   1      25.0     0.0      7          8          3.122%
+   1      25.0     25.0     6          6          3.469%
+   ====== ======== ======== ========== ========== ====================
+
+The kept offset places the bumps below, in um from the die's lower left
+corner.
+
+.. table:: Bumps of the kept offset (25, 25), parity 0
+   :widths: 12 88
+
+   ====== ==================================================================
+   Rail   Bump centres
+   ====== ==================================================================
+   VDD    (25, 25), (25, 125), (75, 75), (75, 175), (125, 25), (125, 125)
+   VSS    (25, 75), (25, 175), (75, 25), (75, 125), (125, 75), (125, 175)
+   ====== ==================================================================
+
+Each bump feeds the M9 straps of its rail where they pass under its pad, at
+the middle of each crossing, which gives 20 feed points per rail. They are
+generated into ``signoff/bsd_slice_power.toml``, which sign-off reads as
+ideal supplies. At this offset no bump column falls east of x = 125 um,
+because the next one (175 um) lies off the die. The east strip up to the
+edge at 156.5 um, where the heap and finished-set macros sit, is fed from
+that column.
+
+5 Static drop at sign-off
+=========================
+
+5.1 Drop per rail
+-----------------
+
+Sign-off reads the static drop on the routed layout of run full-a8c5647 at
+the power of section 2.2 and the feed points of section 4 (run
+signoff-927f2b9). Both rails pass, as the table shows.
+
+.. table:: Static drop, TT, 35.06 mW
+   :widths: 14 18 18 18 32
+
+   ====== ============ ============ ============ ==========================
+   Rail   Worst (mV)   Worst        Mean (mV)    At 1.25 times the power
+   ====== ============ ============ ============ ==========================
+   VDD    6.09         0.870%       2.07         1.09%
+   VSS    5.26         0.752%       1.80         0.94%
+   ====== ============ ============ ============ ==========================
+
+The last column scales the drop linearly and was not run. Against the 2.4%
+limit the margin is 1.53 points on ``VDD`` and 1.65 points on ``VSS``.
+
+5.2 Worst location
+------------------
+
+On both rails the worst node is the supply pin of ``u_finished_mem.u_macro``
+at (152.372, 141.168) um, at the east edge. It lies 31.8 um from the nearest
+``VDD`` bump, at (125, 125), and 43.5 um from the nearest ``VSS`` bump, at
+(125, 175). The worst standard-cell node is 4.79 mV on ``VDD`` (the clock
+buffer ``clkbuf_leaf_102_clk_regs`` at (126.846, 177.660) um) and 4.10 mV on
+``VSS`` (the row end at (155.358, 133.650) um). Of the 196,199 cell and macro
+supply pins, 12.7% drop more than 3 mV on ``VDD`` and 3.0% rise more than
+3 mV on ``VSS``. The drop at
+each macro's supply pin is listed below (run signoff-927f2b9).
+
+.. table:: Drop at the macro supply pins
+   :widths: 30 26 22 22
+
+   ========================= ===================== ========== ==========
+   Macro                     Master                VDD (mV)   VSS (mV)
+   ========================= ===================== ========== ==========
+   ``u_finished_mem``        fakeram_32x46         6.09       5.26
+   ``u_heap_mem0``           fakeregfile_64x64     5.76       3.77
+   ``u_heap_mem1``           fakeregfile_64x64     5.52       4.22
+   ``u_tag_mem``             fakeram7_64x21        4.72       2.62
+   ``u_trie_mem1``           fakeram7_256x34       2.91       2.36
+   ``u_data_mem2``           fakeram_256x128       2.62       1.62
+   ``u_data_mem3``           fakeram_256x128       2.60       1.82
+   ``u_trie_mem0``           fakeram7_256x34       2.50       2.33
+   ``u_data_mem1``           fakeram_256x128       2.10       1.80
+   ``u_data_mem0``           fakeram_256x128       1.80       1.53
+   ========================= ===================== ========== ==========
+
+The drop map shows the worst node of each 2 um square of standard cells and
+each macro at its own pin.
+
+.. figure:: ../runs/ir_drop.png
+   :width: 100%
+
+   Static drop of ``VDD`` and rise of ``VSS`` at 35.06 mW, with the feed
+   points of the kept offset (run signoff-927f2b9)
+
+6 Flow analysis and sign-off
+============================
+
+The flow's own grid analysis of the kept offset read 3.541% on ``VDD`` at
+79.2 mW (run place-a8c5647), where sign-off reads 0.870% at 35.06 mW. Most
+of the difference is power. The flow's figure takes OpenROAD's default
+activity with ideal clocks, and the macros at their kit views' power. On the
+same database and libraries ``report_power`` gives 85.7 mW, 31.7 mW of it in
+the macros, against 12.84 mW of macros at sign-off (the grid analysis itself
+reports 79.2 mW, and the difference was not traced). Scaled linearly to
+35.06 mW the flow's figure would be 1.57%, so a factor of 1.8 remains, which
+lies in how the current is spread and fed. The kit views give each heap
+macro 5.19 mW against its 0.8 mW budget, and the flow's worst node was the
+pin of ``u_heap_mem0`` at (151.232, 188.928) um. The flow's analysis feeds
+each bump as a 16 um source, while sign-off feeds points on the M9 straps
+under the pad, and the placed database has neither the clock tree nor the
+signal routing. These parts were not separated. The flow's final-stage
+report on full-a8c5647, made without the bump feed points at the slow corner
+(0.63 V), reads 3.05% on ``VDD`` and 3.06% on ``VSS`` at 94.5 mW.
+
+7 Share of the chip budget
+==========================
+
+The 3% per rail at 1.25 times the workload's power is the chip's budget from
+the bumps to the cells. The block's figure counts from ideal supplies at its
+feed points, so the drop of the chip's grid, bumps and package adds to it.
+The table gives the block's share and what remains for the chip (run
+signoff-927f2b9, scaled linearly).
+
+.. table:: Block share of the 3% budget
+   :widths: 16 28 28 28
+
+   ====== ======================= ======================= ====================
+   Rail   Block at 43.8 mW        Left for the chip       Block share
+   ====== ======================= ======================= ====================
+   VDD    1.09%                   1.91 points             36%
+   VSS    0.94%                   2.06 points             31%
+   ====== ======================= ======================= ====================
+
+Note that the block's own limit of 2.4% at the workload's power is the whole
+budget, so a block that only meets its limit leaves nothing for the chip.
+The chip's grid must be held to the remainder above, which assumes the worst
+of the eight offsets.
+
+8 Not measured
+==============
+
+The following was not measured:
+
+- the sign-off drop at the seven other bump offsets, which the flow's
+  analysis ranks lower
+- the drop at 1.25 times the power, which is scaled linearly in sections 5
+  and 7
+- dynamic drop and glitch power
+- the drop at the slow corner at the workload's power
+- the streaming share within the measured utterance alone (section 2.1)
+- branch currents against an electromigration limit (the largest branch
+  current written by sign-off is 3.03 mA on ``VDD`` and 1.70 mA on ``VSS``)
+
+9 Regeneration
+==============
+
+The files behind this document are made by the targets below.
+
+.. table:: Make targets
+   :widths: 24 76
+
+   ==================== =====================================================
+   Target               Result
+   ==================== =====================================================
+   ``bump-sources``     the eight offsets on the placed database and
+                        ``signoff/bsd_slice_power.toml`` for the worst
+   ``signoff``          the power and drop of sections 2 and 5
+   ``pictures``         ``runs/ir_drop.png`` and ``runs/layout.png`` from the
+                        final database and the last sign-off run on it
+   ==================== =====================================================
