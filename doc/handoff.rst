@@ -43,23 +43,27 @@ Each view has a target of its own, and ``handoff`` makes all of them and then
 runs ``handoff-check``. The targets are listed below.
 
 .. table:: Make targets
-   :widths: 30 70
+   :widths: 36 64
 
-   ============================== ===========================================
-   Target                         Result
-   ============================== ===========================================
-   ``handoff``                    every view, the port check and the manifest
-   ``handoff-gds``                ``bsd_slice.gds``
-   ``handoff-lef``                ``bsd_slice.lef``
-   ``handoff-liberty``            the three timing models
-   ``handoff-liberty-<corner>``   one model (``slow``, ``fast``, ``typical``)
-   ``handoff-netlist``            ``bsd_slice.v``
-   ``handoff-spef``               ``bsd_slice.spef``
-   ``handoff-sdc``                the four mode constraints
-   ``handoff-scan``               ``scan_chains.json``
-   ``handoff-check``              port check of the abstract and the models
-   ``handoff-check-selftest``     the checks on damaged copies
-   ============================== ===========================================
+   ==================================== ===========================================
+   Target                               Result
+   ==================================== ===========================================
+   ``handoff``                          every view, the three checks and the manifest
+   ``handoff-gds``                      ``bsd_slice.gds``
+   ``handoff-lef``                      ``bsd_slice.lef``
+   ``handoff-liberty``                  the three timing models
+   ``handoff-liberty-<corner>``         one model (``slow``, ``fast``, ``typical``)
+   ``handoff-netlist``                  ``bsd_slice.v``
+   ``handoff-spef``                     ``bsd_slice.spef``
+   ``handoff-sdc``                      the four mode constraints
+   ``handoff-scan``                     ``scan_chains.json``
+   ``handoff-check``                    the port, model and constraint checks
+   ``handoff-liberty-check``            the models against the flat block
+   ``handoff-sdc-check``                the constraints read on their own
+   ``handoff-check-selftest``           the port and view checks on damaged copies
+   ``handoff-liberty-check-selftest``   the model check on damaged copies
+   ``handoff-sdc-check-selftest``       the constraint check on damaged copies
+   ==================================== ===========================================
 
 ``HANDOFF_ODB`` names the database and ``HANDOFF_DIR`` the output folder.
 The GDS, the SPEF and the chain definition are looked for beside the
@@ -101,11 +105,23 @@ if any cell with a signal pin has no Liberty cell.
 The models are of the functional mode. They are written from a copy of the
 functional constraints in which every ``set_driving_cell`` is taken out,
 because the model would otherwise count the driving cell of the clock port
-into every arc. The copy keeps the clock uncertainty, the timing derates
-(0.95 and 1.05, and 0.90 and 1.10 on the macros) and the case analysis, so
-``scan_en`` and ``scan_mode`` have no arcs. Clocks are propagated through the
-built tree, whose insertion delay appears as the clock tree path of each
-clock port.
+into every arc. The copy keeps the case analysis, so ``scan_en`` and
+``scan_mode`` have no arcs. Clocks are propagated through the built tree,
+whose insertion delay appears as the clock tree path of each clock port.
+
+The arcs carry neither the clock uncertainty nor the timing derates (0.95
+and 1.05, and 0.90 and 1.10 on the macros), because ``write_timing_model``
+sets the derates aside while it characterizes. The chip's own uncertainty
+and derates apply to the model instead.
+
+Each point of a clock to output or combinational table is the delay for the
+table's load plus the 5 fF that the constraints put on every output, where
+it should be the table's load plus the capacitance of the port's own net.
+The model is therefore early where the port net is larger than 5 fF and late
+where it is smaller, by about 2.4 ps per femtofarad at SS, and
+``handoff-liberty-check`` fails on these arcs (section 8.2). The input pin
+capacitances of the models likewise include the 5 fF that the constraints
+put on every input.
 
 The tool writes the supply ports as plain inputs. They are turned into
 ``pg_pin`` groups with a ``voltage_map`` at the corner's supply, so that the
@@ -171,20 +187,169 @@ fails the target.
 8 Checks
 ========
 
-``handoff-check`` reads the netlist with the kit LEF, then the abstract and
-the three models, in a fresh session. It fails if a view's signal port names
-or directions differ from the netlist's, if a signal pin of the abstract has
-no shape, or if the abstract lacks a power or a ground pin. The abstract and
+``handoff-check`` runs the port check, the model check and the constraint
+check, each in sessions of its own, and fails if any of them fails. Each
+check prints one line for each item it judges, beginning with ``PASS`` or
+``FAIL``. The logs and the block's figures are kept in ``work/`` and
+``work/timing/``.
+
+8.1 Ports
+---------
+
+The port check reads the netlist with the kit LEF, then the abstract and the
+three models, in a fresh session. It fails if a view's signal port names or
+directions differ from the netlist's, if a signal pin of the abstract has no
+shape, or if the abstract lacks a power or a ground pin. The abstract and
 each model are also checked on their own as they are written.
 
 The GDS is checked with KLayout: ``bsd_slice`` must be its only top cell,
 its outline must equal the abstract's size, and only the fakeram and
 fakeregfile cells may be empty.
 
-``handoff-check-selftest`` must see the checks fail on an abstract with the
-direction of ``tap_tdo`` turned, a model with ``tap_tdi`` renamed, a chain
-definition with one flop left out and a copy of the database with an M7 wire
-laid across the bands, and pass on the views themselves.
+8.2 Timing models against the block
+------------------------------------
 
-Timing closure, LVS and DRC of the delivered views are not part of these
-checks and are left to sign-off.
+``handoff-liberty-check`` compares each model with a flat STA of the
+delivered netlist and SPEF, timed with the kit Liberty of the model's corner
+and the macro views. The flat session reads the delivered functional
+constraints with three commands taken out, so that it sees the block as the
+model was characterized:
+
+- ``set_driving_cell``, which the model's copy of the constraints lacks as
+  well (section 3),
+- ``set_timing_derate``, which ``write_timing_model`` sets aside,
+- ``set_input_delay``. Every data input is launched unclocked at time zero
+  instead, as in the model's own characterization.
+
+The loads of 5 fF on the ports, the exceptions and the case analysis stay.
+The clock uncertainty stays as well but enters none of the figures. Each
+figure is compared for a rising and a falling port, for each related clock
+and edge, at SS, TT and FF. The figures are defined as follows.
+
+.. table:: Figures of the model check
+   :widths: 18 50 32
+
+   =============== =============================================== ==========================
+   Figure          Flat block                                      Model
+   =============== =============================================== ==========================
+   setup           latest data delay from the port, less the       ``setup_rising``,
+                   earliest clock latency of the capture register, ``setup_falling``
+                   plus its setup or recovery time, the largest
+                   over the registers
+   hold            latest clock latency of the capture register,   ``hold_rising``,
+                   less the earliest data delay, plus the hold     ``hold_falling``
+                   time, the largest over the registers
+   clock to output latest arrival at the port after the launching  ``rising_edge``,
+                   clock edge, with the port's load                ``falling_edge`` at the
+                                                                   port's load
+   combinational   latest delay from an input to an output         ``combinational`` at the
+                                                                   port's load
+   clock insertion earliest and latest clock arrival over the      ``min_clock_tree_path``,
+                   register clock pins of the clock                ``max_clock_tree_path``
+   =============== =============================================== ==========================
+
+A model figure passes when it lies within 2 ps or 1% of the block's figure,
+whichever is larger. 2 ps is a quarter of the 8 ps hold uncertainty, so an
+error below it cannot use up a noticeable part of the hold margin that the
+chip keeps at the block's ports. 1% is a fifth of the 5% derate, and it
+covers the linear interpolation of a load table between its points on long
+clock to output paths (4.6 ps on a 460 ps path). Setup, hold and insertion
+figures come from the same timing graph in both, so any difference in them
+comes from the model file.
+
+The check also fails when a port of the netlist is missing from the model or
+has another direction there, or when an arc is found in the model only or in
+the flat block only. Ports without an arc in either, such as constant
+outputs and unused inputs, are counted. The model's clock to output delay is
+the latest arrival. Its distance to the earliest arrival is printed for
+information and not judged.
+
+8.3 Stand-alone constraints
+---------------------------
+
+``handoff-sdc-check`` first runs each delivered SDC in a Tcl interpreter that
+holds nothing but recording stubs of the SDC commands and object queries. A
+file fails if it uses any other command (``source``, ``exec`` and ``open``
+among them) or a variable (the environment among them), or if an argument
+begins with ``/``, ``~``, ``./`` or ``../``. Nothing outside the hand-off
+folder can then be reached when the file is read.
+
+The file is then read with ``read_sdc`` in a fresh session that loads only
+the delivered netlist and SPEF and the library views below, for SS and FF as
+in the flow. Any STA warning or error from ``read_sdc`` onwards, such as an
+object that matches nothing, fails the file.
+
+.. table:: Library inputs of the stand-alone session
+   :widths: 30 70
+
+   ============================== ===========================================
+   Input                          Files
+   ============================== ===========================================
+   technology and cell LEF        ``asap7_tech_1x_201209.lef``,
+                                  ``asap7sc7p5t_28_{L,SL}_1x_220121a.lef``
+   cell Liberty, SS and FF        ``asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}``
+                                  ``_{LVT,SLVT}_{SS,FF}``
+   multi-bit flop Liberty         the ``DFFHQN`` views of the same VT and
+                                  corner, where the netlist uses them
+   macro LEF and Liberty          ``fakeram7_256x34``, ``fakeram7_64x21``,
+                                  ``fakeram_256x128``, ``fakeregfile_64x64``,
+                                  ``fakeram_32x46``, typical only
+   ============================== ===========================================
+
+The worst slack and the total negative slack of setup and of hold at SS and
+at FF must equal, to 0.01 ps, those of a session on the same netlist and
+SPEF that sources the flow's constraints of the mode with the built tree, as
+the constraints view is written (section 6).
+
+8.4 Self-tests
+--------------
+
+Each self-test damages copies of the views in ``work/selftest/`` and must see
+its check fail on each copy with the expected message, as listed below.
+
+.. table:: Self-tests
+   :widths: 32 68
+
+   ================================== =======================================
+   Target                             Damaged copies
+   ================================== =======================================
+   ``handoff-check-selftest``         an abstract with the direction of
+                                      ``tap_tdo`` turned, a model with
+                                      ``tap_tdi`` renamed, a chain definition
+                                      with one flop left out, a database with
+                                      an M7 wire laid across the bands
+   ``handoff-liberty-check-selftest`` the slow model with the rising setup
+                                      arc of ``jnt_lp_data[3]`` 1.5 times as
+                                      large, the slow model without
+                                      ``lbl_valid``, the block's figures
+                                      without the arcs of ``lbl_valid``
+   ``handoff-sdc-check-selftest``     the functional SDC with a ``source`` of
+                                      a file in ``constraints/``, with an
+                                      environment variable, with ``rst_n``
+                                      renamed, and the flow's figures with
+                                      the setup TNS at SS moved by 1 ps
+   ================================== =======================================
+
+The model self-test also requires the setup arcs of the slow model itself
+and the hold arcs of the damaged copy to pass, and the constraint self-test
+requires the delivered functional SDC to pass.
+
+8.5 Not checked
+---------------
+
+Timing closure, LVS and DRC of the delivered views are left to sign-off.
+The model check does not cover the following.
+
+- The load tables are compared at the port's load of 5 fF only, and the
+  transition tables not at all.
+- The setup and hold figures of the models are single values for an ideal
+  input transition. How they change with the slew of the chip's driver is
+  neither in the models nor checked.
+- A Liberty model cannot hold the ``set_max_delay`` bounds of the resets and
+  the clock crossings, nor the case analysis. The reset inputs appear as
+  setup arcs that stand for their recovery checks against the capture
+  clock, and the integration must apply the bounds itself.
+- The models are checked against the flat block without derates, which is
+  how they are made. With the derates the block's figures differ, the
+  rising setup figure of ``jnt_lp_data[3]`` at SS for example by 17.8 ps.
+- Pin capacitances and the models of the other modes are not compared.

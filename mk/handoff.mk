@@ -33,6 +33,7 @@ HANDOFF_VIEWS    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NE
 
 .PHONY: handoff handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef \
         handoff-sdc handoff-scan handoff-check handoff-check-selftest \
+        handoff-liberty-check handoff-liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest \
         $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(corner))
 
 # ============================================================================
@@ -42,6 +43,10 @@ HANDOFF_VIEWS    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NE
 HANDOFF_SESSION  = HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_SETTINGS=$(HANDOFF_SETTINGS) HANDOFF_SPEF=$(HANDOFF_SPEF) \
                    openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD = HANDOFF_ODB=$(HANDOFF_ODB) $(HANDOFF_SESSION)
+
+# Flat timing of the delivered netlist and SPEF, without the database
+HANDOFF_TIMING_SCRIPT  = $(HANDOFF_ROOT)/scripts/handoff_timing.tcl
+HANDOFF_TIMING_SESSION = HANDOFF_NETLIST=$(HANDOFF_NETLIST) $(HANDOFF_SESSION) $(HANDOFF_TIMING_SCRIPT)
 
 # handoff_check_ports LEF, LIBERTY: the port check on the views named, in a
 # session of its own
@@ -166,12 +171,72 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval handoff-liberty-$(corner): $(HANDOFF_
 # Checks
 # ============================================================================
 
-# The abstract and the three models read back together, against the netlist
+HANDOFF_TIMING_DIR    = $(HANDOFF_WORK)/timing
+HANDOFF_BLOCK_FIGURES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING_DIR)/block_$(corner).tsv)
+HANDOFF_SDC_FIGURES   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TIMING_DIR)/read_$(mode).tsv \
+                          $(HANDOFF_TIMING_DIR)/flow_$(mode).tsv)
+
+# Each port's setup, hold and clock to output delay in the flat block at one
+# corner, with the delivered functional constraints
+$(HANDOFF_TIMING_DIR)/block_%.tsv: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/bsd_slice_func.sdc \
+                                   $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
+	@mkdir -p $(dir $@)
+	$(call handoff_make,block_$*,$@, \
+	  HANDOFF_TIMING_TASK=ports HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/bsd_slice_func.sdc \
+	  HANDOFF_FILTERED=$(HANDOFF_TIMING_DIR)/func_$*.sdc HANDOFF_OUTPUT=$@.partial $(HANDOFF_TIMING_SESSION))
+
+# Worst and total slack of a mode at SS and FF, once from the delivered file
+# read alone and once from the flow's own constraints
+$(HANDOFF_TIMING_DIR)/read_%.tsv: $(HANDOFF_DIR)/bsd_slice_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+                                  $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
+	@mkdir -p $(dir $@)
+	$(call handoff_make,sdc_read_$*,$@, \
+	  HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=delivered HANDOFF_CONSTRAINTS=$< \
+	  HANDOFF_OUTPUT=$@.partial $(HANDOFF_TIMING_SESSION))
+
+$(HANDOFF_TIMING_DIR)/flow_%.tsv: $(HANDOFF_ROOT)/constraints/bsd_slice_%.sdc $(wildcard $(HANDOFF_ROOT)/constraints/*.tcl) \
+                                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
+	@mkdir -p $(dir $@)
+	$(call handoff_make,sdc_flow_$*,$@, \
+	  HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=flow HANDOFF_CONSTRAINTS=$< \
+	  HANDOFF_OUTPUT=$@.partial $(HANDOFF_TIMING_SESSION))
+
+# handoff_liberty_compare CORNER, MODEL, FIGURES
+handoff_liberty_compare = python3 $(HANDOFF_ROOT)/scripts/handoff_liberty_check.py --corner $(1) --model $(2) \
+                          --figures $(3) --sdc $(HANDOFF_DIR)/bsd_slice_func.sdc
+
+# handoff_sdc_compare MODE, LOG, FIGURES
+handoff_sdc_compare = python3 $(HANDOFF_ROOT)/scripts/handoff_sdc_check.py --mode $(1) --log $(2) \
+                      --delivered $(3) --flow $(HANDOFF_TIMING_DIR)/flow_$(1).tsv
+
+handoff-liberty-check: $(HANDOFF_LIBERTY) $(HANDOFF_BLOCK_FIGURES)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_liberty_compare,$$corner,$(HANDOFF_DIR)/bsd_slice_$$corner.lib, \
+	    $(HANDOFF_TIMING_DIR)/block_$$corner.tsv) || status=1; \
+	done > $(HANDOFF_WORK)/liberty_check.log 2>&1; \
+	cat $(HANDOFF_WORK)/liberty_check.log; \
+	exit $$status
+
+handoff-sdc-check: $(HANDOFF_SDC_FIGURES)
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_sdc_compare,$$mode,$(HANDOFF_WORK)/sdc_read_$$mode.log, \
+	    $(HANDOFF_TIMING_DIR)/read_$$mode.tsv) || status=1; \
+	done > $(HANDOFF_WORK)/sdc_check.log 2>&1; \
+	cat $(HANDOFF_WORK)/sdc_check.log; \
+	exit $$status
+
+# The abstract and the three models read back together against the netlist,
+# then the models' timing and the constraints on their own. All three run
+# whatever the others give.
 handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SETTINGS)
 	@$(call handoff_check_ports,$(HANDOFF_LEF),$(HANDOFF_LIBERTY)) > $(HANDOFF_WORK)/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/check.log; \
 	tail -n 1 $(HANDOFF_WORK)/check.log; \
+	$(MAKE) --no-print-directory handoff-liberty-check || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	exit $$status
 
 handoff: $(HANDOFF_VIEWS) handoff-check
@@ -239,3 +304,116 @@ handoff-check-selftest: $(HANDOFF_LEF) $(HANDOFF_DIR)/bsd_slice_typical.lib $(HA
 	  { echo "handoff-check-selftest: the band crossing is not reported"; status=1; }; \
 	echo "handoff-check-selftest: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# The model check must fail a slow model with one setup arc half as large
+# again and one with lbl_valid left out, and figures of the block without the
+# arcs of lbl_valid. The other arcs of the damaged model must still pass.
+HANDOFF_LIBERTY_SELFTEST = $(HANDOFF_SELFTEST)/liberty
+
+handoff-liberty-check-selftest: $(HANDOFF_DIR)/bsd_slice_slow.lib $(HANDOFF_TIMING_DIR)/block_slow.tsv
+	@mkdir -p $(HANDOFF_LIBERTY_SELFTEST)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  arc = text.index("setup_rising", text.index("pin(\"jnt_lp_data[3]\")")); \
+	  value = re.compile(r"values\(\"([^\"]*)\"\)").search(text, arc); \
+	  scaled = ",".join("%.5f" % (1.5 * float(number)) for number in value.group(1).split(",")); \
+	  open(sys.argv[2], "w").write(text[:value.start(1)] + scaled + text[value.end(1):])' \
+	  $(HANDOFF_DIR)/bsd_slice_slow.lib $(HANDOFF_LIBERTY_SELFTEST)/scaled_arc.lib
+	@awk '/^ *pin\("lbl_valid"\) \{$$/ { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+	  $(HANDOFF_DIR)/bsd_slice_slow.lib > $(HANDOFF_LIBERTY_SELFTEST)/dropped_pin.lib
+	@grep -v -P '^output(_early)?\tlbl_valid\t' $(HANDOFF_TIMING_DIR)/block_slow.tsv \
+	  > $(HANDOFF_LIBERTY_SELFTEST)/dropped_port.tsv
+	@status=0; \
+	figures=$(HANDOFF_TIMING_DIR)/block_slow.tsv; \
+	$(call handoff_liberty_compare,slow,$(HANDOFF_DIR)/bsd_slice_slow.lib,$$figures) \
+	  > $(HANDOFF_LIBERTY_SELFTEST)/views.log 2>&1; \
+	grep -q '^PASS  slow *setup ' $(HANDOFF_LIBERTY_SELFTEST)/views.log || \
+	  { echo "handoff-liberty-check-selftest: the setup arcs of the model itself fail"; status=1; }; \
+	if $(call handoff_liberty_compare,slow,$(HANDOFF_LIBERTY_SELFTEST)/scaled_arc.lib,$$figures) \
+	     > $(HANDOFF_LIBERTY_SELFTEST)/scaled_arc.log 2>&1; then \
+	  echo "handoff-liberty-check-selftest: the scaled arc passes"; status=1; \
+	fi; \
+	grep '^FAIL  slow *setup .*jnt_lp_data\[3\] rise .*, 1 arcs past the limit on 1 ports$$' \
+	  $(HANDOFF_LIBERTY_SELFTEST)/scaled_arc.log || \
+	  { echo "handoff-liberty-check-selftest: the scaled arc is not reported"; status=1; }; \
+	grep -q '^PASS  slow *hold ' $(HANDOFF_LIBERTY_SELFTEST)/scaled_arc.log || \
+	  { echo "handoff-liberty-check-selftest: the undamaged hold arcs fail"; status=1; }; \
+	if $(call handoff_liberty_compare,slow,$(HANDOFF_LIBERTY_SELFTEST)/dropped_pin.lib,$$figures) \
+	     > $(HANDOFF_LIBERTY_SELFTEST)/dropped_pin.log 2>&1; then \
+	  echo "handoff-liberty-check-selftest: the model without lbl_valid passes"; status=1; \
+	fi; \
+	grep '^FAIL  slow *ports .*missing from the model 1: lbl_valid' $(HANDOFF_LIBERTY_SELFTEST)/dropped_pin.log || \
+	  { echo "handoff-liberty-check-selftest: the model without lbl_valid is not reported"; status=1; }; \
+	if $(call handoff_liberty_compare,slow,$(HANDOFF_DIR)/bsd_slice_slow.lib,$(HANDOFF_LIBERTY_SELFTEST)/dropped_port.tsv) \
+	     > $(HANDOFF_LIBERTY_SELFTEST)/dropped_port.log 2>&1; then \
+	  echo "handoff-liberty-check-selftest: the figures without lbl_valid pass"; status=1; \
+	fi; \
+	grep '^FAIL  slow *clock to output .*missing from the STA 2: lbl_valid' $(HANDOFF_LIBERTY_SELFTEST)/dropped_port.log || \
+	  { echo "handoff-liberty-check-selftest: the figures without lbl_valid are not reported"; status=1; }; \
+	echo "handoff-liberty-check-selftest: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# The constraint check must pass the delivered functional file and fail
+# copies of it that source a file outside the folder, read an environment
+# variable, or name a port that the netlist does not have, and flow figures
+# with a setup TNS 1 ps away from the delivered file's.
+HANDOFF_SDC_SELFTEST = $(HANDOFF_SELFTEST)/sdc
+
+handoff-sdc-check-selftest: $(HANDOFF_DIR)/bsd_slice_func.sdc $(HANDOFF_TIMING_DIR)/read_func.tsv \
+                            $(HANDOFF_TIMING_DIR)/flow_func.tsv $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SETTINGS)
+	@mkdir -p $(HANDOFF_SDC_SELFTEST)
+	@sed '/^current_design/a source $(HANDOFF_ROOT)/constraints/bsd_slice_clocks.tcl' \
+	  $(HANDOFF_DIR)/bsd_slice_func.sdc > $(HANDOFF_SDC_SELFTEST)/outside_source.sdc
+	@sed '/^current_design/a set_load -pin_load $$::env(HANDOFF_LOAD) [get_ports {lbl_valid}]' \
+	  $(HANDOFF_DIR)/bsd_slice_func.sdc > $(HANDOFF_SDC_SELFTEST)/environment.sdc
+	@sed 's/get_ports {rst_n}/get_ports {rst_nx}/' \
+	  $(HANDOFF_DIR)/bsd_slice_func.sdc > $(HANDOFF_SDC_SELFTEST)/renamed_port.sdc
+	@awk -F '\t' -v OFS='\t' '$$1 == "slow" && $$2 == "setup" { $$4 = sprintf("%.4f", $$4 - 1) } { print }' \
+	  $(HANDOFF_TIMING_DIR)/flow_func.tsv > $(HANDOFF_SDC_SELFTEST)/shifted_flow.tsv
+	@status=0; \
+	$(call handoff_sdc_compare,func,$(HANDOFF_WORK)/sdc_read_func.log,$(HANDOFF_TIMING_DIR)/read_func.tsv) \
+	  > $(HANDOFF_SDC_SELFTEST)/views.log 2>&1 || \
+	  { echo "handoff-sdc-check-selftest: the delivered functional file fails"; status=1; }; \
+	for copy in outside_source environment; do \
+	  if HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=delivered HANDOFF_CONSTRAINTS=$(HANDOFF_SDC_SELFTEST)/$$copy.sdc \
+	       HANDOFF_OUTPUT=$(HANDOFF_SDC_SELFTEST)/$$copy.tsv $(HANDOFF_TIMING_SESSION) \
+	       > $(HANDOFF_SDC_SELFTEST)/$$copy.log 2>&1; then \
+	    echo "handoff-sdc-check-selftest: $$copy.sdc passes"; status=1; \
+	  fi; \
+	done; \
+	grep '^FAIL  outside_source.sdc stand-alone  line 5: invalid command name "source"' \
+	  $(HANDOFF_SDC_SELFTEST)/outside_source.log || \
+	  { echo "handoff-sdc-check-selftest: the outside source is not reported"; status=1; }; \
+	grep '^FAIL  environment.sdc stand-alone  line 5: can.t read "::env(HANDOFF_LOAD)"' \
+	  $(HANDOFF_SDC_SELFTEST)/environment.log || \
+	  { echo "handoff-sdc-check-selftest: the environment variable is not reported"; status=1; }; \
+	HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=delivered HANDOFF_CONSTRAINTS=$(HANDOFF_SDC_SELFTEST)/renamed_port.sdc \
+	  HANDOFF_OUTPUT=$(HANDOFF_SDC_SELFTEST)/renamed_port.tsv $(HANDOFF_TIMING_SESSION) \
+	  > $(HANDOFF_SDC_SELFTEST)/renamed_port_session.log 2>&1; \
+	if $(call handoff_sdc_compare,func,$(HANDOFF_SDC_SELFTEST)/renamed_port_session.log, \
+	     $(HANDOFF_SDC_SELFTEST)/renamed_port.tsv) > $(HANDOFF_SDC_SELFTEST)/renamed_port.log 2>&1; then \
+	  echo "handoff-sdc-check-selftest: the renamed port passes"; status=1; \
+	fi; \
+	grep '^FAIL  func *reading .*rst_nx' $(HANDOFF_SDC_SELFTEST)/renamed_port.log || \
+	  { echo "handoff-sdc-check-selftest: the renamed port is not reported"; status=1; }; \
+	if python3 $(HANDOFF_ROOT)/scripts/handoff_sdc_check.py --mode func --log $(HANDOFF_WORK)/sdc_read_func.log \
+	     --delivered $(HANDOFF_TIMING_DIR)/read_func.tsv --flow $(HANDOFF_SDC_SELFTEST)/shifted_flow.tsv \
+	     > $(HANDOFF_SDC_SELFTEST)/shifted_flow.log 2>&1; then \
+	  echo "handoff-sdc-check-selftest: the shifted flow figures pass"; status=1; \
+	fi; \
+	grep '^FAIL  func *slow  setup ' $(HANDOFF_SDC_SELFTEST)/shifted_flow.log || \
+	  { echo "handoff-sdc-check-selftest: the shifted flow figures are not reported"; status=1; }; \
+	echo "handoff-sdc-check-selftest: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# ============================================================================
+# Pin table
+# ============================================================================
+
+PIN_TABLE ?= $(HANDOFF_ROOT)/doc/pin_table.rst
+
+.PHONY: pin-table
+
+# The pin table of the integration notes, generated from the abstract
+pin-table: $(HANDOFF_LEF) $(HANDOFF_ROOT)/scripts/pin_table.py
+	@python3 $(HANDOFF_ROOT)/scripts/pin_table.py --lef $(HANDOFF_LEF) --output $(PIN_TABLE)
