@@ -95,11 +95,22 @@ export MAX_ROUTING_LAYER      = M7
 # ============================================================================
 
 export PLACE_DENSITY          = 0.60
+
+# Two thirds of the first routed layout's 20,098 detailed-routing violations
+# were on M2, most of them line-end keep-outs at the pins of abutting cells.
+# One site of padding on each side keeps neighbouring pins apart.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
+
+# Every repair, the ECO's too, keeps slew and capacitance 10% inside their
+# limits, so that the extraction after routing does not tip a pin over.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
 # Scan chains are stitched once global placement has set every flop's
 # place, and the chain definition is written beside the database.

@@ -12,7 +12,15 @@
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+# Sink clusters of at most 16 registers within 24 um, BUFx8 leaves, a BUFx12f
+# trunk from a BUFx16f root, and double spacing on the upper half of the
+# tree levels (specification, section 6.4). The stock single-buffer tree
+# spread the register arrivals over 130 ps and needed 280 dummy loads.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                -root_buf BUFx16f_ASAP7_75t_L \
+                                -sink_clustering_size 16 -sink_clustering_max_diameter 24 \
+                                -balance_levels -apply_ndr half
 
 # Port budgets follow the built tree. The tree step skips its own repair,
 # which runs in POST_CTS_TCL once FLOW_SDC_FILE has been read again.
@@ -22,9 +30,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fastroute.tcl
+
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/decap.tcl
 
 export OR_SEED                = 1
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# flow/eco.tcl repairs the routed database against its own extraction. Its
+# timing margins cover the estimate of a changed net until it is routed and
+# extracted again.
+export ECO_SETUP_MARGIN       = 5
+export ECO_HOLD_MARGIN        = 5
 
 # ============================================================================
 # Finishing

@@ -32,6 +32,29 @@ proc cts_ungated { net } {
   return 0
 }
 
+proc cts_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A macro's tap buffer stands beside the driver of the net that it taps, so
+# that the tree net gains a short stub, and it drives the long wire to a
+# second buffer at the macro, which drives the clock pins (25 fF each). Hung
+# at the macro's pin, the wire loaded the tree net and delayed every register
+# below it, and a single buffer beside the tree left the pins' slew at the far
+# end of the wire.
+proc cts_tap { buffer net } {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  lassign [[cts_net_driver $net] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if { ![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]] } {
@@ -50,14 +73,15 @@ foreach inst [$block getInsts] {
 # Macro clock pins
 # ============================================================================
 
-# Each macro gets a clock buffer of its own at its clock pin, driven from the
-# net that feeds the ungated leaf of the nearest register, so that it sits one
-# buffer below the same branch as the flops around it. Hung on the leaf
+# Each macro gets a pair of clock buffers of its own, first tapped on the net
+# that feeds the ungated leaf of the nearest register. Hung on the leaf
 # itself, the long wire to the pin took the leaf's slew to 100 ps at the
 # typical corner (limit 60).
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers [dict create]
+set macro_taps [dict create]
 
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
@@ -100,13 +124,21 @@ foreach entry $::macro_clock_pins {
 
     set buffer_name "macro_clock_buffer_[string map {. _} $inst_name]"
     set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-    $buffer setLocation [expr { $pin_x - 2 * $dbu }] $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $branch_net
-    set macro_net [odb::dbNet_create $block "${buffer_name}_y"]
+    cts_tap $buffer $branch_net
+    set wire_net [odb::dbNet_create $block "${buffer_name}_y"]
+    $wire_net setSigType CLOCK
+    [$buffer findITerm Y] connect $wire_net
+
+    set driver_name "macro_clock_driver_[string map {. _} $inst_name]"
+    set driver [odb::dbInst_create $block $driver_master $driver_name]
+    $driver setLocation [expr { $pin_x - 2 * $dbu }] $pin_y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $wire_net
+    set macro_net [odb::dbNet_create $block "${driver_name}_y"]
     $macro_net setSigType CLOCK
-    [$buffer findITerm Y] connect $macro_net
+    [$driver findITerm Y] connect $macro_net
     dict set macro_buffers $inst_name $macro_net
+    dict set macro_taps $buffer_name $branch_net
     utl::info FLW 946 [format "%s clocked by %s from %s, %.1f um from its nearest register" $inst_name \
       $buffer_name [$branch_net getName] [expr { $best_dist / double($dbu) }]]
   }
@@ -128,6 +160,94 @@ set_dont_use $::env(DONT_USE_CELLS)
 # input wants about 50 ps of hold, which takes one or two of them instead of
 # four or five plain buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+# ============================================================================
+# Macro clock latency
+# ============================================================================
+
+# A macro tapped next to its nearest register still came out about 80 ps
+# after the registers' mean arrival, which its 50 ps input hold then paid for
+# in delay cells ahead of it, on the write paths' setup. Each macro buffer is
+# tried one tree level higher at a time, while the macro is still late, and
+# taps the net whose arrival brings the macro closest to the mean register
+# arrival at the slow corner. A higher tap also lengthens the macro's own
+# wire, so a level can lose where the next one gains.
+proc cts_mean_register_arrival { } {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { ![string match DFF* $master] && ![string match SDF* $master] } {
+      continue
+    }
+    set clocked 0
+    foreach clock [get_property $pin clocks] {
+      if { [get_name $clock] == "clk" } {
+        set clocked 1
+      }
+    }
+    if { !$clocked } {
+      continue
+    }
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+proc cts_macro_arrival { buffer } {
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $buffer } {
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+    } else {
+      set latest [expr { max($latest, [cts_macro_arrival $inst]) }]
+    }
+  }
+  return $latest
+}
+
+estimate_parasitics -placement
+set register_arrival [cts_mean_register_arrival]
+utl::info FLW 948 [format "Mean register arrival on clk %.1f ps" $register_arrival]
+
+dict for {buffer_name tap_net} $macro_taps {
+  set buffer [$block findInst $buffer_name]
+  set best_net  $tap_net
+  set best_diff [expr { abs([cts_macro_arrival $buffer] - $register_arrival) }]
+  set net $tap_net
+  while { [$net getName] != "clk" } {
+    set driver [cts_net_driver $net]
+    if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set parent_driver [cts_net_driver $net]
+    if { $parent_driver == "" || ![string match BUF* [[$parent_driver getMaster] getName]] } {
+      break
+    }
+    cts_tap $buffer $net
+    estimate_parasitics -placement
+    set arrival [cts_macro_arrival $buffer]
+    set diff [expr { abs($arrival - $register_arrival) }]
+    if { $diff < $best_diff } {
+      set best_net  $net
+      set best_diff $diff
+    }
+    if { $arrival <= $register_arrival } {
+      break
+    }
+  }
+  cts_tap $buffer $best_net
+  estimate_parasitics -placement
+  utl::info FLW 949 [format "%s from %s, arrival %.1f ps, mean register arrival %.1f ps" \
+    $buffer_name [$best_net getName] [cts_macro_arrival $buffer] [cts_mean_register_arrival]]
+}
 
 # ============================================================================
 # Repair
