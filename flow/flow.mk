@@ -68,7 +68,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth outline floorplan place_gp place cts grt route final check-floorplan check-floorplan-selftest
+.PHONY: synth outline floorplan place_gp place cts grt route eco final check-floorplan check-floorplan-selftest
 
 synth:
 	@test -n "$(FLOW_RTL)" || { echo "synth: no RTL under rtl/"; exit 1; }
@@ -104,15 +104,27 @@ cts: place
 	  $(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
-	$(call flow_stage,grt,cts,flow/config_backend.mk,5_1_grt.odb, \
+	$(call flow_stage,grt,cts,flow/config_backend.mk flow/fastroute.tcl,5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
 
+# The detailed router's result is kept as 5_route_drt.odb, and the ECO
+# stage writes the 5_route.odb that finishing reads.
 route: grt
-	$(call flow_stage,route,grt,flow/config_backend.mk flow/decap.tcl,5_route.odb, \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,grt,flow/config_backend.mk flow/decap.tcl,5_route_drt.odb, \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_drt.sdc)
 
-final: route
-	$(call flow_stage,final,route,flow/config_backend.mk,6_final.gds, \
+eco: route
+	$(call flow_stage,eco,route,flow/config_backend.mk flow/eco_extract.tcl flow/eco.tcl flow/fastroute.tcl flow/decap.tcl,5_route.odb, \
+	  rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco_before.spef && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  test -f $(FLOW_RESULTS)/5_eco_before.spef && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
+	  test -f $(FLOW_RESULTS)/5_route.odb)
+
+final: eco
+	$(call flow_stage,final,eco,flow/config_backend.mk,6_final.gds, \
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # ============================================================================

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# eco.tcl -- timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route_drt.sdc
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Constraints and parasitics
+# ============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+# Every net that the repair leaves alone keeps the extraction that
+# eco_extract.tcl made of the routed database, and the nets that it makes are
+# estimated from placement. The fillers and decaps go first, so that new and
+# resized cells find sites, and come back once the cells are legal.
+remove_fillers
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+est::set_parasitics_src placement
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The margins leave room for the difference between the placement estimate
+# of a changed net and its extraction after routing.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# u_mbist.u_select_buf is named by the mbist mode's constraints.
+if { [$block findInst u_mbist.u_select_buf] == "NULL" } {
+  utl::error FLW 951 "The ECO removed u_mbist.u_select_buf, which the mbist mode's constraints name."
+}
+
+detailed_placement
+check_placement -verbose
+source [file join [file dirname [file normalize [info script]]] decap.tcl]
+
+# ============================================================================
+# ECO routing
+# ============================================================================
+
+# Every signal net on a new, resized or moved cell loses its wires. Global
+# routing then routes exactly the nets without wires, and the detailed
+# router routes them afresh to the new pin shapes.
+set changed_insts 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match DECAP* $master] || [string match FILLER* $master] } {
+    continue
+  }
+  set name [$inst getName]
+  if { [dict exists $masters_before $name] && [dict get $masters_before $name] == [list $master [$inst getLocation]] } {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+      continue
+    }
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 952 "ECO: [dict size $changed_nets] nets of $changed_insts new, resized or moved cells rerouted."
+
+source [file join [file dirname [file normalize [info script]]] fastroute.tcl]
+global_route -congestion_iterations 30 -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+# ============================================================================
+# Result
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+}
+
+puts "ECO after routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
