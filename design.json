@@ -76,9 +76,9 @@
       "+test=reset_apb",
       "+test=long_utterance",
       "+test=node_pressure",
+      "+test=forced_commit",
       "+test=ties",
-      "+test=stop_rule",
-      "+test=empty_utterance"
+      "+test=stop_rule"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,14 +73,16 @@ covers it. Bench runs are named by their ``+test`` value.
         the joint engine, which misalign every later              held state and log-probability      reset with ``rst_n``)
         hypothesis, since the link has no tag or last.            pipeline, share ``rst_n``
                                                                   (interface 2.2).
-   17   The last flag has no beat to carry it when all   medium   Every utterance ends with one       ``empty_utterance``
-        labels were already sent, or in a silent                  closing beat, last set and
+   17   The last flag has no beat to carry it when all   medium   Every utterance ends with one       ``stop_rule`` (its last
+        labels were already sent, or in a silent                  closing beat, last set and          two utterances)
         utterance.                                                label-present clear (2.10).
-   18   A forced commit walks hundreds of trie nodes     medium   The best hypothesis is never        ``node_pressure``; open
-        between frames and breaks the 10-cycle                    dropped, so its lookup starts at    item, see section 2
-        turnaround.                                               once and the walk runs during its
-                                                                  65 beats; the next hypothesis
-                                                                  waits for the walk.
+   18   A forced commit walks hundreds of trie nodes     medium   The cut reads the branch that each  ``node_pressure`` and
+        between frames and breaks the 10-cycle                    hypothesis carries, the dropped     ``forced_commit`` (every
+        turnaround.                                               branches are released in cycles     all-hit step); frame unit
+                                                                  without another command, and the    cases with 481 nodes in
+                                                                  emission follows each node's child  use; see section 2
+                                                                  field down from the root (2.9,
+                                                                  3.4).
    19   Clock-gate enable faults escape the at-speed     medium   Clock-gate test enable on           capture-mode timing of the
         scan test, because a test enable tied to                  ``scan_en``, so gates follow their  gate enables
         ``scan_mode`` holds every gate open in capture.           functional enables in capture
@@ -90,9 +92,94 @@ covers it. Bench runs are named by their ``+test`` value.
 2 Open items
 ============
 
-A forced commit with long unsent paths (finding 18) still delays the second
-hypothesis of that frame by the length of the walk, about the total path
-length of the dropped hypotheses. In the frame controller's unit case with
-481 nodes in use this is several hundred cycles, far past the 40-cycle step
-overhead in that frame. The turnaround is not affected, and the sustained
-workload, which never forces a commit, measures 18 cycles of overhead.
+Finding 18 is answered by the forced commit of specification section 2.9
+and its implementation in section 3.4, and stays open with the findings of
+the review in section 3. A frame change now makes at most one cut,
+before the emission. The frame controller chooses the dropped hypotheses from
+the branch that every hypothesis carries, the trie releases the dropped
+branches in cycles in which it has no other command, and the emission follows
+the child field of each node down from the root instead of walking the best
+path up. The results are given in the table below.
+
+.. table:: Forced commit before and after the change
+   :widths: 52 24 24
+
+   ================================================== ============ ===========
+   Measurement                                        Before       After
+   ================================================== ============ ===========
+   frame unit case, 481 nodes: second lookup of the   1,420 cycles 85 to 91
+   frame after the forced commit                                   cycles
+   same case: second lookup of the frame before it    87 cycles    13 or 14
+                                                                   cycles
+   ``node_pressure``: first step after the forced     1,187 cycles 15 cycles
+   commit, two misses
+   ``node_pressure`` and ``forced_commit``: worst     not run      15 cycles
+   overhead of an all-hit step
+   ``workload``: step overhead, turnaround            18, 10       18, 10
+   ================================================== ============ ===========
+
+Three limits remain. A cut that follows, within one frame, a move of the root
+to a node with more than one child waits for the branch walks of that frame,
+up to the path length of the live list. In the test cases no cut follows a
+move of the root at the frame change before it. When the best hypothesis sits
+at the root, the other hypotheses are released in order with the frame's
+commands, so a long dropped path can delay the next step's allocations. The
+reserve of 4 x B nodes holds only while every cut leaves 3 x B nodes free
+(specification, section 2.9).
+
+3 Review of the forced-commit change
+====================================
+
+The changed specification (sections 2.8, 2.9, 3.4 and the trie word) was
+reviewed against the requirements alone, without the RTL or the model, by
+working concrete cases at a beam width of 6. The findings are listed in the
+table below. None of them has been answered in the specification or checked
+against the RTL and the model yet, so finding 18 stays open until they are.
+
+.. table:: Findings on the forced-commit change
+   :widths: 5 47 9 39
+
+   ==== =============================================== ======== ======================================
+   No.  Finding                                         Severity Proposed answer
+   ==== =============================================== ======== ======================================
+   20   The node reserve fails in a reachable case:      high     Give node shortage a defined outcome
+        one hypothesis at the root, the best branch               (keep only L[0], or end the frame as
+        split into two chains of about 240 nodes, no              if the stop rule fired), and redo the
+        cut while N_free is 24, then a cut that frees             reserve argument, also for a live list
+        only the old root leaves 10 nodes, and the                of one hypothesis.
+        next frame finds no free node.
+   21   A cut right after the root moves to a node       high     Bound the walk in the algorithm, or
+        with several children waits for the branch                choose a cut that needs no branches.
+        walks, about 400 cycles of step overhead in
+        the case worked, against the limit of 40.
+   22   The one-child test of the emission holds only    high     State the test, make the emission
+        once the frame-end releases have settled; the             wait for the releases with a stated
+        text does not account for that wait, which                rate and worst case, or let a pass
+        can reach hundreds of cycles after a frame                without a cut run behind the next
+        end that frees long paths.                                step.
+   23   Releases of dropped branches that run later      high     Stop the releases at the branch nodes
+        can cascade into the old root after it was                and free the old root exactly once.
+        freed, or into a node that was allocated again.
+   24   With the best hypothesis at the root, the        medium   Write the root word at once and
+        dropped chains are released in order with the             release the chains in the background.
+        frame's commands, with no bound on the delay.
+   25   Releases pending at the free-node test can       medium   Give the release rate and the priority
+        delay hypothesis 1 or the pass, and an                    of walks, releases and the pass, and
+        allocation from an empty pool must wait.                  derive the bound.
+   26   A full label queue at a cut lies outside the     medium   Add the label stream's readiness to
+        conditions of the throughput figures, and the             the conditions, and give the queue
+        limit of four hypotheses is not derived.                  depth.
+   27   The last frame's final emission and the ready    medium   Release all hypotheses but L[0]
+        point for the next utterance are not given.               first, then walk down, and bound the
+                                                                  next utterance's first step.
+   28   Twin hypotheses can make two nodes for one       low      Say that nodes, not prefixes, decide
+        prefix, so emission and cuts work on nodes.               emission and cuts, and test the case.
+   ==== =============================================== ======== ======================================
+
+The review found these to hold: the trie word fits the macro and a six-bit
+reference count suffices, a frame allocates at most 3 x B nodes, the
+free-node test reaches the model's decision because pending releases only
+raise N_free, L[0] is never dropped, so the turnaround of 10 edges stands
+with a hit, both kinds of cut and the emission are exact apart from the
+order in finding 23, and the emitted words always spell a prefix of the
+final best path.

@@ -147,9 +147,10 @@ starts with L.
 ---------------
 
 The trie holds up to 512 nodes. A node holds its label, its parent node, a
-reference count and its depth modulo 512. One node is the root. At the start
-of an utterance the root is the only node and stands for the empty prefix;
-later the root is the deepest node whose labels have all been emitted.
+reference count and the exclusive OR of its children's node numbers, which
+names the child of a node that has exactly one. One node is the root. At the
+start of an utterance the root is the only node and stands for the empty
+prefix; later the root is the deepest node whose labels have all been emitted.
 
 References are counted as follows:
 
@@ -177,31 +178,44 @@ and is left to the implementation.
 
 The commit pass runs at every frame change, on the new live list L, after all
 releases of section 2.8 have been applied. Let r be the root and u_h the
-number of labels on hypothesis h's path below the root (its node's depth minus
-the root's depth).
+number of labels on hypothesis h's path below the root (its node's distance
+from the root). The pass makes at most one forced commit and then the
+emission, in that order.
 
-Emission. Let t = min(16, min over L of u_h). Let c be the deepest node at
-most t labels below the root that is an ancestor of, or equal to, the node of
-every hypothesis of L, and g its number of labels below the root. If g > 0,
-the labels of the g nodes from the root's child down to c are emitted in order
-(shallowest first), c becomes the root, and the old root and the g-1 nodes
-between it and c are freed. At most 16 labels are emitted by one pass.
+Forced commit. If N_free is below 4 x B and L holds more than one hypothesis,
+exactly one of the following is done:
 
-Forced commit. While N_free is below 4 x B, and L holds more than one
-hypothesis:
+1. If L[0]'s node is the root, every other hypothesis of L is dropped.
+2. Otherwise let x be the node one label below the root on the path of L[0],
+   the best hypothesis. Every hypothesis of L whose node is neither x nor a
+   descendant of x is dropped. The label of x is emitted with the forced flag,
+   x becomes the root, the old root is freed, and the forced-commit counter
+   counts one.
 
-1. Let x be the node one label below the root on the path of L[0], the best
-   hypothesis. If L[0]'s node is the root, every other hypothesis of L is
-   dropped and the loop ends.
-2. Every hypothesis of L whose node is neither x nor a descendant of x is
-   dropped. A dropped hypothesis is removed from L (the others keep their
-   order) and releases its reference.
-3. The label of x is emitted with the forced flag, x becomes the root, the
-   old root is freed, and the forced-commit counter counts one.
+A dropped hypothesis is removed from L (the others keep their order) and
+releases its reference, so every node that only dropped hypotheses held is
+freed. The best hypothesis is never dropped, so the next frame's first
+expansion can start before the pass ends (section 3.3), and which hypotheses
+are dropped depends only on the root and L as they stand when the pass
+begins (section 3.4).
 
-Each iteration frees at least the old root, so the loop ends. The best
-hypothesis is never dropped, so the next frame's first expansion can start
-before the pass ends (section 3.3).
+Emission. Let t = min(16, min over L of u_h), with u_h counted from the root
+that the forced commit left. Let c be the deepest node at most t labels below
+the root that is an ancestor of, or equal to, the node of every hypothesis of
+L, and g its number of labels below the root. If g > 0, the labels of the g
+nodes from the root's child down to c are emitted in order (shallowest
+first), c becomes the root, and the old root and the g-1 nodes between it and
+c are freed. At most 16 labels are emitted this way in one pass.
+
+Node reserve. A frame allocates nodes only when it continues after step 0, 1
+or 2, at most B each time, so it takes at most 3 x B nodes, and the releases
+inside a frame only free nodes. A frame change that leaves at least 3 x B
+nodes free therefore starts a frame that cannot run out. The forced commit
+begins one step's allocation above that, at 4 x B, and each cut frees the old
+root and every branch of it but the best hypothesis's. The reserve holds as
+long as every cut leaves 3 x B nodes free, which fails only when the best
+branch alone holds more than 512 - 3 x B nodes. The reference model then stops
+with an error at the allocation that finds no free node.
 
 2.10 End of the utterance
 -------------------------
@@ -331,8 +345,35 @@ log-probabilities stream. The joint engine holds one state ahead and starts
 hypothesis i+1's beats in the cycle after hypothesis i's beat 64. The slice
 decides the order of hypotheses 1 to n-1 of a step while hypothesis 0 streams:
 the candidate merge of section 2.5, and at a frame start the sort of the
-finished set and the commit pass, must end before hypothesis 1's lookup. If
-they take longer, hypothesis 1 waits and the step grows.
+finished set and the choice of the dropped hypotheses, must end before
+hypothesis 1's lookup. If they take longer, hypothesis 1 waits and the step
+grows.
+
+The choice of the dropped hypotheses reads registers only. Every live
+hypothesis and every entry of the best list carries its branch, the node one
+label below the root on its path. A candidate takes its parent's branch, or
+its own new node when the parent is the root. When the root moves, every
+branch is found again by a walk up the trie, one node every two cycles, which
+uses the cycles in which the trie has no command to serve and carries over
+from a hypothesis to its candidates and its finished entry. The free-node test
+needs no count to settle, because pending releases can only raise N_free: it
+is decided as soon as 4 x B nodes are free, and otherwise once no release is
+pending. A cut that comes before the walks of its live list are done waits for
+them. This happens only when a cut follows, within one frame, a move of the
+root to a node with more than one child, and it then delays hypothesis 1 by up
+to the remaining walk length.
+
+The trie carries out the rest of the pass behind the frame controller. The
+emission walks down from the root, following the child that the exclusive OR
+of a node with one child names, so it costs two cycles a label however long
+the paths are. The hypotheses that a cut drops hang from the old root, away
+from every live path, so their releases run only in cycles in which the trie
+has no other command and never delay an allocation. When the best hypothesis
+sits at the root, the other hypotheses are released in order with the frame's
+other commands. The pass waits for room in the label queue and serves no
+other command meanwhile, so until it ends at most four hypotheses of the step
+are issued and their finished-set references fit in the command queues. The
+next step's end waits for the pass, which reads the live list.
 
 3.5 Throughput figures
 ----------------------
@@ -377,7 +418,7 @@ The word layouts are given in the table below.
    ================ ==========================================================
    Memory           Fields, most significant first
    ================ ==========================================================
-   trie node        depth[8:0] (33:25), reference count[5:0] (24:19),
+   trie node        children[8:0] (33:25), reference count[5:0] (24:19),
                     parent[8:0] (18:10), label[9:0] (9:0)
    tag              valid (20), tag = hash[25:6] (19:0)
    heap record      reserved[6:0] (63:57), context length[1:0] (56:55),
@@ -484,8 +525,56 @@ sign-off under these names.
                                          at 1                             at speed
    =========== ============= =========== ================================ ========================
 
+6.4 Clock tree
+--------------
+
+The core clock reaches about 7,650 register clock pins, a third of them
+behind the seven clock gates, and the twelve clock pins of the ten macros.
+Its skew budget follows from the period. Of the 1,066.7 ps at the slow
+corner, 32 ps are clock uncertainty and about 85 ps the clock-to-output and
+setup time of a scan register, and 5% of the period, 53 ps, is left to skew,
+the same share that the port registers are allowed against the mean
+arrival. The targets, at every corner with extracted parasitics, are given
+in the table below.
+
+.. table:: Clock tree targets
+   :widths: 40 22 38
+
+   ======================================== ============== ===================================
+   Figure                                   Target         Reason
+   ======================================== ============== ===================================
+   skew between any two register clock      53 ps          5% of the period
+   pins of ``clk``
+   macro clock pin against the mean         within 27 ps   a macro and any register stay
+   register arrival                                        inside the 53 ps
+   register clock-pin slew at TT            60 ps          sign-off limit
+   register on a port path against the      53 ps          port budgets count from the mean
+   mean arrival
+   ======================================== ============== ===================================
+
+A clock gate stands at the top of its branch, so it is clocked early by
+design, and its enable is timed against the gate's own clock pin. Gate pins
+are therefore not counted in the skew. Each macro gets a pair of buffers: one beside a driver of the
+register tree at the level whose arrival brings the macro nearest the mean
+register arrival, and one at the macro's pins (25 fF each), so that the
+long wire to the macro never loads a net of the register tree. A macro
+clocked late pays twice: its inputs need about 50 ps of hold, which grows by
+the lateness in delay cells on the write paths, and its read data leaves late.
+
+Sinks are clustered by at most 16 registers within 24 um. There is about one
+register for every 3 um2 of standard-cell area, so 16 registers fill a dense
+area of about 7 um square, and in sparse areas the diameter bounds the
+leaf: 16 clock pins of 0.46 fF and about 50 um of wire keep a BUFx8 leaf
+driver near 30 ps of slew at the slow corner. The trunk uses BUFx12f with a
+BUFx16f root, and the upper half of the tree levels is routed with a
+non-default rule of double spacing. Clock nets route on M4 to M7, away from
+the pin layers.
+
 7 Test
 ======
+
+The test sequences, the pin states of each test mode and the chain
+definition file are given in the Beam-search decoder slice test document.
 
 7.1 Scan
 --------
@@ -513,12 +602,16 @@ so the functional path gains one 2:1 mux and no cycle. The per-macro fail bits
 are readable on both the TAP and APB.
 
 MBIST destroys the macros' contents and never starts by accident. The engine
-accepts a start only as a new event, a toggle raised at Update-DR of
-MBIST_RUN, and only after a synchronized flag has shown that the TAP passed
-through Test-Logic-Reset since ``rst_n`` was last released. A start first
-drops every ready and waits until no transfer or fill is outstanding. After
-MBIST the functional logic stays idle, with every ready low, until the next
-``rst_n``.
+accepts a start only as a new event, a change of a toggle that Update-DR of
+MBIST_RUN makes, and only after a synchronized flag has shown that the TAP
+passed through Test-Logic-Reset since ``rst_n`` was last released.
+Test-Logic-Reset clears the toggle, and the engine ignores any change of the
+toggle while the flag shows the TAP in that state, so a TAP reset neither
+starts nor stops a run. Inside the engine the toggle passes one flop more
+than the flag, because their two synchronizers may resolve the same TCK edge
+one ``clk`` cycle apart. A start first drops every ready and waits until no
+transfer or fill is outstanding. After MBIST the functional logic stays idle,
+with every ready low, until the next ``rst_n``.
 
 8 Floorplan and power
 =====================

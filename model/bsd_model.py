@@ -20,6 +20,7 @@ TRIE_NODES      = 512
 REFCOUNT_MAX    = 63
 FINISHED_SLOTS  = 32
 EMIT_LIMIT      = 16
+FORCE_FREE      = 4
 WORD32          = 0xFFFFFFFF
 COUNTER16       = 0xFFFF
 
@@ -649,6 +650,29 @@ class Slice:
         trie = self.trie
         emitted = 0
 
+        # forced commit, at most one cut
+        if trie.free_count < FORCE_FREE * self.beam_width and len(live) > 1:
+            best = live[0]
+            if best.node == trie.root:
+                for hypothesis in live[1:]:
+                    trie.release(hypothesis.node)
+                live = live[:1]
+            else:
+                branch = trie.ancestor_below_root(best.node, 1)
+                kept = []
+                for hypothesis in live:
+                    if trie.is_under(hypothesis.node, branch):
+                        kept.append(hypothesis)
+                    else:
+                        trie.release(hypothesis.node)
+                live = kept
+                result.labels.append(label_word(trie.nodes[branch].label, frame=frames_done,
+                                                forced=True))
+                trie.move_root(branch)
+                result.forced_commits += 1
+                emitted += 1
+
+        # emission of the common prefix
         reach = min(EMIT_LIMIT, min(trie.below_root(hypothesis.node) for hypothesis in live))
         common = trie.root
         for labels in range(reach, 0, -1):
@@ -661,27 +685,6 @@ class Slice:
                 result.labels.append(label_word(trie.nodes[number].label, frame=frames_done))
                 emitted += 1
             trie.move_root(common)
-
-        while trie.free_count < 4 * self.beam_width and len(live) > 1:
-            best = live[0]
-            if best.node == trie.root:
-                for hypothesis in live[1:]:
-                    trie.release(hypothesis.node)
-                live = live[:1]
-                break
-            step_node = trie.ancestor_below_root(best.node, 1)
-            kept = []
-            for hypothesis in live:
-                if trie.is_under(hypothesis.node, step_node):
-                    kept.append(hypothesis)
-                else:
-                    trie.release(hypothesis.node)
-            live = kept
-            result.labels.append(label_word(trie.nodes[step_node].label, frame=frames_done,
-                                            forced=True))
-            trie.move_root(step_node)
-            result.forced_commits += 1
-            emitted += 1
 
         if live[0].node == trie.root:
             result.root_best_frames += 1

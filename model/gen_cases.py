@@ -184,7 +184,7 @@ def check_reset_core(case):
 
 def check_node_pressure(case):
     problems = []
-    if min(result.min_free_nodes for result in case.results) >= 4 * case.beam_width:
+    if min(result.min_free_nodes for result in case.results) >= model.FORCE_FREE * case.beam_width:
         problems.append("the trie never runs short of free nodes")
     if sum(result.forced_commits for result in case.results) == 0:
         problems.append("no forced commit")
@@ -227,9 +227,13 @@ def check_stop_rule(case):
 
 def check_empty(case):
     closing = [model.closing_word(0)], [model.closing_word(1)]
-    if (case.results[0].labels, case.results[1].labels) != closing:
-        return ["label streams are not closing beats alone"]
+    if (case.results[-2].labels, case.results[-1].labels) != closing:
+        return ["the last two label streams are not closing beats alone"]
     return []
+
+
+def check_stop_rule_and_empty(case):
+    return check_stop_rule(case) + check_empty(case)
 
 
 # ============================================================================
@@ -338,8 +342,14 @@ def build_stop_rule(attempt):
 
 
 def build_empty(attempt):
-    return [Utterance(frames=0, seed=0xFB00 + attempt, reset=True),
-            Utterance(frames=1, seed=0xFB00 + attempt, shift=15, blank_bias=15)]
+    return [Utterance(frames=0, seed=0xFB00),
+            Utterance(frames=1, seed=0xFB00, shift=15, blank_bias=15)]
+
+
+# The sign-off bench allows twelve runs, so the empty utterances follow the
+# stop-rule utterance in one case.
+def build_stop_rule_and_empty(attempt):
+    return build_stop_rule(attempt) + build_empty(attempt)
 
 
 @dataclass
@@ -405,6 +415,98 @@ class LongUtterance:
         return (f"Without the per-frame renormalization, a score of ``long_utterance`` "
                 f"would first saturate in frame {saturation}, so the case runs "
                 f"{case.results[0].frames} frames.")
+
+
+# ============================================================================
+# Forced commit
+# ============================================================================
+
+def forced_commit_case(beam_width=8):
+    """A forced commit that drops long unsent paths, then the steps after it."""
+
+    # Twin prefixes fill the trie as in node_pressure. Each seed was found with
+    # the model, and other widths try the B = 8 seed and the three after it.
+    seeds         = {6: 0x1139, 8: 0x2065}
+    context_mask  = 0x0C03
+    shift         = 14
+    probe_frames  = 160
+    frames_after  = 4
+    released_min  = 200
+
+    class Recorder(model.Slice):
+        def _commit(self, live, frames_done):
+            in_use = self.trie.in_use
+            labels = len(self.result.labels)
+            forced = self.result.forced_commits
+            kept = super()._commit(live, frames_done)
+            if self.result.forced_commits > forced:
+                emitted = len(self.result.labels) - labels
+                released = in_use - self.trie.in_use - emitted
+                self.result.__dict__.setdefault("forced_passes", []).append(
+                    (frames_done, in_use, released, len(kept)))
+            return kept
+
+    def passes(utterances):
+        with mock.patch.object(model, "Slice", Recorder):
+            result = model.run_case(utterances, beam_width).results[0]
+        return getattr(result, "forced_passes", [])
+
+    def utterance(attempt, frames):
+        return Utterance(frames=frames, seed=seeds.get(beam_width, seeds[8]) + attempt,
+                         context_mask=context_mask, shift=shift, blank_bias=0, reset=True)
+
+    # Cut the utterance a few frames after its first forced commit.
+    def build(attempt):
+        found = passes([utterance(attempt, probe_frames)])
+        frames = found[0][0] + frames_after if found else probe_frames
+        return [utterance(attempt, frames)]
+
+    # The cache is direct-mapped on hash[5:0] and empty after the reset, so
+    # replaying the states gives every lookup's hit or miss.
+    def missed_steps(result):
+        slots = [None] * model.CACHE_SLOTS
+        frame = -1
+        missed = set()
+        for word in result.states:
+            header = word >> 48
+            if header >> 10 == 0:
+                frame += 1
+            hash_value = word & model.HASH_MASK
+            slot = hash_value % model.CACHE_SLOTS
+            if slots[slot] != hash_value:
+                missed.add((frame, (header >> 10) & 0x3))
+            slots[slot] = hash_value
+        return missed
+
+    def check(case):
+        result = case.results[0]
+        found = [item for item in passes(case.utterances) if item[0] < result.frames]
+        if not found:
+            return ["no forced commit before the last frame"]
+        missed = missed_steps(result)
+        reports = []
+        for frames_done, in_use, released, kept in found:
+            problems = []
+            if released < released_min:
+                problems.append(f"the dropped paths release {released} of {in_use} nodes in use, "
+                                f"fewer than {released_min}")
+            if kept < 2:
+                problems.append("no hypothesis 1 after the forced commit")
+            if (frames_done, 0) in missed:
+                problems.append(f"a lookup of frame {frames_done} step 0 misses")
+            if result.frames - frames_done < frames_after:
+                problems.append(f"fewer than {frames_after} frames follow the forced commit")
+            if not problems:
+                return []
+            reports.append(problems)
+        return reports[0]
+
+    purpose = ("a forced commit while the trie holds hundreds of nodes, whose dropped "
+               f"hypotheses release at least {released_min} nodes of unsent path and leave "
+               "hypothesis 1 live, with every lookup of the next step a hit, then "
+               f"{frames_after} more frames. The testbench measures the overhead of every "
+               "step without a miss and holds each to the limit.")
+    return CaseSpec("forced_commit", purpose, build, check, tries=4)
 
 
 # ============================================================================
@@ -606,9 +708,9 @@ CASE_PURPOSES = {
                        "there, with a later candidate less than 8 below it, so a moved score "
                        "that is 8 too low changes the held list.",
     "stop_rule":       "frames stopping after 1, 2, 3 and 4 steps, with candidates on both "
-                       "sides of the best finished score.",
-    "empty_utterance": "F = 0, then F = 1 with a blank-dominated frame, so only closing "
-                       "beats are sent.",
+                       "sides of the best finished score, then an utterance of F = 0 and "
+                       "one of F = 1 with a blank-dominated frame, which send only closing "
+                       "beats.",
 }
 
 
@@ -629,12 +731,11 @@ def case_specs(long_utterance, beam_width=8):
                  long_utterance.build, long_utterance.check, tries=8),
         CaseSpec("node_pressure",   CASE_PURPOSES["node_pressure"],
                  partial(build_node_pressure, beam_width=beam_width), check_node_pressure),
+        forced_commit_case(beam_width),
         CaseSpec("ties",            CASE_PURPOSES["ties"],
                  partial(build_ties, beam_width=beam_width), check_ties),
-        CaseSpec("stop_rule",       CASE_PURPOSES["stop_rule"],       build_stop_rule,
-                 check_stop_rule),
-        CaseSpec("empty_utterance", CASE_PURPOSES["empty_utterance"], build_empty, check_empty,
-                 tries=1),
+        CaseSpec("stop_rule",       CASE_PURPOSES["stop_rule"],       build_stop_rule_and_empty,
+                 check_stop_rule_and_empty),
     ]
 
 

@@ -2,6 +2,7 @@
 # test_model.py -- hand-worked checks of the reference model
 # ----------------------------------------------------------------------------
 
+import dataclasses
 import sys
 from pathlib import Path
 
@@ -399,13 +400,14 @@ def test_forced_commit_keeps_the_best_branch():
     assert trie.free_count < 4 * BEAM
     live = slice_model._commit([Hypothesis(score=0, hash=1, node=best),
                                 Hypothesis(score=-1, hash=2, node=other)], 9)
-    assert slice_model.result.labels == [model.label_word(7, frame=9, forced=True)]
+    assert slice_model.result.labels == [model.label_word(7, frame=9, forced=True)] \
+        + [model.label_word(1, frame=9)] * 16
     assert slice_model.result.forced_commits == 1
     assert len(live) == 1
-    assert trie.in_use == 300
+    assert trie.in_use == 300 - 16
 
 
-def test_forced_commit_repeats_while_nodes_are_short():
+def test_forced_commit_cuts_once_a_frame_change():
     slice_model, trie = commit_fixture()
     best = chain(trie, [7, 6] + [1] * 298)
     fork = trie.ancestor_below_root(best, 1)
@@ -415,11 +417,30 @@ def test_forced_commit_repeats_while_nodes_are_short():
     live = slice_model._commit([Hypothesis(score=0, hash=1, node=best),
                                 Hypothesis(score=-1, hash=2, node=other),
                                 Hypothesis(score=-2, hash=3, node=third)], 9)
-    assert slice_model.result.labels == \
-        [model.label_word(7, frame=9, forced=True), model.label_word(6, frame=9, forced=True)]
+    assert slice_model.result.labels == [model.label_word(7, frame=9, forced=True)]
+    assert [hypothesis.node for hypothesis in live] == [best, other]
+    assert trie.in_use == 500
+
+    live = slice_model._commit(live, 10)
+    assert slice_model.result.labels[1:] == [model.label_word(6, frame=10, forced=True)] \
+        + [model.label_word(1, frame=10)] * 16
     assert slice_model.result.forced_commits == 2
     assert [hypothesis.node for hypothesis in live] == [best]
-    assert trie.in_use == 299
+    assert trie.in_use == 299 - 16
+
+
+def test_forced_commit_comes_before_the_emission():
+    slice_model, trie = commit_fixture()
+    best = chain(trie, [4, 5, 6] + [1] * 250)
+    fork = trie.ancestor_below_root(best, 2)
+    other = chain(trie, [9] + [2] * 250, start=fork)
+    assert trie.free_count < 4 * BEAM
+    live = slice_model._commit([Hypothesis(score=0, hash=1, node=best),
+                                Hypothesis(score=-1, hash=2, node=other)], 3)
+    assert slice_model.result.labels == [model.label_word(4, frame=3, forced=True),
+                                         model.label_word(5, frame=3)]
+    assert len(live) == 2
+    assert trie.root == fork
 
 
 def test_forced_commit_with_best_at_root_drops_the_rest():
@@ -549,7 +570,8 @@ def test_renormalization_keeps_scores_from_saturating():
 
 def test_case_files_hold_plain_hex_words(tmp_path):
     import gen_cases
-    case = model.run_case(gen_cases.build_empty(0), 8)
+    first, second = gen_cases.build_empty(0)
+    case = model.run_case([dataclasses.replace(first, reset=True), second], 8)
     gen_cases.write_case(tmp_path, case)
     lines = {name: (tmp_path / name).read_text().splitlines()
              for name in ("params.hex", "states.hex", "misses.hex", "labels.hex", "expect.hex")}

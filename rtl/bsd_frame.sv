@@ -62,8 +62,16 @@ module bsd_frame #(
   output logic [BEAM_WIDTH-1:0]       live_valid,
   output logic [BEAM_WIDTH-1:0][8:0]  live_node,
   input  logic                        commit_done,
-  input  logic [BEAM_WIDTH-1:0]       drop_mask,
   input  logic                        closing_accepted,
+  input  logic [8:0]                  root_node,
+  input  logic                        root_moved,
+  output logic                        walk_valid,
+  output logic [8:0]                  walk_node,
+  input  logic                        walk_grant,
+  input  logic                        walk_result_valid,
+  input  logic [8:0]                  walk_parent,
+  input  logic                        trie_quiet,
+  input  logic [9:0]                  free_nodes,
 
   // hypothesis heap, bank = frame index bit 0
   output logic [1:0]                  heap_read_enable,
@@ -88,6 +96,8 @@ module bsd_frame #(
   localparam int          B          = BEAM_WIDTH;
   localparam int          SLOT_BITS  = $clog2(B + 1);
   localparam int          FINISHED   = 32;
+  localparam logic [9:0]  FORCE_FREE = 10'(4 * B);
+  localparam int          PASS_AHEAD = 4;
 
   localparam logic [2:0]  OP_INIT    = 3'd0;
   localparam logic [2:0]  OP_ALLOC   = 3'd1;
@@ -125,6 +135,8 @@ module bsd_frame #(
     P_NONE,
     P_ALLOC,
     P_RELEASE,
+    P_DECIDE,
+    P_DROP,
     P_COMMIT,
     P_FINISH
   } pass_t;
@@ -263,6 +275,36 @@ module bsd_frame #(
 
   assign live_node = live_node_register;
 
+  // The branch register holds the node one label below the root on the
+  // hypothesis's path once it is known, and until then a node of that path
+  // that is still to be walked.
+  logic [B-1:0][8:0] live_branch;
+  logic [B-1:0]      live_known;
+  logic [B-1:0][8:0] top_branch;
+  logic [B-1:0]      top_known;
+  logic              walk_in_flight;
+  logic              commit_outstanding;
+
+  // forced commit decision and branch walks
+  logic [B-1:0]         drop_list;
+  logic                 cut_made;
+  logic                 several_live;
+  logic                 releases_done;
+  logic                 branches_known;
+  logic                 best_at_root;
+  logic                 decide_now;
+  logic                 decide_cut;
+  logic [B-1:0]         decide_keep;
+  logic [SLOT_BITS-1:0] walk_slot;
+  logic                 walk_exists;
+  logic                 walk_at_root;
+  logic [SLOT_BITS-1:0] walk_flight_slot;
+  logic                 walk_stale;
+  logic                 walk_apply;
+  logic                 list_change;
+  logic                 alloc_at_root;
+  logic [B-1:0]         known_set;
+
   // --------------------------------------------------------------------------
   // Child hash units
   // --------------------------------------------------------------------------
@@ -271,20 +313,31 @@ module bsd_frame #(
   logic [B-1:0][9:0]  held_label2;
   logic [B-1:0][1:0]  held_context;
   logic [B-1:0][8:0]  held_parent_node;
+  logic [B-1:0][8:0]  held_branch;
+  logic [B-1:0]       held_known;
 
+  // A candidate of a hypothesis at the root learns its branch when its node
+  // is allocated.
   always_comb begin
     for (int entry = 0; entry < B; entry++) begin
       held_hash[entry]        = '0;
       held_label2[entry]      = '0;
       held_context[entry]     = '0;
       held_parent_node[entry] = '0;
+      held_branch[entry]      = '0;
+      held_known[entry]       = 1'b0;
       for (int parent = 0; parent < B; parent++) begin
         if (held_parent[entry] == 4'(parent)) begin
           held_hash[entry]        = child_hash(live_hash[parent], held_label[entry]);
           held_label2[entry]      = live_label1[parent];
           held_context[entry]     = next_context(live_context[parent]);
           held_parent_node[entry] = live_node_register[parent];
+          held_branch[entry]      = live_branch[parent];
+          held_known[entry]       = live_known[parent];
         end
+      end
+      if (held_parent_node[entry] == root_node) begin
+        held_known[entry] = 1'b0;
       end
     end
   end
@@ -312,7 +365,7 @@ module bsd_frame #(
   assign step_end = (main_state == M_RUN) && !halt && all_issued && (issued_count != '0)
                  && (done_count == issued_count) && (settle == 2'd3) && !select_busy
                  && !stage_valid && !place_valid && (pass == P_NONE) && !load_active
-                 && !request_pending && !lookup_in_flight;
+                 && !request_pending && !lookup_in_flight && !commit_outstanding;
 
   assign continue_frame = (step != 2'd3) && greater(held_score[0], best_score);
   assign step_lookup    = step_end && (continue_frame || !last_frame);
@@ -361,7 +414,11 @@ module bsd_frame #(
 
   // The next hypothesis is requested once the previous state has gone out and
   // the ingress has room for its entry, so an expect push is never lost.
+  // While the commit pass waits for room in the label queue, the trie serves
+  // no command, so at most PASS_AHEAD hypotheses stream and their finished
+  // set references fit in the reference and command queues.
   assign issue_request = (main_state == M_RUN) && !halt && !step_end && !request_pending
+                      && (!commit_outstanding || (issued_count < SLOT_BITS'(PASS_AHEAD)))
                       && !lookup_in_flight && !expect_full && next_issue_exists
                       && ((next_issue_slot == '0) || live_final)
                       && !bit_at(node_pending, next_issue_slot)
@@ -550,6 +607,8 @@ module bsd_frame #(
   logic [5:0]  stage_heap;
   logic [25:0] stage_hash;
   logic [8:0]  stage_node;
+  logic [8:0]  stage_branch;
+  logic        stage_known;
   logic [9:0]  stage_label1;
   logic [9:0]  stage_label2;
   logic [1:0]  stage_context;
@@ -570,6 +629,7 @@ module bsd_frame #(
       stage_heap    <= {step, blank_live};
       stage_hash    <= live_hash[blank_live];
       stage_node    <= live_node_register[blank_live];
+      stage_branch  <= root_moved ? live_node_register[blank_live] : live_branch[blank_live];
       stage_label1  <= live_label1[blank_live];
       stage_label2  <= live_label2[blank_live];
       stage_context <= live_context[blank_live];
@@ -613,6 +673,8 @@ module bsd_frame #(
   logic [4:0]          place_slot;
   logic [5:0]          place_heap;
   logic [8:0]          place_node;
+  logic [8:0]          place_branch;
+  logic                place_known;
   logic [25:0]         place_hash;
   logic [9:0]          place_label1;
   logic [9:0]          place_label2;
@@ -626,6 +688,22 @@ module bsd_frame #(
     end
   end
 
+  // A move of the root makes every branch unknown, and the walk starts again
+  // from the entry's own node.
+  always_ff @(posedge clk) begin
+    if (rst || root_moved) begin
+      stage_known <= 1'b0;
+      place_known <= 1'b0;
+    end else begin
+      if (blank_accept) begin
+        stage_known <= bit_at(live_known, SLOT_BITS'(blank_live));
+      end
+      if (stage_valid) begin
+        place_known <= stage_known;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       place_removed <= compare_removed;
@@ -634,6 +712,7 @@ module bsd_frame #(
       place_slot    <= stage_slot;
       place_heap    <= stage_heap;
       place_node    <= stage_node;
+      place_branch  <= root_moved ? stage_node : stage_branch;
       place_hash    <= stage_hash;
       place_label1  <= stage_label1;
       place_label2  <= stage_label2;
@@ -654,6 +733,8 @@ module bsd_frame #(
   logic [B-1:0][4:0]    next_top_slot;
   logic [B-1:0][5:0]    next_top_heap;
   logic [B-1:0][8:0]    next_top_node;
+  logic [B-1:0][8:0]    next_top_branch;
+  logic [B-1:0]         next_top_known;
 
   always_comb begin
     removed_node = '0;
@@ -683,17 +764,23 @@ module bsd_frame #(
         next_top_slot[position]  = top_slot[position];
         next_top_heap[position]  = top_heap[position];
         next_top_node[position]  = top_node[position];
+        next_top_branch[position] = top_branch[position];
+        next_top_known[position]  = top_known[position];
       end else begin
         next_top_score[position] = top_score[above];
         next_top_slot[position]  = top_slot[above];
         next_top_heap[position]  = top_heap[above];
         next_top_node[position]  = top_node[above];
+        next_top_branch[position] = top_branch[above];
+        next_top_known[position]  = top_known[above];
       end
       if (new_here[position]) begin
         next_top_score[position] = place_score;
         next_top_slot[position]  = place_slot;
         next_top_heap[position]  = place_heap;
         next_top_node[position]  = place_node;
+        next_top_branch[position] = place_branch;
+        next_top_known[position]  = place_known;
       end
     end
   end
@@ -823,9 +910,20 @@ module bsd_frame #(
           pass_node    = release_node[pass_slot];
         end
       end
+      // The releases of a cut are deferred, and the commit carries the cut.
+      P_DROP: begin
+        if (bit_at(drop_list, pass_slot)) begin
+          pass_command = 1'b1;
+          pass_op      = OP_RELEASE;
+          pass_node    = live_node_register[pass_slot];
+          pass_label   = 10'(cut_made);
+        end
+      end
       P_COMMIT: begin
         pass_command = 1'b1;
         pass_op      = OP_COMMIT;
+        pass_node    = live_branch[0];
+        pass_label   = 10'(cut_made);
       end
       P_FINISH: begin
         pass_command = 1'b1;
@@ -871,9 +969,24 @@ module bsd_frame #(
           end
           P_RELEASE: begin
             if (pass_index == SLOT_BITS'(B)) begin
-              pass       <= pass_is_continue ? P_NONE : P_COMMIT;
+              pass       <= pass_is_continue ? P_NONE : P_DECIDE;
               pass_index <= '0;
             end else if (pass_fire || !bit_at(release_valid, pass_slot)) begin
+              pass_index <= pass_index + SLOT_BITS'(1);
+            end
+          end
+          P_DECIDE: begin
+            if (decide_now) begin
+              drop_list  <= live_valid & ~decide_keep;
+              cut_made   <= decide_cut;
+              pass_index <= '0;
+              pass       <= (decide_keep != live_valid) ? P_DROP : P_COMMIT;
+            end
+          end
+          P_DROP: begin
+            if (pass_index == SLOT_BITS'(B)) begin
+              pass <= P_COMMIT;
+            end else if (pass_fire || !bit_at(drop_list, pass_slot)) begin
               pass_index <= pass_index + SLOT_BITS'(1);
             end
           end
@@ -892,6 +1005,95 @@ module bsd_frame #(
         endcase
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Forced commit decision
+  // --------------------------------------------------------------------------
+
+  // Pending releases can only raise the free count, so the test is settled
+  // at once when enough nodes are free, and otherwise once the trie has no
+  // release left. A cut keeps the hypotheses whose branch is the best one's.
+  assign several_live   = ((live_valid & (live_valid - 1'b1)) != '0);
+  assign releases_done  = trie_quiet && !reference_valid;
+  assign branches_known = ((live_valid & ~live_known) == '0) && !walk_in_flight;
+  assign best_at_root   = (live_node_register[0] == root_node);
+
+  always_comb begin
+    decide_now  = 1'b0;
+    decide_cut  = 1'b0;
+    decide_keep = live_valid;
+    if ((pass == P_DECIDE) && !halt) begin
+      if (!several_live || (free_nodes >= FORCE_FREE)) begin
+        decide_now = 1'b1;
+      end else if (releases_done && best_at_root) begin
+        decide_now  = 1'b1;
+        decide_keep = B'(1);
+      end else if (releases_done && branches_known) begin
+        decide_now = 1'b1;
+        decide_cut = 1'b1;
+        for (int slot = 0; slot < B; slot++) begin
+          decide_keep[slot] = live_valid[slot] && (live_branch[slot] == live_branch[0]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_outstanding <= 1'b0;
+    end else if (decide_now) begin
+      commit_outstanding <= 1'b1;
+    end else if (commit_done) begin
+      commit_outstanding <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Branch walks
+  // --------------------------------------------------------------------------
+
+  // One live hypothesis at a time climbs a node per granted read. The
+  // request is registered, so it keeps the long slot choice off the node
+  // memory's address pins. A read whose slot may have changed since the
+  // request was formed is discarded, and a known branch is never overwritten.
+  logic [8:0] walk_probe;
+
+  assign walk_slot    = first_at_or_after(live_valid & ~live_known & ~node_pending, '0);
+  assign walk_exists  = (walk_slot != SLOT_BITS'(B));
+  assign walk_probe   = live_branch[walk_slot];
+  assign walk_at_root = walk_exists && (walk_probe == root_node);
+  assign list_change  = step_end || init_fire || root_moved;
+  assign walk_apply   = walk_result_valid && walk_in_flight && !walk_stale && !list_change
+                     && !bit_at(live_known, walk_flight_slot);
+
+  assign alloc_at_root = alloc_fire && (live_node_register[pass_slot] == root_node);
+  assign known_set     = (alloc_at_root ? slot_bit(pass_slot) : '0)
+                       | (walk_at_root ? slot_bit(walk_slot) : '0)
+                       | ((walk_apply && (walk_parent == root_node)) ? slot_bit(walk_flight_slot) : '0);
+
+  logic [SLOT_BITS-1:0] walk_request_slot;
+  logic                 walk_request_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_valid     <= 1'b0;
+      walk_in_flight <= 1'b0;
+    end else begin
+      walk_valid     <= walk_exists && !walk_at_root && !walk_valid && !walk_in_flight && !halt
+                     && ((main_state == M_RUN) || (main_state == M_FINISH));
+      walk_in_flight <= walk_grant;
+      if (walk_grant) begin
+        walk_flight_slot <= walk_request_slot;
+        walk_stale       <= walk_request_stale || list_change;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_node          <= walk_probe;
+    walk_request_slot  <= walk_slot;
+    walk_request_stale <= list_change;
   end
 
   // At a frame change the records of the new live list are copied into the
@@ -1021,6 +1223,18 @@ module bsd_frame #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      top_known <= '0;
+    end else if (root_moved) begin
+      top_branch <= place_valid ? next_top_node : top_node;
+      top_known  <= '0;
+    end else if (place_valid) begin
+      top_branch <= next_top_branch;
+      top_known  <= next_top_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (place_valid) begin
       top_score <= next_top_score;
       top_slot  <= next_top_slot;
@@ -1062,6 +1276,7 @@ module bsd_frame #(
   always_ff @(posedge clk) begin
     if (rst) begin
       live_valid     <= '0;
+      live_known     <= '0;
       node_pending   <= '0;
       record_pending <= '0;
       live_final     <= 1'b0;
@@ -1070,6 +1285,8 @@ module bsd_frame #(
       release_valid  <= '0;
     end else if (!halt) begin
       if (init_fire) begin
+        live_branch[0]        <= pool_node;
+        live_known            <= B'(1);
         live_valid            <= B'(1);
         node_pending          <= '0;
         record_pending        <= '0;
@@ -1096,6 +1313,8 @@ module bsd_frame #(
           live_label2        <= held_label2;
           live_context       <= held_context;
           live_node_register <= held_parent_node;
+          live_branch        <= held_branch;
+          live_known         <= held_known;
         end else begin
           for (int slot = 0; slot < B; slot++) begin
             live_valid[slot]     <= (SLOT_BITS'(slot) < top_count);
@@ -1103,6 +1322,8 @@ module bsd_frame #(
           end
           node_pending          <= '0;
           live_node_register    <= top_node;
+          live_branch           <= top_branch;
+          live_known            <= top_known;
           live_score[0]         <= 24'd0;
           live_hash[0]          <= best_hash;
           live_label1[0]        <= best_label1;
@@ -1125,6 +1346,19 @@ module bsd_frame #(
         if (alloc_fire) begin
           live_node_register[pass_slot] <= pool_node;
           node_pending                  <= node_pending & ~slot_bit(pass_slot);
+          if (alloc_at_root) begin
+            live_branch[pass_slot] <= pool_node;
+          end
+        end
+
+        if (root_moved) begin
+          live_branch <= live_node_register;
+          live_known  <= '0;
+        end else begin
+          live_known <= live_known | known_set;
+          if (walk_apply && (walk_parent != root_node)) begin
+            live_branch[walk_flight_slot] <= walk_parent;
+          end
         end
 
         if (load_data_valid) begin
@@ -1136,8 +1370,8 @@ module bsd_frame #(
           record_pending               <= record_pending & ~slot_bit(load_data_slot);
         end
 
-        if (commit_done) begin
-          live_valid <= live_valid & ~drop_mask;
+        if (decide_now) begin
+          live_valid <= decide_keep;
           live_final <= 1'b1;
         end
       end

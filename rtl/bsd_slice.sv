@@ -183,7 +183,14 @@ module bsd_slice #(
   logic [B-1:0]       live_valid;
   logic [B-1:0][8:0]  live_node;
   logic               commit_done;
-  logic [B-1:0]       drop_mask;
+  logic [8:0]         root_node;
+  logic               root_moved;
+  logic               walk_valid;
+  logic [8:0]         walk_node;
+  logic               walk_grant;
+  logic               walk_result_valid;
+  logic [8:0]         walk_parent;
+  logic               trie_quiet;
   logic               closing_accepted;
   logic [31:0]        labels_sent;
   logic [15:0]        forced_commits;
@@ -317,8 +324,16 @@ module bsd_slice #(
     .live_valid            (live_valid),
     .live_node             (live_node),
     .commit_done           (commit_done),
-    .drop_mask             (drop_mask),
     .closing_accepted      (closing_accepted),
+    .root_node             (root_node),
+    .root_moved            (root_moved),
+    .walk_valid            (walk_valid),
+    .walk_node             (walk_node),
+    .walk_grant            (walk_grant),
+    .walk_result_valid     (walk_result_valid),
+    .walk_parent           (walk_parent),
+    .trie_quiet            (trie_quiet),
+    .free_nodes            (free_nodes),
     .heap_read_enable      (heap_read_enable),
     .heap_read_address     (heap_read_address),
     .heap_read_data        (heap_read_data),
@@ -354,7 +369,14 @@ module bsd_slice #(
     .live_node        (live_node),
     .frame_count      (frame_index[11:0]),
     .commit_done      (commit_done),
-    .drop_mask        (drop_mask),
+    .root_node        (root_node),
+    .root_moved       (root_moved),
+    .walk_valid       (walk_valid),
+    .walk_node        (walk_node),
+    .walk_grant       (walk_grant),
+    .walk_result_valid (walk_result_valid),
+    .walk_parent      (walk_parent),
+    .quiet            (trie_quiet),
     .start            (start_accepted),
     .closing_accepted (closing_accepted),
     .halt             (halt),

@@ -26,7 +26,16 @@ module bsd_trie #(
   input  logic [BEAM_WIDTH-1:0][8:0] live_node,
   input  logic [11:0]                frame_count,
   output logic                       commit_done,
-  output logic [BEAM_WIDTH-1:0]      drop_mask,
+
+  // root, branch walks and pending releases
+  output logic [8:0]                 root_node,
+  output logic                       root_moved,
+  input  logic                       walk_valid,
+  input  logic [8:0]                 walk_node,
+  output logic                       walk_grant,
+  output logic                       walk_result_valid,
+  output logic [8:0]                 walk_parent,
+  output logic                       quiet,
 
   // utterance and quiesce
   input  logic                       start,
@@ -67,14 +76,19 @@ module bsd_trie #(
   localparam int         POOL_BITS      = $clog2(POOL_DEPTH + 1);
   localparam int         POOL_INDEX     = $clog2(POOL_DEPTH);
   localparam int         COMMAND_DEPTH  = 8;
-  localparam int         WINDOW         = 16;
-  localparam int         SLOT_BITS      = $clog2(BEAM_WIDTH + 1);
+  localparam int         DROP_DEPTH     = BEAM_WIDTH;
+  localparam int         DROP_BITS      = $clog2(DROP_DEPTH + 1);
+  localparam int         DROP_INDEX     = $clog2(DROP_DEPTH);
   localparam logic [9:0] NODE_COUNT     = 10'd512;
-  localparam logic [9:0] FORCE_FREE     = 10'(4 * BEAM_WIDTH);
-  localparam logic [4:0] WINDOW_LIMIT   = 5'(WINDOW);
+  localparam logic [4:0] EMIT_LIMIT     = 5'd16;
 
+  // Label bit 0 of a release defers it behind every other command, and of a
+  // commit asks for a cut at the command's node before the emission.
+  localparam int         DEFER_BIT      = 0;
+
+  // The children field holds the exclusive OR of the children's numbers.
   typedef struct packed {
-    logic [8:0] depth;
+    logic [8:0] children;
     logic [5:0] count;
     logic [8:0] parent;
     logic [9:0] label;
@@ -99,16 +113,12 @@ module bsd_trie #(
     S_RELEASE_READ,
     S_RELEASE_DATA,
     S_REFILL_DATA,
-    S_WALK_START,
-    S_WALK,
-    S_EMIT_DECIDE,
-    S_EMIT,
-    S_FORCE_CHECK,
-    S_FORCE_DECIDE,
-    S_DROP_NEXT,
-    S_MEMBER_NEXT,
-    S_MEMBER_WALK,
-    S_FORCE_EMIT,
+    S_CUT_ROOT_READ,
+    S_CUT_ROOT_DATA,
+    S_EMIT_START,
+    S_EMIT_NODE,
+    S_EMIT_WAIT,
+    S_EMIT_PUSH,
     S_COMMIT_DONE,
     S_FINISH_START,
     S_REVERSE_READ,
@@ -172,22 +182,14 @@ module bsd_trie #(
   logic [8:0]                   op_node;
   logic [8:0]                   op_parent;
   logic [9:0]                   op_label;
-  logic [8:0]                   op_depth;
 
-  logic [8:0]                   walk_node;
-  logic                         walk_at_root;
-  logic                         walk_forced;
-  logic [4:0]                   walk_length;
-  logic [WINDOW-1:0][8:0]       window_node;
-  logic [WINDOW-1:0][9:0]       window_label;
-  logic [WINDOW-1:0]            window_single;
-  logic                         root_single;
-
-  logic [4:0]                   emit_index;
-  logic [4:0]                   emit_limit;
-  logic [SLOT_BITS-1:0]         member_slot;
-  logic [8:0]                   force_node;
-  logic [9:0]                   force_label;
+  logic [8:0]                   release_child;
+  logic                         release_linked;
+  logic                         release_drop;
+  logic [8:0]                   cut_root;
+  logic                         cut_active;
+  logic [8:0]                   emit_node;
+  logic [4:0]                   emit_count;
   logic [8:0]                   reverse_previous;
   logic [8:0]                   down_node;
 
@@ -204,59 +206,58 @@ module bsd_trie #(
 
   // Read data comes from the macro read in the previous cycle.
   assign read_word = node_t'(mem_rdata[read_bank]);
+  assign root_node = root;
 
   // --------------------------------------------------------------------------
-  // Live list seen by the commit pass
+  // Releases of dropped hypotheses
   // --------------------------------------------------------------------------
 
-  logic [BEAM_WIDTH-1:0] alive;
-  logic                  several_alive;
-  logic [BEAM_WIDTH-1:0] member_bit;
-  logic                  member_alive;
-  logic [8:0]            member_node;
+  // A dropped branch hangs from the old root, away from every live path, so
+  // its release runs only in cycles without another command. A cascade that
+  // yields keeps its place as a release of the next node up, from the child
+  // just freed.
+  logic [DROP_DEPTH-1:0][8:0] drop_entry;
+  logic [DROP_BITS-1:0]       drop_count;
+  logic                       drop_push;
+  logic                       drop_pop;
+  logic                       resume_valid;
+  logic [8:0]                 resume_node;
+  logic [8:0]                 resume_child;
+  logic                       resume_take;
+  logic                       resume_save;
 
-  assign alive         = live_valid & ~drop_mask;
-  assign several_alive = ((alive & (alive - 1'b1)) != '0);
+  always_ff @(posedge clk) begin
+    if (drop_push) begin
+      drop_entry[DROP_INDEX'(drop_count)] <= head_node;
+    end else if (drop_pop) begin
+      for (int entry = 0; entry < DROP_DEPTH - 1; entry++) begin
+        drop_entry[entry] <= drop_entry[entry + 1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Live list seen by the emission
+  // --------------------------------------------------------------------------
+
+  logic emit_live;
 
   always_comb begin
-    member_node = 9'd0;
+    emit_live = 1'b0;
     for (int slot = 0; slot < BEAM_WIDTH; slot++) begin
-      member_bit[slot] = (member_slot == SLOT_BITS'(slot));
-      if (member_bit[slot]) begin
-        member_node = live_node[slot];
+      if (live_valid[slot] && (live_node[slot] == emit_node)) begin
+        emit_live = 1'b1;
       end
     end
   end
 
-  assign member_alive = ((alive & member_bit) != '0);
+  // The emission stops at a node that a hypothesis holds, at a node with more
+  // than one child, and after 16 labels. Every reference is then a child or a
+  // live hypothesis, so a count of one without a hypothesis means one child.
+  logic emit_stop;
 
-  // --------------------------------------------------------------------------
-  // Emission length of a commit pass
-  // --------------------------------------------------------------------------
-
-  // Every node in use lies on the path of a live hypothesis, so a node of the
-  // best path whose count is 1 has the next node of that path as its only
-  // reference. The common ancestor is the first node from the root whose
-  // count differs from 1, limited by the path length and the window.
-  logic [4:0] path_limit;
-  logic [4:0] common_depth;
-
-  assign path_limit = (walk_length < WINDOW_LIMIT) ? walk_length : WINDOW_LIMIT;
-
-  always_comb begin
-    common_depth = path_limit;
-    for (int position = WINDOW - 1; position >= 0; position--) begin
-      if (5'(position) < path_limit) begin
-        if (position == 0) begin
-          if (!root_single) begin
-            common_depth = 5'd0;
-          end
-        end else if (!window_single[position - 1]) begin
-          common_depth = 5'(position);
-        end
-      end
-    end
-  end
+  assign emit_stop = emit_live || (read_word.count != 6'd1)
+                  || ((state == S_EMIT_PUSH) && (emit_count == EMIT_LIMIT - 5'd1));
 
   // --------------------------------------------------------------------------
   // Label queue
@@ -301,16 +302,28 @@ module bsd_trie #(
   logic       start_command;
   logic       refill_possible;
   logic       refill_urgent;
+  logic       background;
+  logic       release_last;
+  logic       release_yield;
 
   assign refill_possible = (high_water == NODE_COUNT) && (free_length != '0)
                         && (pool_count < POOL_BITS'(POOL_DEPTH));
   assign refill_urgent   = refill_possible && (pool_count < POOL_BITS'(POOL_DEPTH / 2));
   assign start_command   = (state == S_IDLE) && !halt && command_pending && !refill_urgent;
   assign command_pop     = start_command;
+  assign background      = (state == S_IDLE) && !halt && !command_pending && !refill_urgent;
+  assign walk_grant      = background && walk_valid;
+  assign resume_take     = background && !walk_valid && resume_valid;
+  assign drop_pop        = background && !walk_valid && !resume_valid && (drop_count != '0);
+  assign drop_push       = start_command && (head_op == OP_RELEASE) && head_label[DEFER_BIT];
 
   // A freed node goes to the pool while it has room, and otherwise becomes
   // the head of the free list held in the node memory.
   assign free_to_pool = (pool_count < POOL_BITS'(POOL_DEPTH));
+
+  // An old root points to itself, so a cascade that frees it stops there.
+  assign release_last  = (read_word.count <= 6'd1) && (op_node != root);
+  assign release_yield = release_drop && (command_pending || walk_valid);
 
   always_comb begin
     access       = 1'b0;
@@ -328,11 +341,27 @@ module bsd_trie #(
         // A command's first read is issued as it is taken from the queue.
         S_IDLE: begin
           if (start_command) begin
-            if ((head_op == OP_ALLOC) || (head_op == OP_INCREF) || (head_op == OP_RELEASE)) begin
+            if (head_op == OP_ALLOC) begin
               access      = 1'b1;
-              access_node = (head_op == OP_ALLOC) ? head_parent : head_node;
+              access_node = head_parent;
+            end else if ((head_op == OP_INCREF)
+                         || ((head_op == OP_RELEASE) && !head_label[DEFER_BIT])) begin
+              access      = 1'b1;
+              access_node = head_node;
             end
-          end else if (refill_possible && (refill_urgent || !command_pending)) begin
+          end else if (refill_urgent) begin
+            access      = 1'b1;
+            access_node = free_head;
+          end else if (walk_grant) begin
+            access      = 1'b1;
+            access_node = walk_node;
+          end else if (resume_take) begin
+            access      = 1'b1;
+            access_node = resume_node;
+          end else if (drop_pop) begin
+            access      = 1'b1;
+            access_node = drop_entry[0];
+          end else if (refill_possible) begin
             access      = 1'b1;
             access_node = free_head;
           end
@@ -341,7 +370,7 @@ module bsd_trie #(
         S_INIT: begin
           access       = 1'b1;
           access_write = 1'b1;
-          access_word  = '{depth: 9'd0, count: 6'd1, parent: 9'd0, label: 10'd0};
+          access_word  = '{children: 9'd0, count: 6'd1, parent: 9'd0, label: 10'd0};
         end
 
         S_ALLOC_DATA: begin
@@ -349,17 +378,23 @@ module bsd_trie #(
           access_write = 1'b1;
           access_node  = op_parent;
           access_word  = read_word;
-          access_word.count = read_word.count + 6'd1;
+          access_word.count    = read_word.count + 6'd1;
+          access_word.children = read_word.children ^ op_node;
         end
 
         S_ALLOC_WRITE: begin
           access       = 1'b1;
           access_write = 1'b1;
-          access_word  = '{depth: op_depth, count: 6'd1, parent: op_parent, label: op_label};
+          access_word  = '{children: 9'd0, count: 6'd1, parent: op_parent, label: op_label};
         end
 
         S_RELEASE_READ, S_REVERSE_READ: begin
           access = 1'b1;
+        end
+
+        S_CUT_ROOT_READ: begin
+          access      = 1'b1;
+          access_node = cut_root;
         end
 
         S_INCREF_DATA: begin
@@ -372,15 +407,20 @@ module bsd_trie #(
         // A node freed into the pool needs no write, so its parent is read in
         // the same cycle and a cascade climbs one node a cycle.
         S_RELEASE_DATA: begin
-          if ((read_word.count <= 6'd1) && (op_node != root)) begin
+          if (release_last) begin
             free_request = 1'b1;
-            access       = 1'b1;
-            access_node  = read_word.parent;
+            if ((read_word.parent != op_node) && !release_yield) begin
+              access      = 1'b1;
+              access_node = read_word.parent;
+            end
           end else begin
             access       = 1'b1;
             access_write = 1'b1;
             access_word  = read_word;
             access_word.count = read_word.count - 6'd1;
+            if (release_linked) begin
+              access_word.children = read_word.children ^ release_child;
+            end
           end
         end
 
@@ -388,50 +428,50 @@ module bsd_trie #(
           refill_push = 1'b1;
         end
 
-        S_WALK_START: begin
-          access      = 1'b1;
-          access_node = live_node[0];
-        end
-
-        // The next address comes straight from the read data, one node a cycle.
-        S_WALK: begin
-          if (!walk_at_root) begin
-            access      = 1'b1;
-            access_node = read_word.parent;
-          end
-        end
-
-        S_EMIT: begin
-          if ((emit_index != emit_limit) && !queue_full) begin
-            queue_push   = 1'b1;
-            queue_word   = '{last: 1'b0, present: 1'b1, forced: 1'b0, final_label: 1'b0,
-                             frame: frame_count, label: window_label[emit_index[3:0]]};
+        // After its forced label the cut unlinks x from the old root, which
+        // then points to itself.
+        S_CUT_ROOT_DATA: begin
+          if (read_word.count <= 6'd1) begin
             free_request = 1'b1;
-            free_target  = (emit_index == 5'd0) ? root : window_node[emit_index[3:0] - 4'd1];
+            free_target  = cut_root;
+          end else begin
+            access       = 1'b1;
+            access_write = 1'b1;
+            access_node  = cut_root;
+            access_word  = read_word;
+            access_word.count    = read_word.count - 6'd1;
+            access_word.parent   = cut_root;
+            access_word.children = read_word.children ^ op_node;
           end
         end
 
-        S_MEMBER_NEXT: begin
-          if (member_alive && (member_node != force_node) && (member_node != root)) begin
-            access      = 1'b1;
-            access_node = member_node;
-          end
-        end
-
-        // The read of the parent is issued before the comparisons are known;
-        // a read past the end of the walk is discarded.
-        S_MEMBER_WALK: begin
+        S_EMIT_START: begin
           access      = 1'b1;
-          access_node = read_word.parent;
+          access_node = root;
         end
 
-        S_FORCE_EMIT: begin
+        S_EMIT_NODE: begin
+          if (!emit_stop) begin
+            free_request = 1'b1;
+            free_target  = emit_node;
+          end
+        end
+
+        S_EMIT_WAIT: begin
           if (!queue_full) begin
-            queue_push   = 1'b1;
-            queue_word   = '{last: 1'b0, present: 1'b1, forced: 1'b1, final_label: 1'b0,
-                             frame: frame_count, label: force_label};
+            access      = 1'b1;
+            access_node = emit_node;
+          end
+        end
+
+        // The queue only drains between the wait and the push.
+        S_EMIT_PUSH: begin
+          queue_push = 1'b1;
+          queue_word = '{last: 1'b0, present: 1'b1, forced: cut_active, final_label: 1'b0,
+                         frame: frame_count, label: read_word.label};
+          if (!cut_active && !emit_stop) begin
             free_request = 1'b1;
-            free_target  = root;
+            free_target  = emit_node;
           end
         end
 
@@ -473,7 +513,7 @@ module bsd_trie #(
         access       = 1'b1;
         access_write = 1'b1;
         access_node  = free_target;
-        access_word  = '{depth: 9'd0, count: 6'd0, parent: free_head, label: 10'd0};
+        access_word  = '{children: 9'd0, count: 6'd0, parent: free_head, label: 10'd0};
       end
     end
   end
@@ -550,21 +590,49 @@ module bsd_trie #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst || close_reset) begin
+      drop_count   <= '0;
+      resume_valid <= 1'b0;
+    end else begin
+      drop_count <= drop_count + DROP_BITS'(drop_push) - DROP_BITS'(drop_pop);
+      if (resume_take) begin
+        resume_valid <= 1'b0;
+      end else if (resume_save) begin
+        resume_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resume_save) begin
+      resume_node  <= read_word.parent;
+      resume_child <= op_node;
+    end
+  end
+
+  assign resume_save = (state == S_RELEASE_DATA) && !halt && release_last
+                    && (read_word.parent != op_node) && release_yield;
+  assign quiet       = (state == S_IDLE) && !command_pending && (drop_count == '0) && !resume_valid;
+
   // --------------------------------------------------------------------------
   // Engine sequence
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= S_IDLE;
-      return_state <= S_IDLE;
-      root         <= 9'd0;
-      drop_mask    <= '0;
-      commit_done  <= 1'b0;
-      read_bank    <= 1'b0;
-      walk_forced  <= 1'b0;
+      state             <= S_IDLE;
+      return_state      <= S_IDLE;
+      root              <= 9'd0;
+      commit_done       <= 1'b0;
+      root_moved        <= 1'b0;
+      walk_result_valid <= 1'b0;
+      read_bank         <= 1'b0;
+      cut_active        <= 1'b0;
     end else begin
-      commit_done <= 1'b0;
+      commit_done       <= 1'b0;
+      root_moved        <= 1'b0;
+      walk_result_valid <= walk_grant;
       if (access && !access_write) begin
         read_bank <= access_node[8];
       end
@@ -573,26 +641,47 @@ module bsd_trie #(
         case (state)
           S_IDLE: begin
             if (start_command) begin
-              op_node   <= head_node;
-              op_parent <= head_parent;
-              op_label  <= head_label;
+              op_node        <= head_node;
+              op_parent      <= head_parent;
+              op_label       <= head_label;
+              release_linked <= 1'b0;
+              release_drop   <= 1'b0;
               case (head_op)
                 OP_INIT:    state <= S_INIT;
                 OP_ALLOC:   state <= S_ALLOC_DATA;
                 OP_INCREF:  state <= S_INCREF_DATA;
                 OP_RELEASE: begin
-                  state        <= S_RELEASE_DATA;
+                  state        <= head_label[DEFER_BIT] ? S_IDLE : S_RELEASE_DATA;
                   return_state <= S_IDLE;
                 end
                 OP_COMMIT: begin
-                  state       <= S_WALK_START;
-                  walk_forced <= 1'b0;
-                  drop_mask   <= '0;
+                  cut_root   <= root;
+                  cut_active <= head_label[DEFER_BIT];
+                  emit_node  <= head_label[DEFER_BIT] ? head_node : root;
+                  emit_count <= 5'd0;
+                  state      <= head_label[DEFER_BIT] ? S_EMIT_WAIT : S_EMIT_START;
                 end
                 OP_FINISH:  state <= S_FINISH_START;
                 default:    state <= S_IDLE;
               endcase
-            end else if (access) begin
+            end else if (refill_urgent) begin
+              state <= S_REFILL_DATA;
+            end else if (walk_grant) begin
+              state <= S_IDLE;
+            end else if (resume_take) begin
+              op_node        <= resume_node;
+              release_child  <= resume_child;
+              release_linked <= 1'b1;
+              release_drop   <= 1'b1;
+              return_state   <= S_IDLE;
+              state          <= S_RELEASE_DATA;
+            end else if (drop_pop) begin
+              op_node        <= drop_entry[0];
+              release_linked <= 1'b0;
+              release_drop   <= 1'b1;
+              return_state   <= S_IDLE;
+              state          <= S_RELEASE_DATA;
+            end else if (refill_possible) begin
               state <= S_REFILL_DATA;
             end
           end
@@ -602,14 +691,12 @@ module bsd_trie #(
           end
 
           S_INIT: begin
-            root      <= op_node;
-            drop_mask <= '0;
-            state     <= S_IDLE;
+            root  <= op_node;
+            state <= S_IDLE;
           end
 
           S_ALLOC_DATA: begin
-            op_depth <= read_word.depth + 9'd1;
-            state    <= S_ALLOC_WRITE;
+            state <= S_ALLOC_WRITE;
           end
 
           S_ALLOC_WRITE: begin
@@ -625,135 +712,54 @@ module bsd_trie #(
           end
 
           S_RELEASE_DATA: begin
-            if (free_request) begin
-              op_node <= read_word.parent;
-              state   <= free_to_pool ? S_RELEASE_DATA : S_RELEASE_READ;
+            if (release_last && (read_word.parent != op_node) && !release_yield) begin
+              release_child  <= op_node;
+              release_linked <= 1'b1;
+              op_node        <= read_word.parent;
+              state          <= free_to_pool ? S_RELEASE_DATA : S_RELEASE_READ;
             end else begin
               state <= return_state;
             end
           end
 
           // ------------------------------------------------------------------
-          // Walk of the best path up to the root
+          // Forced commit: x becomes the root
           // ------------------------------------------------------------------
 
-          S_WALK_START: begin
-            walk_node    <= live_node[0];
-            walk_at_root <= (live_node[0] == root);
-            walk_length  <= 5'd0;
-            state        <= S_WALK;
+          // The cut's label goes through the emission's wait and push.
+          S_CUT_ROOT_READ: begin
+            state <= S_CUT_ROOT_DATA;
           end
 
-          S_WALK: begin
-            if (walk_at_root) begin
-              root_single <= (read_word.count == 6'd1);
-              state       <= walk_forced ? S_FORCE_DECIDE : S_EMIT_DECIDE;
-            end else begin
-              window_node   <= {window_node[WINDOW-2:0], walk_node};
-              window_label  <= {window_label[WINDOW-2:0], read_word.label};
-              window_single <= {window_single[WINDOW-2:0], (read_word.count == 6'd1)};
-              if (walk_length <= WINDOW_LIMIT) begin
-                walk_length <= walk_length + 5'd1;
-              end
-              walk_node    <= read_word.parent;
-              walk_at_root <= (read_word.parent == root);
-            end
+          S_CUT_ROOT_DATA: begin
+            cut_active <= 1'b0;
+            emit_node  <= root;
+            emit_count <= 5'd0;
+            state      <= S_EMIT_START;
           end
 
           // ------------------------------------------------------------------
-          // Emission
+          // Emission down the single-child nodes from the root
           // ------------------------------------------------------------------
 
-          S_EMIT_DECIDE: begin
-            emit_index <= 5'd0;
-            emit_limit <= common_depth;
-            state      <= S_EMIT;
+          S_EMIT_START: begin
+            state <= S_EMIT_NODE;
           end
 
-          S_EMIT: begin
-            if (emit_index == emit_limit) begin
-              state <= S_FORCE_CHECK;
-            end else if (!queue_full) begin
-              emit_index <= emit_index + 5'd1;
-              if (emit_index + 5'd1 == emit_limit) begin
-                root <= window_node[emit_index[3:0]];
-              end
-            end
-          end
-
-          // ------------------------------------------------------------------
-          // Forced commit
-          // ------------------------------------------------------------------
-
-          S_FORCE_CHECK: begin
-            if ((free_nodes < FORCE_FREE) && several_alive) begin
-              walk_forced <= 1'b1;
-              state       <= S_WALK_START;
-            end else begin
-              state <= S_COMMIT_DONE;
-            end
-          end
-
-          S_FORCE_DECIDE: begin
-            member_slot <= SLOT_BITS'(1);
-            force_node  <= window_node[0];
-            force_label <= window_label[0];
-            if (walk_length == 5'd0) begin
-              state <= S_DROP_NEXT;
-            end else if (root_single) begin
-              state <= S_FORCE_EMIT;
-            end else begin
-              state <= S_MEMBER_NEXT;
-            end
-          end
-
-          S_DROP_NEXT: begin
-            if (member_slot >= SLOT_BITS'(BEAM_WIDTH)) begin
+          S_EMIT_NODE, S_EMIT_PUSH: begin
+            if (cut_active) begin
+              state <= S_CUT_ROOT_READ;
+            end else if (emit_stop) begin
               state <= S_COMMIT_DONE;
             end else begin
-              member_slot <= member_slot + SLOT_BITS'(1);
-              if (member_alive) begin
-                drop_mask    <= drop_mask | member_bit;
-                op_node      <= member_node;
-                return_state <= S_DROP_NEXT;
-                state                  <= S_RELEASE_READ;
-              end
+              emit_node <= read_word.children;
+              state     <= S_EMIT_WAIT;
             end
           end
 
-          S_MEMBER_NEXT: begin
-            if (member_slot >= SLOT_BITS'(BEAM_WIDTH)) begin
-              state <= S_FORCE_EMIT;
-            end else if (!member_alive || (member_node == force_node)) begin
-              member_slot <= member_slot + SLOT_BITS'(1);
-            end else if (member_node == root) begin
-              drop_mask    <= drop_mask | member_bit;
-              op_node      <= member_node;
-              return_state <= S_MEMBER_NEXT;
-              member_slot  <= member_slot + SLOT_BITS'(1);
-              state        <= S_RELEASE_READ;
-            end else begin
-              state <= S_MEMBER_WALK;
-            end
-          end
-
-          S_MEMBER_WALK: begin
-            if (read_word.parent == force_node) begin
-              member_slot <= member_slot + SLOT_BITS'(1);
-              state       <= S_MEMBER_NEXT;
-            end else if (read_word.parent == root) begin
-              drop_mask    <= drop_mask | member_bit;
-              op_node      <= member_node;
-              return_state <= S_MEMBER_NEXT;
-              member_slot  <= member_slot + SLOT_BITS'(1);
-              state        <= S_RELEASE_READ;
-            end
-          end
-
-          S_FORCE_EMIT: begin
+          S_EMIT_WAIT: begin
             if (!queue_full) begin
-              root  <= force_node;
-              state <= S_FORCE_CHECK;
+              state <= S_EMIT_PUSH;
             end
           end
 
@@ -816,9 +822,19 @@ module bsd_trie #(
             state <= S_IDLE;
           end
         endcase
+
+        // The emitted node becomes the root as its label is queued.
+        if (state == S_EMIT_PUSH) begin
+          root       <= emit_node;
+          emit_count <= emit_count + 5'd1;
+          root_moved <= 1'b1;
+        end
       end
     end
   end
+
+  // The parent read of a cascade and the walk both return the parent field.
+  assign walk_parent = read_word.parent;
 
   // Under halt the engine issues no access and pushes no word, and nothing
   // it holds is used again before the next reset.
@@ -853,7 +869,7 @@ module bsd_trie #(
   always_ff @(posedge clk) begin
     if (rst || start) begin
       forced_commits <= 16'd0;
-    end else if ((state == S_FORCE_EMIT) && !halt && !queue_full && (forced_commits != 16'hffff)) begin
+    end else if ((state == S_EMIT_PUSH) && cut_active && !halt && (forced_commits != 16'hffff)) begin
       forced_commits <= forced_commits + 16'd1;
     end
   end

@@ -72,7 +72,7 @@ placement estimate was not enough there, and the stage makes one pass.
 
 The detailed router ran its first iteration over the whole die although only
 227 nets were open, so the stage costs about an hour and as much memory as
-the first routing. Sign-off was not run on this trial's database, since its
-netlist is the one from before RTL freeze's later changes. Open: a second
+the first routing. Sign-off was not run on this trial's database, whose netlist
+predates the forced-commit change. Open: a second
 repair pass, or a hold margin that covers the estimate of a changed net,
 and a router mode that works on the open nets only.

@@ -155,7 +155,7 @@ reason = "the frame controller queues only the six named command codes, so head_
 [[coverage.exclude]]
 module = "bsd_trie"
 text   = ["default: begin"]
-reason = "state is reset to S_IDLE and only ever assigned its 25 named codes, so the other seven never occur"
+reason = "state is reset to S_IDLE and only ever assigned its 21 named codes, so the other eleven never occur"
 
 # ============================================================================
 # Power

@@ -415,16 +415,43 @@ module bsd_slice_tb;
   int          later_overhead;
   int          worst_turnaround;
   int          steps_measured;
+  int          steps_missed;
   int          turnarounds_measured;
   int          measured_misses;
+  int          step_end_misses;
+  int          previous_end_misses;
 
+  // Frame numbers in full, since the header holds only bits 7:0
+  int          step_frame;
+  int          frame_number;
+
+  // Worst step and the steps that follow a forced commit
+  int          worst_utterance;
+  int          worst_frame;
+  int          worst_step;
+  int          worst_hypotheses;
+  logic        forced_after [int];
+  int          forced_steps_measured;
+  int          forced_steps_missed;
+  int          forced_worst_overhead;
+  int          other_worst_overhead;
+
+  // A step in which a lookup missed also waits for its fill, which the
+  // overhead limit does not cover, so such a step is counted but not measured.
   function automatic void close_step();
     int length;
     int overhead;
+    logic forced;
     if (!step_open) begin
       return;
     end
-    if (previous_end_valid) begin
+    forced = step_key[9:8] == 2'd0 && forced_after.exists(step_frame % 4096);
+    if (previous_end_valid && step_end_misses != previous_end_misses) begin
+      steps_missed = steps_missed + 1;
+      if (forced) begin
+        forced_steps_missed = forced_steps_missed + 1;
+      end
+    end else if (previous_end_valid) begin
       length   = int'(step_end_cycle - previous_end_cycle);
       overhead = length - 65 * step_hypotheses;
       if (steps_measured == 0) begin
@@ -434,25 +461,53 @@ module bsd_slice_tb;
       end
       steps_measured = steps_measured + 1;
       if (overhead > worst_overhead) begin
-        worst_overhead = overhead;
+        worst_overhead   = overhead;
+        worst_utterance  = current;
+        worst_frame      = step_frame;
+        worst_step       = int'(step_key[9:8]);
+        worst_hypotheses = step_hypotheses;
+      end
+      if (forced) begin
+        forced_steps_measured = forced_steps_measured + 1;
+        if (overhead > forced_worst_overhead) begin
+          forced_worst_overhead = overhead;
+        end
+        $display("utterance %0d frame %0d step 0 after a forced commit: %0d hypotheses, overhead %0d cycles",
+                 current, step_frame, step_hypotheses, overhead);
+      end else if (overhead > other_worst_overhead) begin
+        other_worst_overhead = overhead;
       end
     end
-    previous_end_valid = 1'b1;
-    previous_end_cycle = step_end_cycle;
-    step_open          = 1'b0;
+    previous_end_valid  = 1'b1;
+    previous_end_cycle  = step_end_cycle;
+    previous_end_misses = step_end_misses;
+    step_open           = 1'b0;
   endfunction
 
   function automatic void measure_clear();
-    step_open            = 1'b0;
-    previous_end_valid   = 1'b0;
-    beat64_valid         = 1'b0;
-    worst_overhead       = -1000;
-    first_overhead       = -1000;
-    later_overhead       = -1000;
-    worst_turnaround     = -1000;
-    steps_measured       = 0;
-    turnarounds_measured = 0;
-    measured_misses      = 0;
+    step_open             = 1'b0;
+    previous_end_valid    = 1'b0;
+    beat64_valid          = 1'b0;
+    worst_overhead        = -1000;
+    first_overhead        = -1000;
+    later_overhead        = -1000;
+    worst_turnaround      = -1000;
+    steps_measured        = 0;
+    steps_missed          = 0;
+    turnarounds_measured  = 0;
+    measured_misses       = 0;
+    step_end_misses       = 0;
+    previous_end_misses   = 0;
+    frame_number          = 0;
+    worst_utterance       = -1;
+    worst_frame           = -1;
+    worst_step            = -1;
+    worst_hypotheses      = 0;
+    forced_steps_measured = 0;
+    forced_steps_missed   = 0;
+    forced_worst_overhead = -1000;
+    other_worst_overhead  = -1000;
+    forced_after.delete();
   endfunction
 
   function automatic void check_state(input logic [15:0] header, input logic [47:0] request);
@@ -565,9 +620,12 @@ module bsd_slice_tb;
               step_open       = 1'b1;
               step_key        = key;
               step_hypotheses = 0;
+              frame_number    = frame_number + int'(8'(key[7:0] - 8'(frame_number)));
+              step_frame      = frame_number;
             end
             step_hypotheses = step_hypotheses + 1;
             step_end_cycle  = longint'(cycle);
+            step_end_misses = measured_misses;
             beat64_valid    = 1'b1;
             beat64_cycle    = longint'(cycle);
           end
@@ -1378,6 +1436,72 @@ module bsd_slice_tb;
       end
     end
     check_totals();
+  endtask
+
+  // ==========================================================================
+  // Cases: node_pressure, forced_commit
+  // ==========================================================================
+
+  // Each step is measured as in the workload run, those after a forced commit
+  // included, and the worst is held to the overhead limit.
+  task automatic case_step_overhead();
+    measure_clear();
+    for (int u = 0; u < utterances; u++) begin
+      if (flags_of(u)[1]) begin
+        bench_fail($sformatf("case %s does not abort utterances, utterance %0d has flag bit 1", test_name, u));
+      end
+      if (flags_of(u)[0]) begin
+        core_reset(core_reset_cycles());
+        apb_idle(4);
+      end
+      prepare(u);
+      if (engine_pressure != 0) begin
+        bench_fail($sformatf("utterance %0d is measured and must run without back-pressure", u));
+      end
+
+      // Steps that follow a forced commit, by the frame field of its label word
+      forced_after.delete();
+      for (int index = utterance_label_start[u]; index < utterance_label_end[u]; index++) begin
+        if (expected_labels[index][29] && int'(expected_labels[index][27:16]) < frames_of(u)) begin
+          forced_after[int'(expected_labels[index][27:16])] = 1'b1;
+        end
+      end
+
+      apb_write(REG_FRAMES, frames_of(u));
+      step_open           = 1'b0;
+      frame_number        = 0;
+      previous_end_misses = measured_misses;
+      step_end_misses     = measured_misses;
+      measure_on          = 1'b1;
+      send_start();
+      confirm_start();
+      previous_end_valid = 1'b1;
+      previous_end_cycle = start_cycle;
+      await_closing(u);
+      close_step();
+      measure_on = 1'b0;
+      check_closed(u);
+      commit_cache_model(u);
+    end
+    check_totals();
+
+    $display("steps measured %0d, with a miss and not measured %0d", steps_measured, steps_missed);
+    $display("steps after a forced commit: %0d measured, %0d with a miss, worst overhead %0d cycles",
+             forced_steps_measured, forced_steps_missed, forced_worst_overhead);
+    $display("worst overhead of the other steps %0d cycles", other_worst_overhead);
+    if (steps_measured == 0) begin
+      bench_fail($sformatf("case %s has no step without a miss to measure", test_name));
+    end
+    $display("worst step overhead %0d cycles in utterance %0d, frame %0d, step %0d (%0d hypotheses)",
+             worst_overhead, worst_utterance, worst_frame, worst_step, worst_hypotheses);
+    $display("FIGURE step_overhead_cycles %0d", worst_overhead);
+    if (test_name == "forced_commit" && forced_steps_measured == 0) begin
+      bench_fail("forced_commit measured no step that follows a forced commit");
+    end
+    if (worst_overhead > OVERHEAD_MAX) begin
+      bench_fail($sformatf("step overhead %0d cycles in utterance %0d, frame %0d, step %0d, the limit is %0d",
+                           worst_overhead, worst_utterance, worst_frame, worst_step, OVERHEAD_MAX));
+    end
   endtask
 
   // ==========================================================================
@@ -2242,7 +2366,9 @@ module bsd_slice_tb;
       "reset_core": case_reset_core();
       "reset_apb":  case_reset_apb();
       "ties":       case_ties();
-      "backpressure", "long_utterance", "node_pressure", "stop_rule", "empty_utterance":
+      "node_pressure", "forced_commit":
+        case_step_overhead();
+      "backpressure", "long_utterance", "stop_rule":
         run_all();
       default:      bench_fail($sformatf("unknown case %s", test_name));
     endcase

@@ -133,6 +133,30 @@ module tb_frame;
       end
     end
 
+    // The eight chains of case 3 below a common first label 5, so their
+    // branches are found by walks once label 5 is emitted and its node
+    // becomes the root.
+    if (test_case == 4) begin
+      other = -30000;
+      blank = -30000;
+      if (state.context_length == 2'd0) begin
+        special_label = 5;
+      end else if ((state.context_length == 2'd1) && (state.label1 == 10'd5)) begin
+        for (int chain = 0; chain < 8; chain++) begin
+          if (label == chain_label(chain, 1)) begin
+            return 0;
+          end
+        end
+      end else begin
+        blank = -(1000 - 10 * int'(state.label1 / 16));
+        for (int chain = 0; chain < 8; chain++) begin
+          if (int'(state.label1) == chain_label(chain, int'(state.label1 / 16))) begin
+            special_label = chain_label(chain, int'(state.label1 / 16) + 1);
+          end
+        end
+      end
+    end
+
     if (label == 1024) begin
       return blank;
     end
@@ -192,7 +216,14 @@ module tb_frame;
   logic [B-1:0]                live_valid;
   logic [B-1:0][8:0]           live_node;
   logic                        commit_done;
-  logic [B-1:0]                drop_mask;
+  logic [8:0]                  root_node;
+  logic                        root_moved;
+  logic                        walk_valid;
+  logic [8:0]                  walk_node;
+  logic                        walk_grant;
+  logic                        walk_result_valid;
+  logic [8:0]                  walk_parent;
+  logic                        trie_quiet;
   logic                        closing_accepted;
 
   logic [1:0]                  heap_read_enable;
@@ -269,8 +300,16 @@ module tb_frame;
     .live_valid            (live_valid),
     .live_node             (live_node),
     .commit_done           (commit_done),
-    .drop_mask             (drop_mask),
     .closing_accepted      (closing_accepted),
+    .root_node             (root_node),
+    .root_moved            (root_moved),
+    .walk_valid            (walk_valid),
+    .walk_node             (walk_node),
+    .walk_grant            (walk_grant),
+    .walk_result_valid     (walk_result_valid),
+    .walk_parent           (walk_parent),
+    .trie_quiet            (trie_quiet),
+    .free_nodes            (free_nodes),
     .heap_read_enable      (heap_read_enable),
     .heap_read_address     (heap_read_address),
     .heap_read_data        (heap_read_data),
@@ -302,7 +341,14 @@ module tb_frame;
     .live_node        (live_node),
     .frame_count      (frame_index[11:0]),
     .commit_done      (commit_done),
-    .drop_mask        (drop_mask),
+    .root_node        (root_node),
+    .root_moved       (root_moved),
+    .walk_valid       (walk_valid),
+    .walk_node        (walk_node),
+    .walk_grant       (walk_grant),
+    .walk_result_valid (walk_result_valid),
+    .walk_parent      (walk_parent),
+    .quiet            (trie_quiet),
     .start            (start_accepted),
     .closing_accepted (closing_accepted),
     .halt             (halt),
@@ -381,6 +427,7 @@ module tb_frame;
   logic [25:0] seen_hash [$];
   context_t    seen_context [$];
   logic [15:0] seen_header [$];
+  int          seen_cycle [$];
   context_t    stream_context [$];
   logic        cache_busy = 1'b0;
   int          cache_delay = 0;
@@ -399,6 +446,7 @@ module tb_frame;
       seen_hash.push_back(lookup_hash);
       seen_context.push_back(cache_context);
       seen_header.push_back(lookup_header);
+      seen_cycle.push_back(cycle);
     end else if (cache_busy) begin
       cache_delay--;
       if (cache_delay == 0) begin
@@ -513,6 +561,22 @@ module tb_frame;
   // --------------------------------------------------------------------------
 
   logic [31:0] words [$];
+  int          walk_reads = 0;
+  int          cuts = 0;
+  int          cuts_unknown = 0;
+
+  // White-box counts of the branch walks and of the cuts.
+  always @(posedge clk) begin
+    if (!rst && walk_grant) begin
+      walk_reads++;
+    end
+    if (!rst && u_frame.decide_now && u_frame.decide_cut) begin
+      cuts++;
+      if ((u_frame.live_valid & ~u_frame.live_known) != '0) begin
+        cuts_unknown++;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     lbl_ready <= !rst && (($urandom % 4) != 0);
@@ -590,7 +654,25 @@ module tb_frame;
     seen_hash.delete();
     seen_context.delete();
     seen_header.delete();
+    seen_cycle.delete();
   endtask
+
+  // Cycles from the lookup of a frame's first hypothesis to the lookup of
+  // the next hypothesis of that frame, in whichever step it comes.
+  function automatic int second_delay(input int frame);
+    int first;
+    first = -1;
+    for (int index = 0; index < seen_header.size(); index++) begin
+      if (seen_header[index][7:0] == 8'(frame)) begin
+        if (first < 0) begin
+          first = index;
+        end else begin
+          return seen_cycle[index] - seen_cycle[first];
+        end
+      end
+    end
+    return -1;
+  endfunction
 
   initial begin
     logic [31:0] expected [$];
@@ -662,16 +744,23 @@ module tb_frame;
     check(free_nodes == 10'd512, "free nodes after the merge case");
 
     // Forced commit after frame 19: 481 nodes are in use, so chain 0's first
-    // node is committed by force and the seven other chains are dropped.
-    // Frame 20 expands chain 0 alone, and the next pass emits 16 labels.
+    // node is committed by force and the seven other chains are dropped. The
+    // same pass emits the next 16 labels of chain 0, and so does the next.
+    // Hypothesis 0 of frame 20 streams its 65 beats at seven in eight cycles
+    // and then waits out a turnaround, so its successor's lookup must follow
+    // within 65 x 8 / 7 + 10 cycles plus the 40 cycles of step overhead; the
+    // releases of the dropped chains, 420 nodes, must not hold it back.
     test_case = 3;
     clear_records();
     run_utterance(21, 200000);
     expected = '{word(1'b0, 1'b1, 1'b1, 1'b0, 20, chain_label(0, 1))};
     for (int depth = 2; depth <= 17; depth++) begin
+      expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b0, 20, chain_label(0, depth)));
+    end
+    for (int depth = 18; depth <= 33; depth++) begin
       expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b0, 21, chain_label(0, depth)));
     end
-    for (int depth = 18; depth <= 63; depth++) begin
+    for (int depth = 34; depth <= 63; depth++) begin
       expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b1, 21, chain_label(0, depth)));
     end
     expected.push_back(word(1'b1, 1'b0, 1'b0, 1'b0, 21, 0));
@@ -681,9 +770,54 @@ module tb_frame;
       check(seen_header[633] == {4'd0, 2'd0, 2'd0, 8'd20}, "first lookup of frame 20");
       check(seen_header[634] == {4'd0, 2'd1, 2'd0, 8'd20}, "frame 20 expands one hypothesis");
     end
+    begin
+      int ahead;
+      int behind;
+      ahead  = second_delay(19);
+      behind = second_delay(20);
+      $display("  second lookup of frame 19 after %0d cycles, of frame 20 after %0d", ahead, behind);
+      check((behind > 0) && (behind <= 65 * 8 / 7 + 10 + 40),
+            $sformatf("second lookup %0d cycles after the first in frame 20, after the forced commit",
+                      behind));
+      check((ahead > 0) && (ahead <= 65 * 8 / 7 + 10 + 40),
+            $sformatf("second lookup %0d cycles after the first in frame 19, at 481 nodes in use",
+                      ahead));
+    end
     check(forced_commits == 16'd1, "FORCED_COMMITS after the forced case");
     check(labels_sent == 32'd64, "LABELS_SENT after the forced case");
     check(free_nodes == 10'd512, "free nodes after the forced case");
+
+    // The chains of case 3 behind label 5. Label 5 is emitted after frame 0,
+    // which moves the root to a node with eight children, so every branch is
+    // walked before the cut after frame 20 can keep chain 0.
+    test_case = 4;
+    clear_records();
+    walk_reads = 0;
+    cuts       = 0;
+    run_utterance(22, 200000);
+    expected = '{word(1'b0, 1'b1, 1'b0, 1'b0, 1, 5),
+                 word(1'b0, 1'b1, 1'b1, 1'b0, 21, chain_label(0, 1))};
+    for (int depth = 2; depth <= 17; depth++) begin
+      expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b0, 21, chain_label(0, depth)));
+    end
+    for (int depth = 18; depth <= 33; depth++) begin
+      expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b0, 22, chain_label(0, depth)));
+    end
+    for (int depth = 34; depth <= 63; depth++) begin
+      expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b1, 22, chain_label(0, depth)));
+    end
+    expected.push_back(word(1'b1, 1'b0, 1'b0, 1'b0, 22, 0));
+    expect_words(expected);
+    check(seen_hash.size() == 674, $sformatf("%0d lookups, expected 674", seen_hash.size()));
+    $display("  %0d walk reads, %0d cuts, second lookup of frame 21 after %0d cycles",
+             walk_reads, cuts, second_delay(21));
+    check(walk_reads >= 8, $sformatf("%0d walk reads, expected at least one a chain", walk_reads));
+    check((cuts == 1) && (cuts_unknown == 0), "one cut, with every branch known");
+    check((second_delay(21) > 0) && (second_delay(21) <= 65 * 8 / 7 + 10 + 40),
+          $sformatf("second lookup %0d cycles after the first in frame 21, after the forced commit",
+                    second_delay(21)));
+    check(forced_commits == 16'd1, "FORCED_COMMITS after the case behind label 5");
+    check(free_nodes == 10'd512, "free nodes after the case behind label 5");
 
     // Quiesce in the middle of an utterance: lookups, label words and the
     // ingress stop, and both units report idle one cycle after the halt.
@@ -706,7 +840,7 @@ module tb_frame;
       labels  = words.size();
       repeat (2000) @(negedge clk);
       check((seen_hash.size() == lookups) && (words.size() == labels), "activity under halt");
-      check(busy && !done, "an abandoned utterance stays busy");
+      check(!busy && !done, "an abandoned utterance drops BUSY");
     end
     @(negedge clk);
     start = 1'b1;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tb_trie.sv -- trie testbench: forced commit, emission limit, final path
+// tb_trie.sv -- trie testbench: cut, branch walk, emission, final path
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -49,7 +49,14 @@ module tb_trie;
   logic [B-1:0][8:0]  live_node = '0;
   logic [11:0]        frame_count = '0;
   logic               commit_done;
-  logic [B-1:0]       drop_mask;
+  logic [8:0]         root_node;
+  logic               root_moved;
+  logic               walk_valid = 1'b0;
+  logic [8:0]         walk_node = '0;
+  logic               walk_grant;
+  logic               walk_result_valid;
+  logic [8:0]         walk_parent;
+  logic               quiet;
   logic               closing_accepted;
   logic               idle;
   logic               lbl_valid;
@@ -82,7 +89,14 @@ module tb_trie;
     .live_node        (live_node),
     .frame_count      (frame_count),
     .commit_done      (commit_done),
-    .drop_mask        (drop_mask),
+    .root_node        (root_node),
+    .root_moved       (root_moved),
+    .walk_valid       (walk_valid),
+    .walk_node        (walk_node),
+    .walk_grant       (walk_grant),
+    .walk_result_valid (walk_result_valid),
+    .walk_parent      (walk_parent),
+    .quiet            (quiet),
     .start            (1'b0),
     .closing_accepted (closing_accepted),
     .halt             (1'b0),
@@ -191,6 +205,20 @@ module tb_trie;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // One read of a node's parent through the walk port.
+  task automatic walk(input logic [8:0] node, output logic [8:0] parent);
+    @(negedge clk);
+    walk_valid = 1'b1;
+    walk_node  = node;
+    while (!walk_grant) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    walk_valid = 1'b0;
+    check(walk_result_valid, "walk result one cycle after the grant");
+    parent = walk_parent;
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -231,17 +259,42 @@ module tb_trie;
     wait_quiet(200);
     check(free_nodes == 10'd20, $sformatf("free nodes %0d, expected 20", free_nodes));
 
-    // The root has two children, so nothing is common. Free nodes are below
-    // 4 x B, so A1 is committed by force and B's tip, off A1, is dropped.
+    // The walk port climbs from B's tip one node a read.
+    begin
+      logic [8:0] parent;
+      walk(chain_b[240], parent);
+      check(parent == chain_b[239], $sformatf("walk from B240 gives %0d", parent));
+      walk(chain_b[1], parent);
+      check(parent == root, $sformatf("walk from B1 gives %0d", parent));
+    end
+
+    // Free nodes are below 4 x B and the best branch is A1, so the frame
+    // controller cuts at A1 and drops B's tip. A1 has two children, so the
+    // emission stops at once. The 240 nodes of B are released behind the
+    // commands that follow, which are served first.
     frame_count   = 12'd5;
-    live_valid    = B'(3'b111);
+    live_valid    = B'(3'b101);
     live_node[0]  = chain_a[250];
     live_node[1]  = chain_b[240];
     live_node[2]  = side;
-    send(OP_COMMIT, 9'd0, 9'd0, 10'd0);
+    send(OP_RELEASE, chain_b[240], 9'd0, 10'd1);
+    send(OP_COMMIT, chain_a[1], 9'd0, 10'd1);
     wait_commit();
-    check(drop_mask == B'(3'b010), $sformatf("drop mask %b, expected 010", drop_mask));
+    check(root_node == chain_a[1], "A1 is the root after the cut");
     check(forced_commits == 16'd1, "FORCED_COMMITS after the forced commit");
+    check(!quiet, "the dropped branch is still being released");
+    begin
+      int waited;
+      logic [8:0] spare;
+      allocate(OP_ALLOC, side, 10'd998, spare);
+      send(OP_RELEASE, spare, 9'd0, 10'd0);
+      waited = 0;
+      while (!quiet && (waited < 1000)) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(quiet && (waited > 150), $sformatf("dropped branch released in %0d cycles", waited));
+    end
     check(free_nodes == 10'd261, $sformatf("free nodes %0d, expected 261", free_nodes));
 
     // Extend A by 200 nodes, past the high-water mark into reused nodes, and
@@ -263,7 +316,6 @@ module tb_trie;
     live_node[0] = chain_a[450];
     send(OP_COMMIT, 9'd0, 9'd0, 10'd0);
     wait_commit();
-    check(drop_mask == '0, "drop mask of the single path");
     check(free_nodes == 10'd78, $sformatf("free nodes %0d, expected 78", free_nodes));
 
     // The rest of the path with the final flag, then the closing beat.
