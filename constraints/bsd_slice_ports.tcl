@@ -89,16 +89,22 @@ budget_ports $tap_edge $tap_budget \
 # Scan
 # ============================================================================
 
-# Chains 0 to 30 hold the clk flops and chain 31 the apb_pclk flops, a split
-# that the flow's stitching keeps, so each scan port has its chain's clock.
-set core_scan_ports {}
+# The APB domain holds more flops than a balanced chain, so the flow's
+# stitching deals the flops out in domain order (its check FLW-932 stops on
+# any other layout). Chains 0 to 29 hold clk flops, chain 30 runs from clk
+# flops through a lockup latch into apb_pclk flops, and chain 31 holds
+# apb_pclk flops. Each scan input has the clock of its chain's first flop and
+# each scan output that of its last.
+set core_scan_inputs  {}
+set core_scan_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
-    lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    if {$chain < 30} {
+        lappend core_scan_outputs "scan_out\[$chain\]"
+    }
 }
-budget_ports $core_edge $scan_core_budget \
-    [lsearch -all -inline $core_scan_ports scan_in*] \
-    [lsearch -all -inline $core_scan_ports scan_out*]
-budget_ports $apb_edge $scan_apb_budget {scan_in[31]} {scan_out[31]}
+budget_ports $core_edge $scan_core_budget $core_scan_inputs $core_scan_outputs
+budget_ports $apb_edge $scan_apb_budget {scan_in[31]} {scan_out[30] scan_out[31]}
 
 # The test controls are quasi-static and set up from either clock.
 budget_ports $core_edge $scan_core_budget {scan_en scan_mode} {}

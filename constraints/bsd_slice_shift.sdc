@@ -2,12 +2,14 @@
 # bsd_slice_shift.sdc -- scan shift mode
 # ----------------------------------------------------------------------------
 
-# clk and apb_pclk come from one tester clock during shift, in phase. No
-# chain crosses between them (chains 0 to 30 hold clk flops, chain 31 the
-# apb_pclk flops), so every path between the two ends on a D pin that
-# scan_en deselects, at a synchronizer of the clock crossings. They are
-# therefore kept apart as in functional mode, where those paths carry their
-# functional bound and no hold check.
+# clk and apb_pclk come from one tester clock during shift, in phase. The
+# one scan path between them runs through the lockup latch of chain 30,
+# which is transparent while clk is low, so the data that it passes changes
+# half a period (5 ns) after the clk edge, far beyond any skew between the
+# trees, and its hold needs no check. Every other path between the two ends
+# on a D pin that scan_en deselects, at a synchronizer of the clock
+# crossings. They are therefore kept apart as in functional mode, where
+# those paths carry their functional bound and no hold check.
 set mode                 shift
 set clk_period           10000
 set apb_pclk_period      10000

@@ -149,10 +149,12 @@ foreach split [scan_compositions $chain_count [llength $domains]] {
   }
 }
 
-# The scan port constraints give chains 0 to 30 the clk domain and chain 31
-# the apb_pclk domain.
-if { $best_spread > $balance_limit || $domains != {clk apb_pclk} || $best_split != {31 1} } {
-  utl::error FLW 931 "Chains split as {$best_split} over {$domains}, not {31 1}, which the scan port constraints assume."
+# The scan port constraints assume the layout that the flop counts give: the
+# APB domain is too long for one balanced chain, so the flops are dealt out
+# in domain order, and chain 30 crosses from clk to apb_pclk through a lockup
+# latch. Any other layout stops the stitching.
+if { $domains != {clk apb_pclk} } {
+  utl::error FLW 931 "Scan domains are {$domains}, not {clk apb_pclk}, which the scan port constraints assume."
 }
 
 # Chain pieces as {chain domain size}
@@ -183,6 +185,22 @@ if { $best_spread <= $balance_limit } {
     }
   }
 }
+
+set layout {}
+foreach piece $pieces {
+  lassign $piece chain clock size
+  dict lappend layout $chain $clock
+}
+set expected {}
+for { set chain 0 } { $chain < 31 } { incr chain } {
+  dict set expected $chain clk
+}
+dict set expected 30 {clk apb_pclk}
+dict set expected 31 apb_pclk
+if { $layout != $expected } {
+  utl::error FLW 932 "Chain domains {$layout} differ from {$expected}, which the scan port constraints assume."
+}
+utl::info FLW 933 "Scan layout: chain 30 crosses from clk to apb_pclk; split by domain, the spread would be $best_spread flops."
 
 # ============================================================================
 # Regions and order
