@@ -23,9 +23,11 @@ help:
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# The macros come from the kit's models, and the clock gate and buffer cells
+# from the unit benches' models.
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module bsd_slice \
-	    -Imodels $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SPECIFYIGN --top-module bsd_slice \
+	    -Imodels -y $(FLOW_HOME)/platforms/asap7/verilog -y tests/unit tests/unit/lint.vlt $(RTL_FILES)
 
 cases:
 	python3 model/gen_cases.py --beam $(BEAM_WIDTH) --out tests/cases

@@ -102,10 +102,12 @@ serve in all three sessions. The DFFHQN multi-bit views of the matching VT
 and corner are added when the netlist uses such cells, and a session fails
 if any cell with a signal pin has no Liberty cell.
 
-The models are of the functional mode. They are written from a copy of the
-functional constraints in which every ``set_driving_cell`` is taken out,
-because the model would otherwise count the driving cell of the clock port
-into every arc. The copy keeps the case analysis, so ``scan_en`` and
+The models are of the functional mode and describe the block as seen from
+its pins. They are written from a copy of the functional constraints in
+which every ``set_driving_cell`` and ``set_load`` is taken out, because the
+model would otherwise count the driving cell of the clock port into every
+arc and the 5 fF port loads into every load table and input pin
+capacitance. The copy keeps the case analysis, so ``scan_en`` and
 ``scan_mode`` have no arcs. Clocks are propagated through the built tree,
 whose insertion delay appears as the clock tree path of each clock port.
 
@@ -114,14 +116,42 @@ and 1.05, and 0.90 and 1.10 on the macros), because ``write_timing_model``
 sets the derates aside while it characterizes. The chip's own uncertainty
 and derates apply to the model instead.
 
-Each point of a clock to output or combinational table is the delay for the
-table's load plus the 5 fF that the constraints put on every output, where
-it should be the table's load plus the capacitance of the port's own net.
-The model is therefore early where the port net is larger than 5 fF and late
-where it is smaller, by about 2.4 ps per femtofarad at SS, and
-``handoff-liberty-check`` fails on these arcs (section 8.2). The input pin
-capacitances of the models likewise include the 5 fF that the constraints
-put on every input.
+``write_timing_model`` indexes each clock to output and combinational table
+by the whole net of the port's driver and gives the capacitance of the port's
+own net as the output pin capacitance. Each of these tables is moved onto
+the load outside the pin, so that its point at a load C holds the tool's
+figure for C plus the port net, and the output pin capacitance is set to
+zero. The port net is then counted once, whether or not the reading tool
+adds output pin capacitance to the net. In OpenSTA the moved model gives the
+same delay as the tool's own (454.90 ps on ``scan_out[6]`` at SS and 5 fF).
+The input pin capacitance is that of the port net and the pins on it.
+
+Away from its characterized point, which has no load outside the pin, a
+table follows the load table of the driving cell, with the port net taken
+as a lumped capacitance. The resistance of the port net is left out, so an
+output whose buffer is placed far from its pin is early in the model by
+roughly the delay of that resistance into the outside load. The error
+follows the port net resistance (correlation 0.97 to 0.98 over the 674
+outputs) and is listed below for the 5 fF port load.
+
+.. table:: Clock to output error of the models on long port nets
+   :widths: 14 30 26 30
+
+   ========= ========================== ==================== ====================
+   Model     Worst error                Arcs past the limit  Worst error, buffer
+                                                             within 20 um of pin
+   ========= ========================== ==================== ====================
+   slow      -8.63 ps, ``scan_out[3]``  22 on 13 ports       -1.99 ps
+   fast      -10.67 ps, ``scan_out[3]`` 147 on 78 ports      -1.74 ps
+   typical   -9.81 ps, ``scan_out[3]``  79 on 42 ports       -1.83 ps
+   ========= ========================== ==================== ====================
+
+``scan_out[3]`` has 3.8 kOhm and 16.5 fF of port net, and its buffer is
+placed 120 um from the pin. Every arc past the limit belongs to a port whose
+buffer is 36 um or more from its pin, and ``handoff-liberty-check`` fails on
+these arcs (section 8.2). Outputs whose buffer lies within 20 um of the pin
+stay within 2 ps at every corner, so placing each output buffer at its pin
+removes the error.
 
 The tool writes the supply ports as plain inputs. They are turned into
 ``pg_pin`` groups with a ``voltage_map`` at the corner's supply, so that the
@@ -173,7 +203,7 @@ port drive.
 =======================
 
 The definition is the flow's file, described in the Beam-search decoder slice
-scan document, section 2. Before it is delivered it is checked against the
+test document, section 3.3. Before it is delivered it is checked against the
 netlist: the format and design name, chain numbers in order, each chain's
 ports with their direction, the flop and lockup counts against the listed
 elements, each element's instance and cell, and every scan flop of the

@@ -95,16 +95,17 @@ $(HANDOFF_SETTINGS): $(HANDOFF_ROOT)/flow/config.mk $(FLOW_HOME)/platforms/asap7
 	@mv $@.partial $@
 
 # A copy of the functional constraints and the helpers they source, without
-# set_driving_cell.
-$(HANDOFF_TIMING): $(HANDOFF_ROOT)/constraints/bsd_slice_func.sdc $(wildcard $(HANDOFF_ROOT)/constraints/*.tcl)
+# set_driving_cell and set_load.
+$(HANDOFF_TIMING): $(HANDOFF_ROOT)/constraints/bsd_slice_func.sdc $(wildcard $(HANDOFF_ROOT)/constraints/*.tcl) \
+                  $(HANDOFF_ROOT)/mk/handoff.mk
 	@mkdir -p $(dir $@)
-	@cp $^ $(dir $@)
-	@removed=$$(cat $(dir $@)*.sdc $(dir $@)*.tcl | grep -c '^[[:space:]]*set_driving_cell'); \
-	sed -i '/^[[:space:]]*set_driving_cell/d' $(dir $@)*.sdc $(dir $@)*.tcl; \
-	if grep -n 'set_driving_cell' $(dir $@)*.sdc $(dir $@)*.tcl; then \
-	  echo "handoff: set_driving_cell left in the derived constraints"; rm -f $@; exit 1; \
+	@cp $(filter-out %.mk,$^) $(dir $@)
+	@removed=$$(cat $(dir $@)*.sdc $(dir $@)*.tcl | grep -c -E '^[[:space:]]*set_(driving_cell|load)\>'); \
+	sed -i -E '/^[[:space:]]*set_(driving_cell|load)\>/d' $(dir $@)*.sdc $(dir $@)*.tcl; \
+	if grep -n -E 'set_(driving_cell|load)\>' $(dir $@)*.sdc $(dir $@)*.tcl; then \
+	  echo "handoff: port drive or load left in the derived constraints"; rm -f $@; exit 1; \
 	fi; \
-	echo "handoff: $$removed set_driving_cell lines taken out of the functional constraints"
+	echo "handoff: $$removed set_driving_cell and set_load lines taken out of the functional constraints"
 
 # ============================================================================
 # Views

@@ -125,6 +125,20 @@ proc check_annotation { } {
 }
 
 # ============================================================================
+# Timing model
+# ============================================================================
+
+# Linear in the load between the points and beyond the last, as STA reads
+# a table
+proc table_at { axis values load } {
+  set last [expr {[llength $axis] - 2}]
+  for { set low 0 } { $low < $last && $load > [lindex $axis [expr {$low + 1}]] } { incr low } { }
+  lassign [lrange $axis $low [expr {$low + 1}]] x0 x1
+  lassign [lrange $values $low [expr {$low + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# ============================================================================
 # Views
 # ============================================================================
 
@@ -285,9 +299,10 @@ switch $view {
     read_spef $::env(HANDOFF_SPEF)
     check_annotation
 
-    # The mode's constraints with the port drive taken out, because the
-    # model would otherwise count the clock port's driving cell into every
-    # arc. Port budgets count from the built tree, as in the flow.
+    # The mode's constraints with the port drive and loads taken out, because
+    # the model would otherwise count the clock port's driving cell into every
+    # arc and the port loads into every pin. Port budgets count from the built
+    # tree, as in the flow.
     set ::clock_tree_built 1
     source $::env(HANDOFF_CONSTRAINTS)
     set_propagated_clock [all_clocks]
@@ -297,12 +312,59 @@ switch $view {
     report_tns
     write_timing_model -library_name bsd_slice_$corner -cell_name bsd_slice $output.model
 
-    # The model lists the supply ports as plain inputs. They are turned into
-    # pg_pins, so that a netlist without supply ports matches the model.
     set channel [open $output.model]
     set lines [split [read $channel] "\n"]
     close $channel
     file delete $output.model
+
+    # write_timing_model indexes an output's tables by the whole net of its
+    # driver and puts the port net into the pin capacitance. The tables are
+    # moved onto the load outside the pin and that capacitance is cleared, so
+    # that the port net is counted once whether or not a reader adds output
+    # pin capacitance to the net.
+    foreach line [lsearch -all -inline -regexp $lines {^\s*(variable_\d|index_\d)\s*[:(]}] {
+      if { ![regexp {^\s*(variable_1 : total_output_net_capacitance;|index_1\()} $line] } {
+        utl::error FLW 988 "The $corner model has a table other than one of output load: [string trim $line]."
+      }
+    }
+    set direction ""
+    set port_net 0.0
+    set tables 0
+    set moved 0
+    for { set index 0 } { $index < [llength $lines] } { incr index } {
+      set line [lindex $lines $index]
+      if { [regexp {^\s*(pin|bus)\(} $line] } {
+        set direction ""
+        set port_net 0.0
+      }
+      regexp {^\s*direction : (\S+);} $line -> direction
+      if { $direction ne "output" } {
+        continue
+      }
+      if { [regexp {^(\s*capacitance : )(\S+);$} $line -> head port_net] } {
+        lset lines $index "${head}0.0000;"
+      } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line] } {
+        incr tables
+      } elseif { [regexp {^\s*index_1\("([^"]*)"\);$} $line -> axis]
+                 && [regexp {^(\s*values\(")([^"]*)("\);)$} [lindex $lines [expr {$index + 1}]] -> head values tail] } {
+        set axis   [split [string map {" " ""} $axis] ,]
+        set values [split $values ,]
+        set shifted {}
+        foreach load $axis {
+          lappend shifted [format %.5f [table_at $axis $values [expr {$load + $port_net}]]]
+        }
+        incr index
+        lset lines $index "$head[join $shifted ,]$tail"
+        incr moved
+      }
+    }
+    if { $moved != $tables } {
+      utl::error FLW 988 "The $corner model has [expr {$tables - $moved}] output tables without a load index."
+    }
+    utl::info FLW 990 "$moved output tables moved onto the load outside the pin."
+
+    # The model lists the supply ports as plain inputs. They are turned into
+    # pg_pins, so that a netlist without supply ports matches the model.
     if { ![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} [join $lines "\n"] -> voltage] } {
       utl::error FLW 986 "The $corner model has no nominal voltage."
     }
