@@ -89,7 +89,7 @@ outline: synth
 
 
 place_gp: floorplan
-	$(call flow_stage,place_gp,floorplan,flow/scan_stitch.tcl,3_3_place_gp.odb, \
+	$(call flow_stage,place_gp,floorplan,flow/scan_stitch.tcl flow/port_buffers.tcl,3_3_place_gp.odb, \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # The repaired database replaces ORFS's copy of the detailed placement, so

@@ -366,9 +366,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $scan_out connect $port_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  set location [$previous_flop getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
-  $buffer setOrient [$previous_flop getOrient]
+  set pin_box [$scan_out getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
@@ -486,3 +485,5 @@ puts $definition "  \]"
 puts $definition "}"
 close $definition
 utl::info FLW 929 "Chain definition written to $definition_path"
+
+source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]
