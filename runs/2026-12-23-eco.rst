@@ -2,9 +2,9 @@
 .. 2026-12-23-eco.rst -- first timing ECO on a routed database
 .. ----------------------------------------------------------------------------
 
-==========================================
+=============================================
 Run record: timing ECO on a routed database
-==========================================
+=============================================
 
 The ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``make eco``
 between ``route`` and ``final``) was tried on the detailed-routed database of

@@ -49,7 +49,9 @@ pins of the macros and to the rails. The flow took the last grid.
 
 Eight offsets were evaluated on the last grid, two steps in each direction
 and both colourings of the checkerboard, by ``make bump-sources`` on the
-placed database of a8c5647 (run place-a8c5647).
+placed database of a8c5647 (run place-a8c5647), whose default-activity
+estimate is 79.2 mW, so these drops are higher than those of section 2 for
+the same grid.
 
 .. table:: Worst drop by bump offset
    :widths: 12 14 14 20 20 20

@@ -29,6 +29,12 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    full-a8c5647 (signoff)          a8c5647    grt       +0.9         0            +10.0      0          --     8,846
    full-a8c5647 (signoff)          a8c5647    GDS       -18.4        -0.056       -118.7     0          0 / 0  8,716
    clean-927f2b9 (signoff)         927f2b9    GDS       -24.1        -0.070       -119.6     0          0 / 0  8,716
+   tree-a (clock-tree)             7001398+   cts       +4.1         0            +4.7       --         --     not read
+   tree-f (clock-tree)             7001398+   cts       +9.5         0            +7.3       --         --     not read
+   tree-d (clock-tree)             7001398+   grt       +0.0         0            +10.0      0          --     8,768
+   tree-f (clock-tree)             7001398+   grt       +0.5         0            +9.6       0          --     8,692
+   eco-a8c5647 (eco)               b0516ae    eco       +9.5         0            -11.9      --         0      not read
+   run1-969085d (below)            969085d    place     +37.2        0            +0.09      --         --     8,071
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -45,3 +51,12 @@ layout. The last row is ``make signoff`` from a clean checkout of 927f2b9,
 whose flow inputs equal a8c5647's apart from the outline, which was frozen
 at the same values; its detailed route took 7,677 s. The placement-stage
 areas are the flow's design area less the 6,966 um2 of macros.
+
+The tree rows rebuilt the clock tree on one placement of the netlist of
+RTL freeze, made in a separate checkout at 7001398 with the flow files of
+the clock-tree record on top; their slack is the flow's own after the
+repair of the tree step, and tree-d is trial f's settings with the earlier
+macro taps. The eco row ran the ECO stage on full-a8c5647's routed database,
+with the flow's constraints and its own extraction. Run1 is the flow on the
+changed RTL with the stitching of 969085d; it was stopped at the clock tree
+and its later stages are to be run again with 911293c's port buffers.
