@@ -277,13 +277,16 @@ the chip with the timing models of the slices.
 
 Scan uses 32 chains between ``scan_in`` and ``scan_out``, shifted at 100 MHz
 with ``scan_mode`` and ``scan_en`` high and ``clk`` and ``apb_pclk`` in
-phase. Chains 0 to 30 hold the ``clk`` flops and chain 31 the ``apb_pclk``
-flops, and each chain's scan ports are timed against its own clock. Capture
+phase. Chains 0 to 29 hold ``clk`` flops, chain 30 runs from ``clk`` into
+``apb_pclk`` through a lockup latch, and chain 31 holds ``apb_pclk`` flops
+(test document, section 3.1); each scan port is timed against the clock of
+its end of the chain. Capture
 runs at the functional clock with ``scan_mode`` high and ``scan_en`` low. The
 chain definition is delivered with the netlist.
 
 Each slice has 66 scan ports: 32 ``scan_in``, 32 ``scan_out``, ``scan_en``
-and ``scan_mode``. Its chains hold 246 to 249 flops (run full-a8c5647). The
+and ``scan_mode``. Its chains held 246 to 249 flops in run full-a8c5647 and hold 243 to 244 on
+the placement of the changed RTL (run run1-969085d). The
 block has no compression. The server part thus presents 256 chains, which
 the chip brings out, concatenates or compresses. The constraints of each
 scan port leave 40% of the shift period (4 ns at 100 MHz) outside the block

@@ -224,9 +224,13 @@ macro itself is ``u_macro`` inside it, for example ``u_data_mem2.u_macro``).
 3.1 Chains
 ----------
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 30 hold the
-``clk`` flops and chain 31 the ``apb_pclk`` flops, so no chain crosses a
-domain, and each chain's scan ports are timed against its own clock. The
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The ``apb_pclk`` domain
+holds more flops than one balanced chain, so the flops are dealt out in
+domain order: chains 0 to 29 hold ``clk`` flops, chain 30 runs from ``clk``
+flops through one lockup latch into ``apb_pclk`` flops, and chain 31 holds
+``apb_pclk`` flops. Each scan input is timed against the clock of its chain's
+first flop and each scan output against that of its last, so
+``scan_out[30]`` and ``scan_out[31]`` belong to ``apb_pclk``. The
 chain properties are given in the table below.
 
 .. table:: Chain structure
@@ -240,8 +244,8 @@ chain properties are given in the table below.
                             the shortest
    Scan flop                ``SDFHx*``, output QN only, so every flop inverts
    Lockup latch             ``DLLx1_ASAP7_75t_L`` where a chain changes domain,
-                            transparent while its clock is low (none at
-                            present)
+                            transparent while its clock is low (one, in
+                            chain 30)
    Input buffer             ``BUFx2_ASAP7_75t_L`` behind each ``scan_in`` bit
    Output buffer            ``BUFx2_ASAP7_75t_L`` ahead of each ``scan_out`` bit
    Last flop of a chain     never a synchronizer's first stage
@@ -250,10 +254,11 @@ chain properties are given in the table below.
                             capture
    ======================== ===================================================
 
-The chain definition of run full-a8c5647, written by ``flow/scan_stitch.tcl``,
-has 7,889 scan flops. Chains 0 to 13 hold 247 ``clk`` flops and chains 14
-to 30 hold 246, 7,640 in all, and chain 31 holds the 249 ``apb_pclk`` flops.
-Fifteen chains have an odd length and are inverting. The definition changes
+The chain definition of run full-a8c5647 had 7,889 scan flops with chain 31
+alone in ``apb_pclk``. The changed RTL of 9d0d1ec has 104 fewer ``clk`` flops,
+and its placement (run run1-969085d) has 7,786 scan flops in chains of 243
+and 244 with the one lockup latch. The lengths of the delivered netlist come
+from its chain definition; a chain of odd length is inverting. The definition changes
 with every netlist, so a test program takes its lengths from the delivered
 file.
 
@@ -400,9 +405,9 @@ pattern overlaps the load of the next.
 Capture is launched from a functional edge (launch on capture). After the
 last shift edge both clocks stay low, ``scan_en`` falls to 0 and
 ``scan_mode`` stays at 1. The ``clk`` domain is then captured in the steps
-below, with ``apb_pclk`` held low throughout, so that chain 31 keeps its
-loaded state and drives the crossings into the ``clk`` domain with constant
-values.
+below, with ``apb_pclk`` held low throughout, so that the ``apb_pclk`` flops
+of chains 30 and 31 keep their loaded state and drive the crossings into the
+``clk`` domain with constant values.
 
 1. The first ``clk`` rising edge (launch) loads every ``clk`` flop from its
    functional input, which launches the transitions.
@@ -432,12 +437,11 @@ removes the tie cells left without loads, inserts the port buffers and any
 lockup latches, and writes the chain definition. Later repair adds only
 non-inverting buffers on chain nets, so the definition stays valid.
 
-Should the domains ever share a chain, the flops are dealt out in domain
-order, ``clk`` first, and a lockup latch, clocked from the net of the flop
-that launches into it, is inserted where the domain changes. It opens on the
-falling edge and holds through the high phase, so the capturing flop takes
-the bit of the previous cycle even when its clock arrives late. The port
-constraints of section 3.1 must then follow the new split.
+Where a chain changes domain, a lockup latch, clocked from the net of the
+flop that launches into it, is inserted. It opens on the falling edge and
+holds through the high phase, so the capturing flop takes the bit of the
+previous cycle even when its clock arrives late. The stitching stops on any
+layout other than that of section 3.1, which the port constraints assume.
 
 4 Verification runs
 ===================
