@@ -35,6 +35,8 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    tree-f (clock-tree)             7001398+   grt       +0.5         0            +9.6       0          --     8,692
    eco-a8c5647 (eco)               b0516ae    eco       +9.5         0            -11.9      --         0      not read
    run1-969085d (below)            969085d    place     +37.2        0            +0.09      --         --     8,071
+   run1-969085d (below)            969085d    cts       +1.5         0            +5.3       --         --     not read
+   run1-969085d (below)            969085d    grt       +1.0         0            +10.0      0          --     8,448
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -58,5 +60,8 @@ the clock-tree record on top; their slack is the flow's own after the
 repair of the tree step, and tree-d is trial f's settings with the earlier
 macro taps. The eco row ran the ECO stage on full-a8c5647's routed database,
 with the flow's constraints and its own extraction. Run1 is the flow on the
-changed RTL with the stitching of 969085d; it was stopped at the clock tree
-and its later stages are to be run again with 911293c's port buffers.
+changed RTL with the stitching of 969085d. Its tree step put the macros
+within -18.9 and +14.8 ps of the mean register arrival (318.5 ps) and inserted
+2,248 hold cells for 1,880 endpoints. It was stopped in detailed routing,
+and its stages from global placement on are to be run again with 911293c's
+port buffers.
