@@ -62,6 +62,11 @@ macro taps. The eco row ran the ECO stage on full-a8c5647's routed database,
 with the flow's constraints and its own extraction. Run1 is the flow on the
 changed RTL with the stitching of 969085d. Its tree step put the macros
 within -18.9 and +14.8 ps of the mean register arrival (318.5 ps) and inserted
-2,248 hold cells for 1,880 endpoints. It was stopped in detailed routing,
+2,248 hold cells for 1,880 endpoints. The detailed router's first iteration
+left 16,843 violations against full-a8c5647's 20,098: M2 shorts fell from
+1,760 to 920 and M3 spacing from 1,662 to 978 with the routing layers and
+padding, while the M2 line-end keep-outs at pins stayed (6,531 against
+6,786), so padding did not reach their cause. It was stopped in detailed
+routing,
 and its stages from global placement on are to be run again with 911293c's
 port buffers.
