@@ -42,9 +42,11 @@ export OR_SEED                = 1
 
 # flow/eco.tcl repairs the routed database against its own extraction. Its
 # timing margins cover the estimate of a changed net until it is routed and
-# extracted again.
+# extracted again. The ECO trial on full-a8c5647 left one hold miss of
+# -11.9 ps after a single pass with a 5 ps margin; the hold margin is raised
+# to 12 ps so that one pass covers a change of that size.
 export ECO_SETUP_MARGIN       = 5
-export ECO_HOLD_MARGIN        = 5
+export ECO_HOLD_MARGIN        = 12
 
 # ============================================================================
 # Finishing

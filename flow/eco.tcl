@@ -28,6 +28,8 @@ foreach corner {slow fast} {
 est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 2
 
 # ============================================================================
 # Repair
@@ -110,6 +112,8 @@ puts "ECO after routing"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 2
 report_check_types -max_slew -max_capacitance -violators
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
