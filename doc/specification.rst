@@ -570,6 +570,12 @@ BUFx16f root, and the upper half of the tree levels is routed with a
 non-default rule of double spacing. Clock nets route on M4 to M7, away from
 the pin layers.
 
+A branch point that falls on a macro is legalized at the macro's edge, far
+from the registers it serves. After the tree is built, a tree buffer whose
+loads lie more than 30 um away across a macro is moved to the centroid of
+its loads, so the long wire is driven once by the buffer above it instead of
+fanning out to every leaf.
+
 7 Test
 ======
 

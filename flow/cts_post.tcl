@@ -70,6 +70,88 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Branch buffers beside their loads
+# ============================================================================
+
+# A branch point that fell on a macro is legalized at the macro's edge, and in
+# one run the level-5 buffers of the region between the data macros and the heap
+# macros stood 60 to 110 um from their leaves, which came out 70 ps late. A
+# tree buffer whose loads' centroid lies more than 30 um away, across a
+# macro, moves to that centroid. Buffers with long nets in the open stay,
+# because moving them puts the wire on the parent net and made their leaves
+# later.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set branch_limit [expr { 30 * [$block getDbUnitsPerMicron] }]
+set branch_margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+set branch_moves 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getInst] == $inst } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr loads
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    set center_x [expr { $sum_x / $loads }]
+    set center_y [expr { $sum_y / $loads }]
+    lassign [$inst getLocation] x y
+    if { abs($center_x - $x) + abs($center_y - $y) <= $branch_limit } {
+      continue
+    }
+    set steps [expr { int((abs($center_x - $x) + abs($center_y - $y)) / $branch_margin) }]
+    set across 0
+    set on_macro 0
+    foreach box $macro_boxes {
+      for { set step 0 } { $step <= $steps } { incr step } {
+        set point_x [expr { $x + ($center_x - $x) * $step / $steps }]
+        set point_y [expr { $y + ($center_y - $y) * $step / $steps }]
+        if { $point_x > [$box xMin] && $point_x < [$box xMax] && $point_y > [$box yMin] && $point_y < [$box yMax] } {
+          set across 1
+        }
+      }
+      if { $center_x > [$box xMin] - $branch_margin && $center_x < [$box xMax] + $branch_margin
+           && $center_y > [$box yMin] - $branch_margin && $center_y < [$box yMax] + $branch_margin } {
+        set on_macro 1
+      }
+    }
+    if { !$across || $on_macro } {
+      continue
+    }
+    $inst setLocation $center_x $center_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  incr branch_moves $moved
+  if { $moved == 0 } {
+    break
+  }
+}
+utl::info FLW 950 "$branch_moves moves of clock tree buffers to their loads."
+detailed_placement
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 
