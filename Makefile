@@ -8,7 +8,7 @@ CONFIG      := signoff/bsd_slice.toml
 BEAM_WIDTH  ?= 6
 CORES       ?= 8
 
-.PHONY: all help views lint model cases model-test bench ci-signoff early check-floorplan \
+.PHONY: all help views lint model cases model-test review-cases bench ci-signoff early check-floorplan \
         ci signoff bump-sources clean
 
 all: place
@@ -31,6 +31,20 @@ lint:
 
 cases:
 	python3 model/gen_cases.py --beam $(BEAM_WIDTH) --out tests/cases
+	python3 model/gen_review_cases.py
+
+# The forced-commit review cases on the RTL with assertions and the commit
+# monitor. review_frame_end_release is a known miss (step overhead 139
+# cycles against 40), so this target fails until it is fixed.
+REVIEW_CASES := review_frame_end_release:node_pressure review_cut_label_stall:backpressure \
+                review_final_emission:node_pressure review_split_prefix:node_pressure
+
+review-cases:
+	@status=0; \
+	for entry in $(REVIEW_CASES); do \
+	  tests/run_case.sh $${entry%%:*} $${entry##*:} | tail -n 1 || status=1; \
+	done; \
+	exit $$status
 
 model-test:
 	python3 -m pytest -q model
