@@ -17,19 +17,38 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 2
+
+# Routed database already clean
+# Any change reroutes its nets, and the detailed router then reworks the
+# whole die, which stopped once with DRT-1231 on an untouched flop's pin. A
+# database that meets setup, hold, slew and capacitance on its own extraction
+# is passed on unchanged.
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
+utl::info FLW 955 [format "ECO: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations before repair" \
+  $setup_slack $hold_slack $slew_violations $cap_violations]
+if { $setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0 } {
+  utl::info FLW 956 "ECO: no repair needed, the routed database is written unchanged."
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit 0
+}
+
 # Every net that the repair leaves alone keeps the extraction that
 # eco_extract.tcl made of the routed database, and the nets that it makes are
 # estimated from placement. The fillers and decaps go first, so that new and
 # resized cells find sites, and come back once the cells are legal.
 remove_fillers
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
-}
 est::set_parasitics_src placement
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay min -group_path_count 3 -format end
-report_checks -path_delay min -fields {slew cap fanout} -digits 2
 
 # ============================================================================
 # Repair
