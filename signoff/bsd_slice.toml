@@ -129,6 +129,11 @@ names  = ["scan_mode"]
 reason = "a tester strap that no logic reads, since clock gates and scan flops take scan_en"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "the lockup latch (DLLx1) where scan chain 30 crosses from clk to apb_pclk during shift (specification, section 7.1)"
+
+[[allow]]
 what   = "constant_output"
 names  = ["apb_pready"]
 reason = "every APB access completes without wait states"
