@@ -51,7 +51,10 @@ module bsd_tap (
   // State machine
   // --------------------------------------------------------------------------
 
-  tap_state_t state;
+  // Synthesis would recode the state one-hot, which leaves the register
+  // names of the netlist without partners in the RTL for sign-off's
+  // register comparison, so the encoding is kept.
+  (* fsm_encoding = "none" *) tap_state_t state;
   tap_state_t state_next;
 
   always_comb begin
