@@ -11,6 +11,7 @@ from collections import Counter
 
 FORMAT = "bsd_slice scan chains 1"
 SCAN_CELL = re.compile(r"(SDF[HL])x\d+_ASAP7_75t_\w+$")
+CHAIN_CELL = re.compile(r"(SDF[HL]|DLL)x\d+_ASAP7_75t_\w+$")
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][\w$]*)\s*;")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -77,10 +78,11 @@ def main():
             if name not in cells:
                 errors.append(f"chain {number}: {name} is not in the netlist")
             elif cells[name] != element["cell"]:
-                # Repair after stitching may resize a scan flop or change its
-                # VT. Only such a change keeps the pins and the clock edge.
-                listed = SCAN_CELL.match(element["cell"])
-                actual = SCAN_CELL.match(cells[name])
+                # Repair after stitching may resize a scan flop or a lockup
+                # latch, or change its VT. Only such a change keeps the pins
+                # and the clock edge.
+                listed = CHAIN_CELL.match(element["cell"])
+                actual = CHAIN_CELL.match(cells[name])
                 if listed and actual and listed.group(1) == actual.group(1):
                     resized[name] = (element["cell"], cells[name])
                 else:
