@@ -246,6 +246,12 @@ cycles as a cut's dropped branches do, and the commit pass waits for them
 at least as many nodes are free as it can allocate, and the frame otherwise
 ends as if the stop rule had fired (finding 20, about 10 lines). A forced
 commit right after a root move keeps only L[0] (finding 21). Findings 23,
-25 to 28 need text in the specification only. None of these is made yet.
+25 to 28 need text in the specification only. These answers are written
+in the specification, model and RTL on the branch ``forced-commit-answers``,
+where the bench passes 17 of 17 runs (step overhead 18, turnaround 10), the
+review cases 4 of 4 (15 cycles in ``review_frame_end_release``) and the
+model tests 54. They are not on the main line yet, because their added
+``clk`` registers change the balance of the scan chains, and the chain that
+crosses into ``apb_pclk`` and its constraints must follow.
 The sign-off bench is built without assertions, so the RTL's own assertions
 are checked only by ``make review-cases`` and the unit benches.

@@ -13,11 +13,13 @@ The slice is delivered as a flat hard block, ``bsd_slice``, with the views
 listed in the Beam-search decoder slice hand-off views document. The server
 part places eight slices and the on-device part one.
 
-The figures in these notes come from the layout of run full-a8c5647 and its
-sign-off, run signoff-927f2b9. That layout is not signed off. Sign-off ended
-in FAIL, with the worst setup slack at SS 18.4 ps short at ``u_heap_mem0``
-and the clock pin slew over its limit, and the open items stand in the
-sign-off pending list.
+The clock figures in these notes come from run clean-9024483, the latest
+whole run, and the other figures from the layout of run full-a8c5647 and its
+sign-off, run signoff-927f2b9, which share the floorplan, pins and grid.
+Neither layout is signed off. Clean-9024483 ended in FAIL on the register
+comparison of the TAP, one clock pin at 62.2 ps of slew against 60 ps and an
+unlisted lockup latch, with setup and hold met at every corner, and the open
+items stand in the sign-off pending list.
 
 The totals of each part follow from the per-slice figures of the later
 sections, as given in the table below.
@@ -129,7 +131,7 @@ see its clock edge later than the edge at the slice's clock port by the mean
 insertion delay of the table below.
 
 The figures were measured by ``make clock-report`` on the final database of
-run full-a8c5647, with its extracted SPEF, the functional constraints with
+run clean-9024483, with its extracted SPEF, the functional constraints with
 propagated clocks and no timing derate, and one session per corner with that
 corner's cell Liberty and the macro views. The same SPEF serves all three
 corners, because the kit has one RC corner. Times are those of the rising edge, in ps
@@ -144,30 +146,28 @@ and capture clock pins of one timed path, in setup and in hold checks, as
 the launch latency less the capture latency plus the pessimism removal,
 without clock uncertainty.
 
-.. table:: Insertion delay and skew (ps), full-a8c5647
+.. table:: Insertion delay and skew (ps), clean-9024483
    :widths: 12 8 9 9 9 9 9 12 12
 
    ============ ====== ====== ====== ====== ====== ====== ========== =========
    Clock        Corner Sinks  Min    Mean   Max    Skew   Setup pair Hold pair
    ============ ====== ====== ====== ====== ====== ====== ========== =========
-   ``clk``      SS     7,654  215.0  267.1  353.8  138.8  170.1      150.1
-   ``clk``      TT     7,654  165.4  200.4  280.1  114.7  123.5      -100.5
-   ``clk``      FF     7,654  138.9  163.7  240.0  101.1  96.8       -94.3
-   ``apb_pclk`` SS     251    110.7  117.7  125.4  14.6   11.0       -16.8
-   ``apb_pclk`` TT     251    81.7   86.9   93.1   11.4   7.9        -11.5
-   ``apb_pclk`` FF     251    65.4   70.0   75.5   10.1   6.5        -9.8
-   ``tap_tck``  SS     97     73.2   78.6   84.1   10.9   5.9        -13.5
-   ``tap_tck``  TT     97     53.1   57.6   61.8   8.8    4.4        -9.4
-   ``tap_tck``  FF     97     41.9   46.1   49.8   7.9    3.8        -7.9
+   ``clk``      SS     7,552  223.7  258.9  298.0  74.3   153.4      132.1
+   ``clk``      TT     7,552  174.0  197.9  233.1  59.1   112.3      96.2
+   ``clk``      FF     7,552  145.0  164.0  198.0  53.0   89.2       76.2
+   ``apb_pclk`` SS     251    108.4  113.2  118.3  9.9    7.7        -12.6
+   ``apb_pclk`` TT     251    80.1   84.0   88.0   7.8    6.1        -9.6
+   ``apb_pclk`` FF     251    64.1   67.3   70.6   6.5    5.2        -7.8
+   ``tap_tck``  SS     97     72.4   76.9   81.8   9.4    5.5        -14.5
+   ``tap_tck``  TT     97     52.9   56.6   60.5   7.6    4.7        -10.4
+   ``tap_tck``  FF     97     42.3   45.6   49.0   6.8    4.4        -8.5
    ============ ====== ====== ====== ====== ====== ====== ========== =========
 
-The latest ``clk`` sink at all three corners is a clock pin of
-``u_heap_mem0``. The largest setup pair of ``clk`` at each corner, and its largest hold pair
-at SS, run from the register ``u_select.rank_valid`` to the clock pin of the
-clock gate ``u_select.u_place_gate.u_icg``, which sits near the root of the
-tree. At TT and FF the largest hold pair ends at the write clock of
-``u_heap_mem0``. The mean ``clk`` arrival that sign-off reads at SS is
-267.4 ps (run signoff-927f2b9), against 267.1 ps here.
+The register clock pins of ``clk`` alone spread over 58.4 ps at SS (239.6
+to 298.0 ps, ``make checks``), so the earliest ``clk`` sinks at SS are macro
+clock pins, up to 35 ps before the mean. The largest setup and hold pairs
+include the clock gates' pins, which sit near the root of the tree by
+design.
 
 The constraints drive each input port through a ``BUFx4``, and its delay is
 counted into the arrivals above. The drive column of the table below gives
@@ -175,27 +175,27 @@ it, as the arrival at the nearest load of the port, so that a chip which
 times from the output of its driver can take it off. The table also
 gives the worst transition at a sink, and at a register clock pin alone.
 
-.. table:: Port drive and clock pin transition (ps), full-a8c5647
+.. table:: Port drive and clock pin transition (ps), clean-9024483
    :widths: 14 10 12 16 16 32
 
    ============ ====== ====== ========== ========== ==============================
    Clock        Corner Drive  Worst pin  Registers  Worst sink
    ============ ====== ====== ========== ========== ==============================
-   ``clk``      SS     38.1   164.2      131.2      ``u_heap_mem0.u_macro/wclk``
-   ``clk``      TT     27.9   149.1      100.5      ``u_heap_mem0.u_macro/wclk``
-   ``clk``      FF     22.7   141.5      87.0       ``u_heap_mem0.u_macro/wclk``
-   ``apb_pclk`` SS     30.8   25.5       25.5       ``u_apb_reset.reset_stage1``
-   ``apb_pclk`` TT     22.9   20.1       20.1       ``u_apb_reset.reset_stage1``
-   ``apb_pclk`` FF     18.5   17.7       17.7       ``u_apb_reset.reset_stage1``
-   ``tap_tck``  SS     18.9   24.0       24.0       ``u_tap.tdo``
-   ``tap_tck``  TT     13.6   19.5       19.5       ``u_tap.tdo``
-   ``tap_tck``  FF     10.7   17.8       17.8       ``u_tap.tdo``
+   ``clk``      SS     46.9   68.6       68.6       ``u_ingress.beat_score[21]``
+   ``clk``      TT     36.6   62.2       62.2       ``u_ingress.beat_score[21]``
+   ``clk``      FF     31.6   60.6       60.6       ``u_ingress.beat_score[21]``
+   ``apb_pclk`` SS     25.7   28.5       28.5       ``u_apb.frames_register[9]``
+   ``apb_pclk`` TT     19.2   21.0       21.0       ``u_apb.frames_register[9]``
+   ``apb_pclk`` FF     15.5   17.5       17.5       ``u_apb.frames_register[9]``
+   ``tap_tck``  SS     16.4   18.0       18.0       ``u_tap.u_status_cdc``
+   ``tap_tck``  TT     11.8   13.9       13.9       ``u_tap.u_status_cdc``
+   ``tap_tck``  FF     9.1    12.4       12.4       ``u_tap.u_status_cdc``
    ============ ====== ====== ========== ========== ==============================
 
 Sign-off judges the clock pin slew on register clock pins at TT against
-60 ps and read 100.5 ps (run signoff-927f2b9), the figure of the registers
-column. The macro clock pins, at 149.1 ps at TT, are not among the pins it
-judges.
+60 ps and read 62.2 ps on one pin (run clean-9024483), the figure of the
+registers column. The macro clock pins are driven by a buffer of their own
+at the pins and are not above the register figure.
 
 6 Resets
 ========

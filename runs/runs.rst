@@ -37,6 +37,10 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    run1-969085d (below)            969085d    place     +37.2        0            +0.09      --         --     8,071
    run1-969085d (below)            969085d    cts       +1.5         0            +5.3       --         --     not read
    run1-969085d (below)            969085d    grt       +1.0         0            +10.0      0          --     8,448
+   clean-9024483 (clean-signoff)   9024483    place     +24.9        0            not read   --         --     8,075
+   clean-9024483 (clean-signoff)   9024483    cts       +0.6         0            +7.6       --         --     not read
+   clean-9024483 (clean-signoff)   9024483    grt       +0.7         0            not read   0          --     8,440
+   clean-9024483 (clean-signoff)   9024483    GDS       +9.8         0            +2.8       0          0 / 0  8,310
    =============================== ========== ========= ============ ============ ========== ========== ====== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -70,3 +74,9 @@ padding, while the M2 line-end keep-outs at pins stayed (6,531 against
 routing,
 and its stages from global placement on are to be run again with 911293c's
 port buffers.
+
+The clean-9024483 rows are ``make signoff`` in a fresh clone, brought forward
+to 899e970 before its tree step and to 9024483 before its ECO stage, each
+time with the inputs of every finished stage unchanged. Its GDS row is
+sign-off's, with hold the worst of all corners and modes, and its area
+sign-off's cell area.

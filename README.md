@@ -12,44 +12,54 @@ control. The server part carries eight slices and the on-device part one.
 
 ![placement of the slice with its ten macros, the three M7 bands and the pins by side](runs/layout.png)
 
-**The design is not signed off.** The first full pass reached GDS and ran
-every sign-off check (signoff-927f2b9): 23 checks passed and slack, clocks,
-electrical, crossings, exceptions and record failed. Since then the
-forced-commit stall of design review finding 18 was removed in the
-specification, model and RTL (9d0d1ec), the clock tree was designed
-(07d3710), an ECO stage was added after detailed routing (b0516ae), and
-two builds of one commit were made reproducible at global placement
-(d9e110f). None of these has been through a whole run yet, and the review
-of the forced-commit change found faults that are open (design review,
-section 3). The table gives each target against its latest measured figure,
-with the commit and run that produced it. Runs are described in `runs/`.
+**The design is not signed off.** The latest whole run, `make signoff` from
+a clean checkout of 9024483 (clean-9024483, record
+`runs/2026-12-23-clean-signoff.rst`), ended in SIGNOFF FAIL with 23 checks
+passed. Setup, hold, slew, capacitance, IR drop, power, routing, DRC and LVS
+pass at every corner and mode, and the project's own checks on the final
+netlist and layout pass. Three items failed. The register comparison failed
+on the TAP, whose state synthesis had recoded one-hot, one clock pin reads
+62.2 ps of slew at TT against 60 ps, and the chain-30 lockup latch was not
+listed as an allowed latch. The last is fixed in the configuration (5d82196)
+and the first in the RTL (d2cf4f4), which is not yet through a whole run.
+The review of the forced-commit change found that a frame end which releases
+a long path stalls the next step for 139 cycles, against the limit of 40
+(`review_frame_end_release`, a known failure of `make review-cases`). The
+answers to that review are written on the branch `forced-commit-answers`
+(15 cycles there) and are not on the main line, because their added
+registers change the scan chain layout that the constraints assume.
+
+The table gives each target against its measured figure, with the commit and run that produced it. Runs are
+described in `runs/`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | -18.4 ps at SS in `func` and `capture` (`u_heap_mem0` write data), +157.6 ps at TT; the ECO stage took that routed database to +9.5 ps with the flow's constraints | a8c5647 (full-a8c5647), signoff-927f2b9; ECO trial (eco-a8c5647) | open, in `signoff/pending` |
-| Hold, 8 ps uncertainty | no violation at any corner | -1.5 ps at SS on `scan_in[22]`; -11.9 ps on one SI pin after the ECO trial's single pass | signoff-927f2b9 with 3b359c7's shift SDC; eco-a8c5647 | open, pending |
-| Clock pin slew | at most 60 ps at TT | 100.5 ps routed; the designed tree reads 88 ps at SS at the tree step (placement parasitics) | signoff-927f2b9; tree-f (07d3710) | open, pending |
-| Clock skew | 53 ps between registers on a timed path, macros within 27 ps of the mean (specification, section 6.4) | register arrivals over 98.6 ps at the tree step (275 to 373 ps at SS), macros -9 to +27 ps | tree-f (07d3710) | open, routed figure from `make clock-report` not yet taken |
-| Slew, capacitance, port buffers | Liberty and SDC limits | one pin 0.3255 ns against 0.32 ns; 8 scan inputs without a buffer; both repaired in the ECO trial and the stitching | signoff-927f2b9, eco-a8c5647 | open, pending |
-| APB 200 MHz, TCK 50 MHz | met, asynchronous | met | signoff-927f2b9 | met |
-| Port skew | registers on port paths within 5% of the period | 36.8 ps (sign-off); the own wider register set 58.6 ps against 53.3 ps | signoff-927f2b9, `make checks` | sign-off item met; own figure open |
-| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, placement 2 of 2 (`--early` on run1-969085d's placed database, and again with 911293c's port buffers moved) | early-969085d | met |
-| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`, which fail above 40 (1,187 before the change) | 9d0d1ec, bench-9d0d1ec | met in simulation; review findings open |
-| Turnaround | at most 10 cycles | 10 cycles | 9d0d1ec, bench-9d0d1ec | met in simulation |
-| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs on RTL; gatesim 24 of 24 on the netlists before the change | bench-9d0d1ec, signoff-927f2b9 | met on RTL |
-| Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | cm-9d0d1ec | met, in CI |
-| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 | cm-9d0d1ec | met, in CI |
-| Size | about 49,000 instances planned, ceiling 98,000 | 66,329 placed instances, 7,191.9 um2 of synthesized cells | run1-969085d (place) | met against the ceiling |
-| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2), core 154.332 x 200.610 um; the changed RTL gives 45.7% on it | 546f09b (`flow/outline.mk`), run1 synthesis | frozen |
-| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; M7 bands 33.5% of tracks | run1-969085d placement with 911293c's port buffers, `make check-floorplan` | met |
-| SLVT share | at most 28% of instances | 7.6% | full-a8c5647, `make checks` | met |
-| Static IR drop | 2.4% per rail at the workload's power | 0.87% (6.1 mV) VDD, 0.75% VSS at 35.06 mW (`doc/power.rst`) | signoff-927f2b9 | met |
-| Routing, DRC, LVS | clean | router 0, DRC deck 0, LVS 7 of 7 (metal and vias to cell pins; the kit has no device deck) | signoff-927f2b9 | met |
-| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 243 to 244 with one lockup latch (chain 30, clk to apb_pclk); shift passed on the netlist before the change | run1-969085d (placement), full-a8c5647 | met at placement; shift on the new netlist not yet run |
-| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes with a stuck cell seen on its own macro's bit, on a synthesized netlist with the TAP change, before the forced-commit RTL; fails on the old final netlist, whose start toggle has no reset | 34427ac's RTL synthesized, `make mbist-sim` | met on synthesis; final netlist pending |
-| Reset | no control output unknown after reset | 8 of 8 known | the same synthesized netlist | met on synthesis |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built from full-a8c5647; SDCs stand alone and give the block's figures to 0.01 ps; Liberty models pass setup, hold and insertion but miss clock-to-output on 13 to 78 ports whose buffers stood far from the pin | full-a8c5647, `make handoff` at 4be6636 | open, pending |
-| Reproducibility | two builds of one commit alike | identical global placement in six runs of the fixed stitching; detailed routing not yet repeated | d9e110f | partly shown |
+| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +9.8 ps at SS in `func`, `capture` and `mbist`; +155.3 ps at TT | 9024483, clean-9024483 | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +2.8 ps at FF (`u_trie_mem1` write enable), +15.4 ps at SS | clean-9024483 | met |
+| Clock pin slew | at most 60 ps at TT | 62.2 ps on `u_ingress.beat_score[21]/CLK`, 1 of 7,888 pins | clean-9024483 | open, in `signoff/pending` |
+| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | register arrivals over 58.4 ps at SS routed (239.6 to 298.0 ps); with the macro clock pins 74.3 ps (223.7 to 298.0 ps), the earliest macro pin 35 ps before the mean of 258.9 ps | clean-9024483, `make checks` and `make clock-report` | open |
+| Port skew | registers on port paths within 5% of the period | 22.0 ps at SS (sign-off); 38.5 ps on the own wider register set against 53.3 ps | clean-9024483 | met |
+| Slew, capacitance | Liberty and SDC limits | no violation | clean-9024483 | met |
+| APB 200 MHz, TCK 50 MHz | met, asynchronous | met | clean-9024483 | met |
+| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-9024483 | met |
+| Register comparison with the RTL | every register of the final netlist matches the RTL | 60 of 7,962 TAP registers unequal (state recoded one-hot); encoding kept since d2cf4f4 | clean-9024483 | open, pending |
+| Netlist structure | no latch, loop or unlisted constant | the chain-30 lockup latch was not listed; listed since 5d82196 | clean-9024483 | fixed in the configuration, not yet rerun |
+| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 139 in the review case `review_frame_end_release` (15 on the branch `forced-commit-answers`) | bench at clean-9024483; `make review-cases` at ba49656 | open, in `signoff/pending` |
+| Turnaround | at most 10 cycles | 10 cycles | clean-9024483 | met in simulation |
+| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | clean-9024483 | met |
+| Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | clean-9024483 | met, in CI |
+| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 | clean-9024483 | met, in CI |
+| Size | about 49,000 instances planned, ceiling 98,000 | 56,796 cells without buffers and ties (sign-off), 8,309.7 um2 of cells after routing | clean-9024483 | met against the ceiling |
+| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.23% | 546f09b (`flow/outline.mk`), clean-9024483 | frozen |
+| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; M7 free tracks 33.5% | clean-9024483, `make checks` | met |
+| SLVT share | at most 28% of instances | 5.7% | clean-9024483 | met |
+| Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.0 mV) VDD, 0.74% VSS at 33.35 mW | clean-9024483 | met |
+| Routing, DRC, LVS | clean | router 0, DRC deck 0, LVS 7 of 7 (metal and vias to cell pins; the kit has no device deck) | clean-9024483 | met |
+| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 243 to 244, one lockup latch (chain 30); shift passes through all 32 on the final netlist | clean-9024483, `make checks` | met |
+| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist | clean-9024483, `make checks` | met |
+| Reset | no control output unknown after reset | passes on the final netlist | clean-9024483, `make checks` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | HANDOFF_FIGURES | clean-9024483, `make handoff` | HANDOFF_STATE |
+| Reproducibility | two builds of one commit alike | identical global placement in six runs of the fixed stitching; later stages not yet repeated | d9e110f | partly shown |
 
 ## RTL freeze
 
@@ -57,9 +67,11 @@ The RTL is frozen at 546f09b. The outline that 47% utilization and a 1.3:1
 core give on the synthesized 7,582.3 um2 of standard cells and 6,966.0 um2
 of macros is a die of 156.492 x 204.120 um, 31,943 um2, held in
 `flow/outline.mk`. Later RTL changes need a reason from a report, a review
-or a failing test. Two have been made: the TAP's Test-Logic-Reset clears the
-MBIST start toggle (34427ac, the four-state checks had forced it), and the
-forced commit no longer stalls the step (9d0d1ec, design review finding 18).
+or a failing test. Three have been made: the TAP's Test-Logic-Reset clears
+the MBIST start toggle (34427ac, the four-state checks had forced it), the
+forced commit no longer stalls the step (9d0d1ec, design review finding 18),
+and the TAP state keeps its encoding in synthesis (d2cf4f4, sign-off's
+register comparison).
 The changed RTL synthesizes to 7,191.9 um2 of cells, 45.7% of the frozen
 core with the macros.
 
@@ -107,12 +119,12 @@ when the content of its inputs changes.
 ## Status
 
 Open items, each with its figure, stand in `signoff/pending`. The next
-whole run, `make signoff` from a clean checkout, carries the designed clock
-tree, the macro clock taps, the routing layers and padding, the ECO stage,
-the port buffers at their pins, the scan layout with its lockup latch and the
-changed RTL. A run of the flow on 969085d (run1) reached the clock tree when
-this status was written and is not complete. The review of the forced-commit
-change (design review, section 3) lists four high-severity faults of the
-specification, among them a reachable node shortage and a stall of about 400
-cycles after a cut that follows a move of the root; they are to be answered
-in the specification and model before the RTL is touched again.
+whole run, `make signoff` from a clean checkout, is to carry the TAP state
+encoding (d2cf4f4), the allowed lockup latch (5d82196) and the resized-latch
+hand-off check, and then the forced-commit answers once the scan layout
+follows them. Still open after clean-9024483: one clock pin's slew at TT
+(62.2 ps against 60 ps), the register skew (58.4 ps against 53 ps, macros to
+35 ps early), the ECO stage's detailed route stopping with DRT-1231 when a
+repair is needed, and detailed routing time (88 minutes, 16,482 violations
+after the first iteration). Design review finding 22 is a confirmed step
+overhead miss on the main line's RTL.
