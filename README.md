@@ -42,8 +42,8 @@ described in `runs/`.
 | Slew, capacitance | Liberty and SDC limits | no violation | clean-9024483 | met |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met | clean-9024483 | met |
 | Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-9024483 | met |
-| Register comparison with the RTL | every register of the final netlist matches the RTL | 60 of 7,962 TAP registers unequal (state recoded one-hot); encoding kept since d2cf4f4 | clean-9024483 | open, pending |
-| Netlist structure | no latch, loop or unlisted constant | the chain-30 lockup latch was not listed; listed since 5d82196 | clean-9024483 | fixed in the configuration, not yet rerun |
+| Register comparison with the RTL | every register of the final netlist matches the RTL | 60 of 7,962 TAP registers unequal (state recoded one-hot); since d2cf4f4 the flow's synthesis keeps `u_tap.state[0]` to `[3]`, not yet compared after a whole run | clean-9024483; `make synth` at 71f24c5 | open, pending |
+| Netlist structure | no latch, loop or unlisted constant | the chain-30 lockup latch was not listed; with the entry of 5d82196, `signoff run --only structure` passes 7 of 7 on the same netlist | clean-9024483 | met |
 | Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 139 in the review case `review_frame_end_release` (15 on the branch `forced-commit-answers`) | bench at clean-9024483; `make review-cases` at ba49656 | open, in `signoff/pending` |
 | Turnaround | at most 10 cycles | 10 cycles | clean-9024483 | met in simulation |
 | Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | clean-9024483 | met |
