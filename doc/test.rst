@@ -510,13 +510,15 @@ The runs are given in the table below.
    ===================== ============================================ ============================
    Check                 Netlist                                      Result
    ===================== ============================================ ============================
-   shift simulation      final netlist of run full-a8c5647            32 chains pass
-   MBIST sequence and    synthesized netlist (synthesis stage of      all ten pass, exactly bit 5
-   its self-test         ``flow/config.mk``) of the RTL that clears   with ``u_data_mem2`` stuck,
-                         the toggle in Test-Logic-Reset               6, 17,604 and 17,610 cycles,
-                                                                      swapped bits caught
+   shift simulation      final netlist of run clean-9024483           32 chains pass, 504 cycles
+   MBIST sequence        final netlist of run clean-9024483           all ten pass on TAP and APB,
+                                                                      exactly bit 5 with
+                                                                      ``u_data_mem2`` stuck, 6,
+                                                                      17,604 and 17,610 cycles,
+                                                                      IDCODE 0x0b5d5001
+   reset X check         final netlist of run clean-9024483           8 control outputs known
+   MBIST self-test       synthesized netlist of the RTL that clears   swapped bits caught
+                         the toggle in Test-Logic-Reset
    MBIST sequence        final netlist of run full-a8c5647, whose     fails, the status reads
                          toggle has no reset                          unknown after the start
    ===================== ============================================ ============================
-
-The MBIST sequence has not yet run on a final netlist with the toggle clear.
