@@ -100,3 +100,24 @@ reset check, and the layout figures (85 of 85 floorplan checks, utilization
 ``clk`` register arrivals spread over 58.4 ps with extracted parasitics
 (239.6 to 298.0 ps), above the 53 ps target of the specification, section
 6.4, and the port registers over 38.5 ps against 53.3 ps.
+
+4 Hand-off views
+================
+
+``make handoff`` stopped at first on the chain definition, because repair
+had resized the lockup latch to ``DLLx2``. The check accepts a resized latch
+as it does a resized scan flop since 1c8d159, and ``make handoff`` was run
+again on the same database at that commit. Every view was then built and
+checked. The Liberty models matched the flat block at SS, TT and FF within
+their tolerance, the largest difference being 0.86 ps of clock-to-output on
+``prd_req_data[32]`` at SS, and each mode's SDC read alone gave the flow's
+figures. The hand-off STA loads both corners in one session and reads a
+fast-corner hold slack of -0.53 ps in ``func``, ``capture`` and ``shift``,
+where sign-off, one corner a session, reads +2.8 ps at FF. The hand-off
+check compares against the flow's figure, so it passes, but the two tools'
+fast-corner hold differs by 3.3 ps.
+
+The routed clock figures of ``make clock-report`` are in the integration
+notes. With the macro clock pins, ``clk`` spreads over 74.3 ps at SS, and the
+earliest macro pin comes 35 ps before the mean arrival of 258.9 ps, outside
+the 27 ps of the specification, section 6.4.

@@ -58,7 +58,7 @@ described in `runs/`.
 | Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 243 to 244, one lockup latch (chain 30); shift passes through all 32 on the final netlist | clean-9024483, `make checks` | met |
 | MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist | clean-9024483, `make checks` | met |
 | Reset | no control output unknown after reset | passes on the final netlist | clean-9024483, `make checks` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | HANDOFF_FIGURES | clean-9024483, `make handoff` | HANDOFF_STATE |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built from clean-9024483's final database; Liberty models within tolerance of the flat block at SS, TT and FF for setup, hold, clock-to-output and insertion (worst 0.86 ps on `prd_req_data[32]`); the four SDCs stand alone and give the flow's figures; chain definition 32 chains, 7,787 elements | clean-9024483, `make handoff` at 1c8d159 | met |
 | Reproducibility | two builds of one commit alike | identical global placement in six runs of the fixed stitching; later stages not yet repeated | d9e110f | partly shown |
 
 ## RTL freeze
