@@ -103,15 +103,16 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; 19 min 27 s for 911293c in a fresh clone with an empty HOME, beside a flow run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; 15 min for 92e5268 in a fresh clone with an empty HOME, beside other runs): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
+| `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor; fails on `review_frame_end_release` (139 cycles of step overhead), a known miss |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place`, `make final` | the flow to placement, or on to GDS (stages synth, floorplan, place_gp, place, cts, grt, route, eco, final) |
 | `make checks` | scan shift, MBIST, reset X and layout figures on the final database; `make checks-selftest` and `make mbist-sim-selftest` show them failing on bad inputs; `make clock-report` gives insertion delay and skew per clock and corner |
 | `make pictures` | `runs/layout.png` and `runs/ir_drop.png` from the final database and the sign-off IR output |
 | `make handoff` | the hand-off views in `build/handoff/`, checked (ports, Liberty models against the flat block, stand-alone SDCs, chain definition) |
 | `make bump-sources` | evaluate the bump offsets and write `signoff/bsd_slice_power.toml` |
-| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (about three and a half hours here) |
+| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (about four hours here for clean-9024483, of which detailed routing 89 minutes and sign-off 28) |
 
 `build/` holds every result and is not committed. A stage runs again only
 when the content of its inputs changes.
