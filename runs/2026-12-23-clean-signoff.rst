@@ -69,8 +69,10 @@ them, and those rows are removed.
    structure   one latch not listed, ``scan_lockup_0``    The lockup latch of chain 30 is listed
                                                           under ``[[allow]]`` since 5d82196.
    clocks      62.2 ps at TT against 60 ps on             One leaf of the ``u_ingress`` gated tree.
-               ``u_ingress.beat_score[21]/CLK``, 1 of     The flow sets no clock slew target for the
-               7,888 pins                                 tree repair. Open, pending.
+               ``u_ingress.beat_score[21]/CLK``, 1 of     The flop and one other hang on a trunk net
+               7,888 pins                                 of the ``u_ingress`` beat gate's tree, 35
+                                                          um from its BUFx16f, not on a leaf. Open,
+                                                          pending.
    =========== ========================================== ==========================================
 
 3 Figures
