@@ -12,8 +12,10 @@ Beam-search decoder slice: hand-off views
 The slice is delivered as a flat hard block, ``bsd_slice``, on ASAP7. Every
 view is made from the flow's final database (``6_final.odb``) by
 ``make handoff`` and written to ``build/handoff/``, together with
-``manifest.txt``, which names the database and the source of the parasitics
-and lists a SHA-256 sum for each file. The views are listed below.
+``manifest.txt``, which names the database, the commit of the checkout (and
+whether tracked files were changed), the verdict of the sign-off run in
+``build/signoff/bsd_slice`` and the source of the parasitics, and lists a
+SHA-256 sum for each file. The views are listed below.
 
 .. table:: Delivered views
    :widths: 24 24 52

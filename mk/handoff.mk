@@ -243,6 +243,9 @@ handoff-check: $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SE
 handoff: $(HANDOFF_VIEWS) handoff-check
 	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > work/sha256.partial
 	@{ echo "database    $(HANDOFF_ODB)"; \
+	   echo "commit      $$(git -C $(HANDOFF_ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git -C $(HANDOFF_ROOT) diff --quiet HEAD 2>/dev/null || echo ', with changes to tracked files')"; \
+	   echo "sign-off    $$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["verdict"], report["name"])' \
+	     $(HANDOFF_ROOT)/build/signoff/bsd_slice/report.json 2>/dev/null || echo 'no report in build/signoff/bsd_slice')"; \
 	   grep -h 'FLW-097[123]' $(HANDOFF_WORK)/spef.log | sed 's/^.*Parasitics: /parasitics  /'; \
 	   echo; cat $(HANDOFF_WORK)/sha256.partial; } > $(HANDOFF_DIR)/manifest.txt
 	@rm -f $(HANDOFF_WORK)/sha256.partial
