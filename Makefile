@@ -34,8 +34,7 @@ cases:
 	python3 model/gen_review_cases.py
 
 # The forced-commit review cases on the RTL with assertions and the commit
-# monitor. review_frame_end_release is a known miss (step overhead 139
-# cycles against 40), so this target fails until it is fixed.
+# monitor
 REVIEW_CASES := review_frame_end_release:node_pressure review_cut_label_stall:backpressure \
                 review_final_emission:node_pressure review_split_prefix:node_pressure
 

@@ -125,7 +125,9 @@ adds at most 32 entries, so rule 3 applies only at wider beams.
 ------------------------------
 
 After step s, let M be the highest score in C. The frame ends when s = 3, or
-when M is not greater than BF. Otherwise every hypothesis of C is expanded in
+when M is not greater than BF. It also ends, as if the stop rule had fired,
+when fewer than B nodes are free (N_free of section 2.8, counted before the
+nodes of C are allocated). Otherwise every hypothesis of C is expanded in
 step s+1, including those below BF. The new live list is C in order, and each
 entry gets:
 
@@ -185,7 +187,9 @@ emission, in that order.
 Forced commit. If N_free is below 4 x B and L holds more than one hypothesis,
 exactly one of the following is done:
 
-1. If L[0]'s node is the root, every other hypothesis of L is dropped.
+1. If L[0]'s node is the root, or the pass of the previous frame change
+   emitted a label, every other hypothesis of L is dropped and this pass
+   makes no emission.
 2. Otherwise let x be the node one label below the root on the path of L[0],
    the best hypothesis. Every hypothesis of L whose node is neither x nor a
    descendant of x is dropped. The label of x is emitted with the forced flag,
@@ -196,8 +200,8 @@ A dropped hypothesis is removed from L (the others keep their order) and
 releases its reference, so every node that only dropped hypotheses held is
 freed. The best hypothesis is never dropped, so the next frame's first
 expansion can start before the pass ends (section 3.3), and which hypotheses
-are dropped depends only on the root and L as they stand when the pass
-begins (section 3.4).
+are dropped depends only on the root, L and the previous pass as they stand
+when the pass begins (section 3.4).
 
 Emission. Let t = min(16, min over L of u_h), with u_h counted from the root
 that the forced commit left. Let c be the deepest node at most t labels below
@@ -207,15 +211,19 @@ nodes from the root's child down to c are emitted in order (shallowest
 first), c becomes the root, and the old root and the g-1 nodes between it and
 c are freed. At most 16 labels are emitted this way in one pass.
 
-Node reserve. A frame allocates nodes only when it continues after step 0, 1
-or 2, at most B each time, so it takes at most 3 x B nodes, and the releases
-inside a frame only free nodes. A frame change that leaves at least 3 x B
-nodes free therefore starts a frame that cannot run out. The forced commit
-begins one step's allocation above that, at 4 x B, and each cut frees the old
-root and every branch of it but the best hypothesis's. The reserve holds as
-long as every cut leaves 3 x B nodes free, which fails only when the best
-branch alone holds more than 512 - 3 x B nodes. The reference model then stops
-with an error at the allocation that finds no free node.
+Emission and cuts are decided on nodes, not on prefixes. A hypothesis can
+extend a prefix again that another hypothesis already extended in an earlier
+frame, and the trie then holds two nodes for the same labels. The emission
+stops at the node where such paths part, and the shared labels are emitted
+once one of the two nodes is freed.
+
+Node reserve. A step continues only while at least B nodes are free, the most
+that one continuation allocates, so no allocation finds the trie full and a
+shortage only ends a frame early. The forced commit begins at 4 x B so that a
+frame normally finds its 3 x B allocations free, and it frees every branch
+but the best one's, or every path but L[0]'s. A live list of one hypothesis
+has its path emitted at 16 labels a pass against at most 3 labels a frame
+added, so the trie never stays full.
 
 2.10 End of the utterance
 -------------------------
@@ -226,6 +234,12 @@ closing beat. Every utterance, the empty one included, ends with exactly one
 closing beat, which has the last flag set and the label-present flag clear, so
 a receiver always sees the end. All nodes are then free. The prediction-state
 cache keeps its contents from one utterance to the next.
+
+The other hypotheses of L are not released one by one. The trie walks L[0]'s
+path up once and then down, about four cycles a label, and is cleared as the
+closing beat is queued. The slice accepts the next start event once the
+closing beat has been accepted, and the next utterance's first step is
+counted from that event (section 3.5).
 
 2.11 Label stream
 -----------------
@@ -352,28 +366,49 @@ grows.
 The choice of the dropped hypotheses reads registers only. Every live
 hypothesis and every entry of the best list carries its branch, the node one
 label below the root on its path. A candidate takes its parent's branch, or
-its own new node when the parent is the root. When the root moves, every
-branch is found again by a walk up the trie, one node every two cycles, which
-uses the cycles in which the trie has no command to serve and carries over
-from a hypothesis to its candidates and its finished entry. The free-node test
-needs no count to settle, because pending releases can only raise N_free: it
-is decided as soon as 4 x B nodes are free, and otherwise once no release is
-pending. A cut that comes before the walks of its live list are done waits for
-them. This happens only when a cut follows, within one frame, a move of the
-root to a node with more than one child, and it then delays hypothesis 1 by up
-to the remaining walk length.
+its own new node when the parent is the root. Every move of the root, also to
+a node with one child, makes every branch unknown, and each is found again by
+a walk up the trie, one node every two cycles, which uses the cycles in which
+the trie has no command to serve and carries over from a hypothesis to its
+candidates and its finished entry. A pass right after a root move keeps only
+L[0] (section 2.9) and needs no branch, so a cut comes at least two frames
+after the last move. A cut whose walks are still not done waits for them,
+which delays hypothesis 1 by up to the remaining walk length.
 
-The trie carries out the rest of the pass behind the frame controller. The
-emission walks down from the root, following the child that the exclusive OR
-of a node with one child names, so it costs two cycles a label however long
-the paths are. The hypotheses that a cut drops hang from the old root, away
-from every live path, so their releases run only in cycles in which the trie
-has no other command and never delay an allocation. When the best hypothesis
-sits at the root, the other hypotheses are released in order with the frame's
-other commands. The pass waits for room in the label queue and serves no
-other command meanwhile, so until it ends at most four hypotheses of the step
-are issued and their finished-set references fit in the command queues. The
-next step's end waits for the pass, which reads the live list.
+The free-node tests need no count to settle, because pending releases can
+only raise N_free. The forced commit is decided as soon as 4 x B nodes are
+free, and a step continues as soon as B are free. Otherwise each waits until
+no release is pending.
+
+Releases at a frame end and those of dropped hypotheses are deferred. The
+trie runs them only in cycles in which it has no command, no refill of its
+free-node pool below half and no walk to serve. A release cascade frees one
+node a cycle, or one every two cycles while the pool of 32 free nodes is
+full, because a freed node is then written into the free list in the node
+memory. An allocation that finds the pool empty waits for a refill from the
+free list, which comes before every command. A cut's dropped hypotheses hang
+from the old root, away from every live path. The old root keeps the
+references of its other children and points to itself, and the last release
+to reach it frees it, so it is freed exactly once and no release climbs past
+it.
+
+The emission walks down from the root, following the child that the
+exclusive OR of a node with one child names, so it costs two cycles a label
+however long the paths are. A node with a count of one that no hypothesis
+holds has exactly one child only once every release of the frame change has
+been applied. A pass without a cut therefore sends its emission to the trie
+only when no deferred release is pending. That wait is at most two cycles
+for every node freed and one more for every deferred release, plus the
+cycles of the commands and walks served meanwhile. The next frame's
+hypotheses stream during that wait. A cut's emission does not wait, because
+its dropped hypotheses lie outside the new root's subtree.
+
+The emission waits for room in the 16-word label queue and serves no other
+command meanwhile. Once the emission is sent, at most four hypotheses of the
+step are issued, and at most four have a blank still to come, so their eight
+finished-set reference updates fit in the reference queue (4) and the
+command queue behind the emission (7). The next step's end waits for the
+pass, which reads the live list.
 
 3.5 Throughput figures
 ----------------------
@@ -384,8 +419,11 @@ to the acceptance of its own last beat. Its overhead is that length less 65
 cycles per expanded hypothesis. With a joint engine that adds no delay of its
 own (every ready high, log-probabilities starting in the cycle after the
 fourth state beat or after the previous hypothesis's beat 64, whichever is
-later) and every lookup a hit, the overhead is at most 40 cycles and the
-turnaround at most 10. The testbench prints the worst values over such steps
+later), the label stream ready and every lookup a hit, the overhead is at
+most 40 cycles and the turnaround at most 10. At a frame change the overhead
+figure also needs the deferred releases to end while the first step's
+hypotheses stream (section 3.4), and the turnaround needs at least B free
+nodes at a step end. The testbench prints the worst values over such steps
 as ``FIGURE step_overhead_cycles N`` and ``FIGURE turnaround_cycles N``.
 
 4 Memories

@@ -55,6 +55,93 @@ proc cts_tap { buffer net } {
   $buffer setPlacementStatus PLACED
 }
 
+# ============================================================================
+# Registers off trunk nets
+# ============================================================================
+
+# The tree builder can leave a register on a net that also drives tree
+# buffers. In clean-9024483 two registers hung on such a trunk net of the
+# u_ingress beat gate's tree, about 35 um from its BUFx16f, and one clock pin
+# read 62.2 ps of slew at TT (limit 60). Each register on a net that drives
+# tree buffers moves to the nearest leaf below that net: a net reached from it
+# through tree buffers alone, which carries the same clock edge, and which
+# drives no tree buffer itself.
+proc cts_tree_buffer { inst } {
+  return [expr { [string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] }]
+}
+
+proc cts_register { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr { [string match *DFF* $master] || [string match SDF* $master] }]
+}
+
+proc cts_leaves_below { net } {
+  set leaves {}
+  set below 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [cts_tree_buffer $inst] } {
+      set child [[$inst findITerm Y] getNet]
+      if { $child != "NULL" } {
+        set below 1
+        set leaves [concat $leaves [cts_leaves_below $child]]
+      }
+    }
+  }
+  if { !$below } {
+    return [list $net]
+  }
+  return $leaves
+}
+
+set trunk_moves 0
+foreach net [$block getNets] {
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [cts_tree_buffer $inst] } {
+      incr buffers
+    } elseif { [cts_register $inst] && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend registers $iterm
+    }
+  }
+  if { $buffers == 0 || [llength $registers] == 0 } {
+    continue
+  }
+  set leaves [cts_leaves_below $net]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best_leaf ""
+    set best_dist -1
+    foreach leaf $leaves {
+      set driver [cts_net_driver $leaf]
+      if { $driver == "" } {
+        continue
+      }
+      lassign [$driver getLocation] leaf_x leaf_y
+      set dist [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $best_dist < 0 || $dist < $best_dist } {
+        set best_dist $dist
+        set best_leaf $leaf
+      }
+    }
+    if { $best_leaf == "" } {
+      utl::error FLW 957 "No leaf below [$net getName] for [[$iterm getInst] getName]."
+    }
+    $iterm disconnect
+    $iterm connect $best_leaf
+    incr trunk_moves
+    utl::info FLW 958 [format "%s moved from %s to %s, %.1f um from its driver" \
+      [[$iterm getInst] getName] [$net getName] [$best_leaf getName] \
+      [expr { $best_dist / double([$block getDbUnitsPerMicron]) }]]
+  }
+}
+utl::info FLW 959 "$trunk_moves registers moved from trunk nets to leaves."
+
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if { ![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]] } {

@@ -128,12 +128,14 @@ if { $total < $chain_count } {
 # Chain sizes
 # ============================================================================
 
-# Chains stay inside one domain when some share of the chains between the
-# domains keeps every length within the balance limit. Otherwise the flops
-# are dealt out in domain order, and a chain that spans two domains gets a
-# lockup latch at the change.
+# The flops are dealt out in domain order into chains whose lengths differ by
+# at most one flop, and the chain that spans the two domains gets a lockup
+# latch at the change. The scan port constraints assume this layout: the APB
+# domain is longer than one chain, so chain 30 crosses from clk to apb_pclk
+# and chain 31 holds APB flops only. A split by domain would avoid the latch
+# but leave the chains unequal whatever the flop counts; the spread that it
+# would give is reported for comparison. Any other layout stops the stitching.
 set best_spread -1
-set best_split  {}
 foreach split [scan_compositions $chain_count [llength $domains]] {
   set shortest $total
   set longest  0
@@ -145,44 +147,29 @@ foreach split [scan_compositions $chain_count [llength $domains]] {
   set spread [expr { $longest - $shortest }]
   if { $best_spread < 0 || $spread < $best_spread } {
     set best_spread $spread
-    set best_split  $split
   }
 }
 
-# The scan port constraints assume the layout that the flop counts give: the
-# APB domain is too long for one balanced chain, so the flops are dealt out
-# in domain order, and chain 30 crosses from clk to apb_pclk through a lockup
-# latch. Any other layout stops the stitching.
 if { $domains != {clk apb_pclk} } {
   utl::error FLW 931 "Scan domains are {$domains}, not {clk apb_pclk}, which the scan port constraints assume."
 }
 
 # Chain pieces as {chain domain size}
 set pieces {}
-if { $best_spread <= $balance_limit } {
-  set chain 0
-  foreach clock $domains chains $best_split {
-    foreach size [scan_even_sizes [llength [dict get $domain_flops $clock]] $chains] {
-      lappend pieces [list $chain $clock $size]
+set sizes [scan_even_sizes $total $chain_count]
+set chain 0
+set room  [lindex $sizes 0]
+foreach clock $domains {
+  set left [llength [dict get $domain_flops $clock]]
+  while { $left > 0 } {
+    if { $room == 0 } {
       incr chain
+      set room [lindex $sizes $chain]
     }
-  }
-} else {
-  set sizes [scan_even_sizes $total $chain_count]
-  set chain 0
-  set room  [lindex $sizes 0]
-  foreach clock $domains {
-    set left [llength [dict get $domain_flops $clock]]
-    while { $left > 0 } {
-      if { $room == 0 } {
-        incr chain
-        set room [lindex $sizes $chain]
-      }
-      set take [expr { min($left, $room) }]
-      lappend pieces [list $chain $clock $take]
-      incr left -$take
-      incr room -$take
-    }
+    set take [expr { min($left, $room) }]
+    lappend pieces [list $chain $clock $take]
+    incr left -$take
+    incr room -$take
   }
 }
 

@@ -441,6 +441,8 @@ class UtteranceResult:
     root_best_misses:   int = 0
     peak_nodes:         int = 1
     min_free_nodes:     int = TRIE_NODES
+    node_stops:         int = 0
+    kept_best_only:     int = 0
     cache_aliases:      int = 0
     hash_aliases:       int = 0
     merged:             int = 0
@@ -477,6 +479,7 @@ class Slice:
         self.finished_hash_bits = finished_hash_bits
         self.cache = PredictionCache()
         self.trie = Trie()
+        self.root_moved = False
 
     def reset(self):
         self.cache.reset()
@@ -498,6 +501,7 @@ class Slice:
         live = [Hypothesis(score=0, hash=0, node=self.trie.root)]
         self.trie.acquire(self.trie.root)
         self.root_best_pending = False
+        self.root_moved = False
 
         for frame in range(frames):
             live = self._run_frame(frame, live)
@@ -528,6 +532,12 @@ class Slice:
             if frame_ends(step, best_candidate, best_finished):
                 if best_candidate == best_finished:
                     result.stop_on_equal += 1
+                result.frame_steps.append(step + 1)
+                break
+
+            # a step that could find no free node ends the frame instead
+            if self.trie.free_count < self.beam_width:
+                result.node_stops += 1
                 result.frame_steps.append(step + 1)
                 break
             result.below_best += sum(1 for candidate in chosen if candidate.score <= best_finished)
@@ -649,14 +659,17 @@ class Slice:
         result = self.result
         trie = self.trie
         emitted = 0
+        best_only = False
 
         # forced commit, at most one cut
         if trie.free_count < FORCE_FREE * self.beam_width and len(live) > 1:
             best = live[0]
-            if best.node == trie.root:
+            if best.node == trie.root or self.root_moved:
                 for hypothesis in live[1:]:
                     trie.release(hypothesis.node)
                 live = live[:1]
+                best_only = True
+                result.kept_best_only += 1
             else:
                 branch = trie.ancestor_below_root(best.node, 1)
                 kept = []
@@ -672,20 +685,22 @@ class Slice:
                 result.forced_commits += 1
                 emitted += 1
 
-        # emission of the common prefix
-        reach = min(EMIT_LIMIT, min(trie.below_root(hypothesis.node) for hypothesis in live))
-        common = trie.root
-        for labels in range(reach, 0, -1):
-            node = trie.ancestor_below_root(live[0].node, labels)
-            if all(trie.is_under(hypothesis.node, node) for hypothesis in live):
-                common = node
-                break
-        if common != trie.root:
-            for number in trie.path_below_root(common):
-                result.labels.append(label_word(trie.nodes[number].label, frame=frames_done))
-                emitted += 1
-            trie.move_root(common)
+        # emission of the common prefix, none in a pass that kept only L[0]
+        if not best_only:
+            reach = min(EMIT_LIMIT, min(trie.below_root(hypothesis.node) for hypothesis in live))
+            common = trie.root
+            for labels in range(reach, 0, -1):
+                node = trie.ancestor_below_root(live[0].node, labels)
+                if all(trie.is_under(hypothesis.node, node) for hypothesis in live):
+                    common = node
+                    break
+            if common != trie.root:
+                for number in trie.path_below_root(common):
+                    result.labels.append(label_word(trie.nodes[number].label, frame=frames_done))
+                    emitted += 1
+                trie.move_root(common)
 
+        self.root_moved = emitted > 0
         if live[0].node == trie.root:
             result.root_best_frames += 1
             self.root_best_pending = emitted > 0

@@ -212,7 +212,8 @@ CASES = [
     ReviewCase("review_frame_end_release", 22, "node_pressure",
                f"twin prefixes in which a frame end releases a path of at least {CASCADE_MIN} "
                "nodes before the emission, with five or more hypotheses and every lookup a "
-               "hit in the next step. The RTL is expected to exceed the step overhead limit.",
+               "hit in the next step, so the step overhead limit holds only if the releases "
+               "run behind the next step.",
                [0x600, 0x601, 0x602, 0x603],
                lambda seed, frames: twin_fill(seed, frames), frame_end_release),
     ReviewCase("review_cut_label_stall", 26, "backpressure",

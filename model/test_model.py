@@ -421,12 +421,30 @@ def test_forced_commit_cuts_once_a_frame_change():
     assert [hypothesis.node for hypothesis in live] == [best, other]
     assert trie.in_use == 500
 
+
+def test_forced_commit_after_a_root_move_keeps_only_the_best():
+    slice_model, trie = commit_fixture()
+    best = chain(trie, [7, 6] + [1] * 298)
+    fork = trie.ancestor_below_root(best, 1)
+    other = chain(trie, [9] + [2] * 199, start=fork)
+    third = chain(trie, [8])
+    live = slice_model._commit([Hypothesis(score=0, hash=1, node=best),
+                                Hypothesis(score=-1, hash=2, node=other),
+                                Hypothesis(score=-2, hash=3, node=third)], 9)
+    assert slice_model.root_moved
+
     live = slice_model._commit(live, 10)
-    assert slice_model.result.labels[1:] == [model.label_word(6, frame=10, forced=True)] \
-        + [model.label_word(1, frame=10)] * 16
-    assert slice_model.result.forced_commits == 2
+    assert slice_model.result.labels == [model.label_word(7, frame=9, forced=True)]
+    assert slice_model.result.forced_commits == 1
+    assert slice_model.result.kept_best_only == 1
     assert [hypothesis.node for hypothesis in live] == [best]
-    assert trie.in_use == 299 - 16
+    assert trie.in_use == 300
+    assert not slice_model.root_moved
+
+    live = slice_model._commit(live, 11)
+    assert slice_model.result.labels[1:] == [model.label_word(6, frame=11)] \
+        + [model.label_word(1, frame=11)] * 15
+    assert trie.in_use == 300 - 16
 
 
 def test_forced_commit_comes_before_the_emission():
@@ -453,6 +471,45 @@ def test_forced_commit_with_best_at_root_drops_the_rest():
     assert slice_model.result.forced_commits == 0
     assert len(live) == 1
     assert trie.in_use == 1
+
+
+def test_step_short_of_nodes_ends_the_frame(monkeypatch):
+    table = {(): {5: 0}, (5,): {6: 0}}
+    original = Slice._expand
+
+    def crowded_expand(self, frame, step, live, finished):
+        held = original(self, frame, step, live, finished)
+        if step == 0:
+            node = self.trie.root
+            while self.trie.free_count > BEAM - 1:
+                node = self.trie.allocate(1000, node)
+            self.trie.acquire(node)
+        return held
+
+    monkeypatch.setattr(Slice, "_expand", crowded_expand)
+    result, engine = decode(table, frames=1)
+    assert result.node_stops == 1
+    assert result.frame_steps == [1]
+    assert headers(result) == [0]
+
+
+def test_step_with_enough_free_nodes_continues(monkeypatch):
+    table = {(): {5: 0}, (5,): {6: 0}}
+    original = Slice._expand
+
+    def crowded_expand(self, frame, step, live, finished):
+        held = original(self, frame, step, live, finished)
+        if step == 0:
+            node = self.trie.root
+            while self.trie.free_count > BEAM:
+                node = self.trie.allocate(1000, node)
+            self.trie.acquire(node)
+        return held
+
+    monkeypatch.setattr(Slice, "_expand", crowded_expand)
+    result, engine = decode(table, frames=1)
+    assert result.frame_steps[0] >= 2
+    assert any((header >> 10) & 3 == 1 for header in headers(result))
 
 
 def test_no_forced_commit_with_enough_free_nodes():

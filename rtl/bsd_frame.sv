@@ -284,6 +284,7 @@ module bsd_frame #(
   logic [B-1:0]      top_known;
   logic              walk_in_flight;
   logic              commit_outstanding;
+  logic              commit_sent;
 
   // forced commit decision and branch walks
   logic [B-1:0]         drop_list;
@@ -294,7 +295,10 @@ module bsd_frame #(
   logic                 best_at_root;
   logic                 decide_now;
   logic                 decide_cut;
+  logic                 decide_best_only;
   logic [B-1:0]         decide_keep;
+  logic                 best_only;
+  logic                 moved_last_pass;
   logic [SLOT_BITS-1:0] walk_slot;
   logic                 walk_exists;
   logic                 walk_at_root;
@@ -353,6 +357,8 @@ module bsd_frame #(
   logic                 next_issue_exists;
   logic                 all_issued;
   logic                 step_end;
+  logic                 stop_rule;
+  logic                 nodes_short;
   logic                 continue_frame;
   logic                 step_lookup;
 
@@ -365,9 +371,16 @@ module bsd_frame #(
   assign step_end = (main_state == M_RUN) && !halt && all_issued && (issued_count != '0)
                  && (done_count == issued_count) && (settle == 2'd3) && !select_busy
                  && !stage_valid && !place_valid && (pass == P_NONE) && !load_active
-                 && !request_pending && !lookup_in_flight && !commit_outstanding;
+                 && !request_pending && !lookup_in_flight && !commit_outstanding
+                 && (!nodes_short || releases_done);
 
-  assign continue_frame = (step != 2'd3) && greater(held_score[0], best_score);
+  // A step that could find the pool empty ends the frame as the stop rule
+  // would. Pending releases only raise the free count, so a shortage is
+  // final only once none is left. The step end waits for that even when the
+  // stop rule fires, which keeps the score comparison out of its path.
+  assign stop_rule      = (step == 2'd3) || !greater(held_score[0], best_score);
+  assign nodes_short    = (free_nodes < 10'(B));
+  assign continue_frame = !stop_rule && !nodes_short;
   assign step_lookup    = step_end && (continue_frame || !last_frame);
 
   // --------------------------------------------------------------------------
@@ -415,10 +428,11 @@ module bsd_frame #(
   // The next hypothesis is requested once the previous state has gone out and
   // the ingress has room for its entry, so an expect push is never lost.
   // While the commit pass waits for room in the label queue, the trie serves
-  // no command, so at most PASS_AHEAD hypotheses stream and their finished
-  // set references fit in the reference and command queues.
+  // no command, so once the commit is sent at most PASS_AHEAD hypotheses
+  // stream and their finished set references fit in the reference and
+  // command queues.
   assign issue_request = (main_state == M_RUN) && !halt && !step_end && !request_pending
-                      && (!commit_outstanding || (issued_count < SLOT_BITS'(PASS_AHEAD)))
+                      && (!commit_sent || (issued_count < SLOT_BITS'(PASS_AHEAD)))
                       && !lookup_in_flight && !expect_full && next_issue_exists
                       && ((next_issue_slot == '0) || live_final)
                       && !bit_at(node_pending, next_issue_slot)
@@ -903,27 +917,34 @@ module bsd_frame #(
           pass_label   = live_label1[pass_slot];
         end
       end
+      // Releases at a frame end and of dropped hypotheses are deferred to
+      // the trie's idle cycles.
       P_RELEASE: begin
         if (bit_at(release_valid, pass_slot)) begin
           pass_command = 1'b1;
           pass_op      = OP_RELEASE;
           pass_node    = release_node[pass_slot];
+          pass_label   = 10'(!pass_is_continue);
         end
       end
-      // The releases of a cut are deferred, and the commit carries the cut.
       P_DROP: begin
         if (bit_at(drop_list, pass_slot)) begin
           pass_command = 1'b1;
           pass_op      = OP_RELEASE;
           pass_node    = live_node_register[pass_slot];
-          pass_label   = 10'(cut_made);
+          pass_label   = 10'd1;
         end
       end
+      // The emission's one-child test holds only once every deferred release
+      // has reached the trie, so a commit without a cut waits for them. A
+      // cut's own releases hang from the old root and need no wait.
       P_COMMIT: begin
-        pass_command = 1'b1;
-        pass_op      = OP_COMMIT;
-        pass_node    = live_branch[0];
-        pass_label   = 10'(cut_made);
+        if (cut_made || trie_quiet) begin
+          pass_command = 1'b1;
+          pass_op      = OP_COMMIT;
+          pass_node    = live_branch[0];
+          pass_label   = 10'(cut_made);
+        end
       end
       P_FINISH: begin
         pass_command = 1'b1;
@@ -979,13 +1000,17 @@ module bsd_frame #(
             if (decide_now) begin
               drop_list  <= live_valid & ~decide_keep;
               cut_made   <= decide_cut;
+              best_only  <= decide_best_only;
               pass_index <= '0;
               pass       <= (decide_keep != live_valid) ? P_DROP : P_COMMIT;
             end
           end
+          // A pass that keeps only L[0] makes no emission.
           P_DROP: begin
             if (pass_index == SLOT_BITS'(B)) begin
-              pass <= P_COMMIT;
+              pass <= !best_only      ? P_COMMIT
+                    : pass_last_frame ? P_FINISH
+                    :                   P_NONE;
             end else if (pass_fire || !bit_at(drop_list, pass_slot)) begin
               pass_index <= pass_index + SLOT_BITS'(1);
             end
@@ -1014,21 +1039,25 @@ module bsd_frame #(
   // Pending releases can only raise the free count, so the test is settled
   // at once when enough nodes are free, and otherwise once the trie has no
   // release left. A cut keeps the hypotheses whose branch is the best one's.
+  // Right after a root move the branches are still being walked, so only
+  // L[0] is kept.
   assign several_live   = ((live_valid & (live_valid - 1'b1)) != '0);
   assign releases_done  = trie_quiet && !reference_valid;
   assign branches_known = ((live_valid & ~live_known) == '0) && !walk_in_flight;
   assign best_at_root   = (live_node_register[0] == root_node);
 
   always_comb begin
-    decide_now  = 1'b0;
-    decide_cut  = 1'b0;
-    decide_keep = live_valid;
+    decide_now       = 1'b0;
+    decide_cut       = 1'b0;
+    decide_best_only = 1'b0;
+    decide_keep      = live_valid;
     if ((pass == P_DECIDE) && !halt) begin
       if (!several_live || (free_nodes >= FORCE_FREE)) begin
         decide_now = 1'b1;
-      end else if (releases_done && best_at_root) begin
-        decide_now  = 1'b1;
-        decide_keep = B'(1);
+      end else if (releases_done && (best_at_root || moved_last_pass)) begin
+        decide_now       = 1'b1;
+        decide_best_only = 1'b1;
+        decide_keep      = B'(1);
       end else if (releases_done && branches_known) begin
         decide_now = 1'b1;
         decide_cut = 1'b1;
@@ -1042,10 +1071,29 @@ module bsd_frame #(
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_outstanding <= 1'b0;
+      commit_sent        <= 1'b0;
+    end else begin
+      if (decide_now && !decide_best_only) begin
+        commit_outstanding <= 1'b1;
+      end else if (commit_done) begin
+        commit_outstanding <= 1'b0;
+      end
+      if (pass_fire && (pass == P_COMMIT)) begin
+        commit_sent <= 1'b1;
+      end else if (commit_done) begin
+        commit_sent <= 1'b0;
+      end
+    end
+  end
+
+  // Whether the pass of the previous frame change moved the root
+  always_ff @(posedge clk) begin
+    if (rst || init_fire) begin
+      moved_last_pass <= 1'b0;
+    end else if (root_moved) begin
+      moved_last_pass <= 1'b1;
     end else if (decide_now) begin
-      commit_outstanding <= 1'b1;
-    end else if (commit_done) begin
-      commit_outstanding <= 1'b0;
+      moved_last_pass <= 1'b0;
     end
   end
 

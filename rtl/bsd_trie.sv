@@ -76,14 +76,16 @@ module bsd_trie #(
   localparam int         POOL_BITS      = $clog2(POOL_DEPTH + 1);
   localparam int         POOL_INDEX     = $clog2(POOL_DEPTH);
   localparam int         COMMAND_DEPTH  = 8;
-  localparam int         DROP_DEPTH     = BEAM_WIDTH;
+  localparam int         DROP_DEPTH     = 2 * BEAM_WIDTH;
   localparam int         DROP_BITS      = $clog2(DROP_DEPTH + 1);
   localparam int         DROP_INDEX     = $clog2(DROP_DEPTH);
   localparam logic [9:0] NODE_COUNT     = 10'd512;
   localparam logic [4:0] EMIT_LIMIT     = 5'd16;
 
   // Label bit 0 of a release defers it behind every other command, and of a
-  // commit asks for a cut at the command's node before the emission.
+  // commit asks for a cut at the command's node before the emission. A cut's
+  // drops and the next frame end's releases can both be pending, which needs
+  // two beams of deferred entries.
   localparam int         DEFER_BIT      = 0;
 
   // The children field holds the exclusive OR of the children's numbers.
@@ -212,10 +214,9 @@ module bsd_trie #(
   // Releases of dropped hypotheses
   // --------------------------------------------------------------------------
 
-  // A dropped branch hangs from the old root, away from every live path, so
-  // its release runs only in cycles without another command. A cascade that
-  // yields keeps its place as a release of the next node up, from the child
-  // just freed.
+  // Deferred releases run only in cycles without another command or walk. A
+  // cascade that yields keeps its place as a release of the next node up,
+  // from the child just freed.
   logic [DROP_DEPTH-1:0][8:0] drop_entry;
   logic [DROP_BITS-1:0]       drop_count;
   logic                       drop_push;
@@ -839,6 +840,12 @@ module bsd_trie #(
   // Under halt the engine issues no access and pushes no word, and nothing
   // it holds is used again before the next reset.
   assign idle = halt;
+
+  always_ff @(posedge clk) begin
+    if (!rst && !halt) begin
+      drop_room: assert (!drop_push || (drop_count != DROP_BITS'(DROP_DEPTH)));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Counters

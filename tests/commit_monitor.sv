@@ -351,7 +351,7 @@ bind bsd_frame commit_frame_monitor u_commit_frame_monitor (
   .link_drained   ((main_state == M_RUN) && !step_end && !request_pending && !lookup_in_flight
                    && (done_count == issued_count) && next_issue_exists),
   .issue_blocked  (bit_at(node_pending, next_issue_slot)
-                   || (commit_outstanding && (issued_count >= SLOT_BITS'(PASS_AHEAD)))
+                   || (commit_sent && (issued_count >= SLOT_BITS'(PASS_AHEAD)))
                    || ((next_issue_slot != '0) && !live_final && (pass != P_NONE))),
   .last_frame_end   (step_end && !continue_frame && last_frame),
   .closing_accepted (closing_accepted)

@@ -564,11 +564,15 @@ module tb_frame;
   int          walk_reads = 0;
   int          cuts = 0;
   int          cuts_unknown = 0;
+  int          best_only_passes = 0;
 
   // White-box counts of the branch walks and of the cuts.
   always @(posedge clk) begin
     if (!rst && walk_grant) begin
       walk_reads++;
+    end
+    if (!rst && u_frame.decide_now && u_frame.decide_best_only) begin
+      best_only_passes++;
     end
     if (!rst && u_frame.decide_now && u_frame.decide_cut) begin
       cuts++;
@@ -818,6 +822,43 @@ module tb_frame;
                     second_delay(21)));
     check(forced_commits == 16'd1, "FORCED_COMMITS after the case behind label 5");
     check(free_nodes == 10'd512, "free nodes after the case behind label 5");
+
+    // Case 3 with the root taken as moved by the pass before, which no
+    // natural case has reached. The forced commit after frame 19 then keeps
+    // only chain 0 without a label, and the next pass emits chain 0 from its
+    // first label once the other chains' 420 nodes are released.
+    test_case = 3;
+    clear_records();
+    cuts             = 0;
+    best_only_passes = 0;
+    fork
+      run_utterance(21, 200000);
+      begin
+        wait ((u_frame.pass == 3'd3) && (frame_index == 16'd20));
+        force u_frame.moved_last_pass = 1'b1;
+        wait (u_frame.pass != 3'd3);
+        release u_frame.moved_last_pass;
+      end
+    join
+    expected = '{};
+    for (int depth = 1; depth <= 16; depth++) begin
+      expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b0, 21, chain_label(0, depth)));
+    end
+    for (int depth = 17; depth <= 63; depth++) begin
+      expected.push_back(word(1'b0, 1'b1, 1'b0, 1'b1, 21, chain_label(0, depth)));
+    end
+    expected.push_back(word(1'b1, 1'b0, 1'b0, 1'b0, 21, 0));
+    expect_words(expected);
+    $display("  %0d passes kept only L[0], %0d cuts, second lookup of frame 20 after %0d cycles",
+             best_only_passes, cuts, second_delay(20));
+    check(seen_hash.size() == 658, $sformatf("%0d lookups, expected 658", seen_hash.size()));
+    check((best_only_passes == 1) && (cuts == 0), "one pass that keeps only L[0], no cut");
+    check((second_delay(20) > 0) && (second_delay(20) <= 65 * 8 / 7 + 10 + 40),
+          $sformatf("second lookup %0d cycles after the first in frame 20, after L[0] alone was kept",
+                    second_delay(20)));
+    check(forced_commits == 16'd0, "FORCED_COMMITS after the pass that kept only L[0]");
+    check(labels_sent == 32'd64, "LABELS_SENT after the pass that kept only L[0]");
+    check(free_nodes == 10'd512, "free nodes after the pass that kept only L[0]");
 
     // Quiesce in the middle of an utterance: lookups, label words and the
     // ingress stop, and both units report idle one cycle after the halt.
