@@ -114,7 +114,57 @@ global_route -congestion_iterations 30 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+# The detailed router can stop in pin access with DRT-1231 on a pin whose net
+# the repair did not touch, as the run at 899e970 did. The nets of the pins
+# that its message names then lose their wires too, global routing gives them
+# guides again, and detailed routing runs again. After three stops every
+# signal wire goes, and the die is routed afresh from new guides.
+proc eco_failed_nets { block message } {
+  set nets {}
+  foreach word [regexp -all -inline {[^\s'"`(),;]+/[^\s'"`(),;]+} $message] {
+    set iterm [$block findITerm [string trimright $word .:]]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+set routed 0
+for { set try 1 } { $try <= 3 } { incr try } {
+  if { ![catch { detailed_route {*}$route_args } message] } {
+    set routed 1
+    break
+  }
+  if { ![string match *1231* $message] } {
+    utl::error FLW 960 "ECO detailed route failed: $message"
+  }
+  set nets [eco_failed_nets $block $message]
+  utl::warn FLW 962 "ECO detailed route stopped in pin access (try $try), [llength $nets] nets named: $message"
+  if { $try == 3 } {
+    break
+  }
+  if { [llength $nets] == 0 } {
+    utl::error FLW 961 "No pin of the router's message was found in the database."
+  }
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 30 -verbose
+}
+if { !$routed } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" || [$net getWire] == "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::warn FLW 963 "ECO detailed route stopped in pin access three times: every signal wire goes."
+  global_route -congestion_iterations 30 -verbose
+  detailed_route {*}$route_args
+}
 
 # ============================================================================
 # Result

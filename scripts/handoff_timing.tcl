@@ -159,7 +159,15 @@ proc load_design { corners } {
   }
   puts "netlist  [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
-  read_spef $::env(HANDOFF_SPEF)
+  # With several corners loaded, one read_spef left the fast corner's hold
+  # about 3 ps away from sign-off's: each corner reads the parasitics itself.
+  if { [llength $corners] > 2 } {
+    foreach scene [dict keys $corners] {
+      read_spef -corner $scene $::env(HANDOFF_SPEF)
+    }
+  } else {
+    read_spef $::env(HANDOFF_SPEF)
+  }
   check_annotation
 }
 

@@ -403,7 +403,9 @@ switch $view {
     define_corners slow fast
     read_corner_liberty $block WC slow
     read_corner_liberty $block BC fast
-    read_spef $::env(HANDOFF_SPEF)
+    foreach scene {slow fast} {
+      read_spef -corner $scene $::env(HANDOFF_SPEF)
+    }
     check_annotation
 
     set ::clock_tree_built 1
