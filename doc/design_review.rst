@@ -238,20 +238,19 @@ given in the table below.
                        the root.
    ==== ============== ===========================================================
 
-Finding 22 is a miss of the step overhead limit on the RTL, and the case
-stays in as a known failure of ``make review-cases``. The answers proposed
-from these runs are the following. Frame-end releases run in idle trie
-cycles as a cut's dropped branches do, and the commit pass waits for them
-(about 70 lines in the trie and frame units). A step continues only while
-at least as many nodes are free as it can allocate, and the frame otherwise
-ends as if the stop rule had fired (finding 20, about 10 lines). A forced
-commit right after a root move keeps only L[0] (finding 21). Findings 23,
-25 to 28 need text in the specification only. These answers are written
-in the specification, model and RTL on the branch ``forced-commit-answers``,
-where the bench passes 17 of 17 runs (step overhead 18, turnaround 10), the
-review cases 4 of 4 (15 cycles in ``review_frame_end_release``) and the
-model tests 54. They are not on the main line yet, because their added
-``clk`` registers change the balance of the scan chains, and the chain that
-crosses into ``apb_pclk`` and its constraints must follow.
+Finding 22 was a miss of the step overhead limit on the RTL. The answers
+written from these runs are the following. Frame-end releases run in idle
+trie cycles as a cut's dropped branches do, and the commit pass waits for
+them (about 70 lines in the trie and frame units). A step continues only
+while at least as many nodes are free as it can allocate, and the frame
+otherwise ends as if the stop rule had fired (finding 20, about 10 lines). A
+forced commit right after a root move keeps only L[0] (finding 21). Findings
+23, 25 to 28 need text in the specification only. The answers are in the
+specification, model and RTL since 458982b. There the bench passes 17 of 17
+runs (step overhead 18, turnaround 10), ``make review-cases`` passes 4 of 4
+with 15 cycles of step overhead in ``review_frame_end_release``, and the
+model tests pass 54 of 54. Their added ``clk`` registers lengthen the scan
+chains to 245 and 246 flops; the stitching deals the flops out in domain
+order, so chain 30 still crosses into ``apb_pclk`` as its constraints assume.
 The sign-off bench is built without assertions, so the RTL's own assertions
 are checked only by ``make review-cases`` and the unit benches.

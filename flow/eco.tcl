@@ -137,15 +137,15 @@ for { set try 1 } { $try <= 3 } { incr try } {
     break
   }
   if { ![string match *1231* $message] } {
-    utl::error FLW 960 "ECO detailed route failed: $message"
+    utl::error FLW 991 "ECO detailed route failed: $message"
   }
   set nets [eco_failed_nets $block $message]
-  utl::warn FLW 962 "ECO detailed route stopped in pin access (try $try), [llength $nets] nets named: $message"
+  utl::warn FLW 992 "ECO detailed route stopped in pin access (try $try), [llength $nets] nets named: $message"
   if { $try == 3 } {
     break
   }
   if { [llength $nets] == 0 } {
-    utl::error FLW 961 "No pin of the router's message was found in the database."
+    utl::error FLW 993 "No pin of the router's message was found in the database."
   }
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
@@ -161,7 +161,7 @@ if { !$routed } {
     }
     odb::dbWire_destroy [$net getWire]
   }
-  utl::warn FLW 963 "ECO detailed route stopped in pin access three times: every signal wire goes."
+  utl::warn FLW 994 "ECO detailed route stopped in pin access three times: every signal wire goes."
   global_route -congestion_iterations 30 -verbose
   detailed_route {*}$route_args
 }

@@ -23,11 +23,9 @@ on the TAP, whose state synthesis had recoded one-hot, one clock pin reads
 listed as an allowed latch. The last is fixed in the configuration (5d82196)
 and the first in the RTL (d2cf4f4), which is not yet through a whole run.
 The review of the forced-commit change found that a frame end which releases
-a long path stalls the next step for 139 cycles, against the limit of 40
-(`review_frame_end_release`, a known failure of `make review-cases`). The
-answers to that review are written on the branch `forced-commit-answers`
-(15 cycles there) and are not on the main line, because their added
-registers change the scan chain layout that the constraints assume.
+a long path stalled the next step for 139 cycles, against the limit of 40
+(`review_frame_end_release`). The answers to that review are on the main
+line since 458982b (15 cycles), not yet through a whole run.
 
 The table gives each target against its measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
@@ -44,7 +42,7 @@ described in `runs/`.
 | Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-9024483 | met |
 | Register comparison with the RTL | every register of the final netlist matches the RTL | 60 of 7,962 TAP registers unequal (state recoded one-hot); since d2cf4f4 the flow's synthesis keeps `u_tap.state[0]` to `[3]`, not yet compared after a whole run | clean-9024483; `make synth` at 71f24c5 | open, pending |
 | Netlist structure | no latch, loop or unlisted constant | the chain-30 lockup latch was not listed; with the entry of 5d82196, `signoff run --only structure` passes 7 of 7 on the same netlist | clean-9024483 | met |
-| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 139 in the review case `review_frame_end_release` (15 on the branch `forced-commit-answers`) | bench at clean-9024483; `make review-cases` at ba49656 | open, in `signoff/pending` |
+| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 15 in the review case `review_frame_end_release` (139 before 458982b) | bench and `make review-cases` at 458982b | met in simulation |
 | Turnaround | at most 10 cycles | 10 cycles | clean-9024483 | met in simulation |
 | Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | clean-9024483 | met |
 | Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | clean-9024483 | met, in CI |
@@ -105,7 +103,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 |---|---|
 | `make -j3 ci` | the CI test (what `.ci/run` calls; 15 min for 92e5268 in a fresh clone with an empty HOME, beside other runs): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
-| `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor; fails on `review_frame_end_release` (139 cycles of step overhead), a known miss |
+| `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place`, `make final` | the flow to placement, or on to GDS (stages synth, floorplan, place_gp, place, cts, grt, route, eco, final) |
 | `make checks` | scan shift, MBIST, reset X and layout figures on the final database; `make checks-selftest` and `make mbist-sim-selftest` show them failing on bad inputs; `make clock-report` gives insertion delay and skew per clock and corner |
