@@ -122,9 +122,14 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 proc eco_failed_nets { block message } {
   set nets {}
   foreach word [regexp -all -inline {[^\s'"`(),;]+/[^\s'"`(),;]+} $message] {
-    set iterm [$block findITerm [string trimright $word .:]]
-    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
+    # The message prints the database's name, whose brackets may be escaped
+    set word [string trimright $word .:]
+    foreach name [list $word [string map {"\\\[" "\[" "\\\]" "\]"} $word]] {
+      set iterm [$block findITerm $name]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend nets [$iterm getNet]
+        break
+      }
     }
   }
   return $nets
