@@ -65,13 +65,15 @@ The RTL is frozen at 546f09b. The outline that 47% utilization and a 1.3:1
 core give on the synthesized 7,582.3 um2 of standard cells and 6,966.0 um2
 of macros is a die of 156.492 x 204.120 um, 31,943 um2, held in
 `flow/outline.mk`. Later RTL changes need a reason from a report, a review
-or a failing test. Three have been made: the TAP's Test-Logic-Reset clears
+or a failing test. Four have been made: the TAP's Test-Logic-Reset clears
 the MBIST start toggle (34427ac, the four-state checks had forced it), the
 forced commit no longer stalls the step (9d0d1ec, design review finding 18),
-and the TAP state keeps its encoding in synthesis (d2cf4f4, sign-off's
-register comparison).
-The changed RTL synthesizes to 7,191.9 um2 of cells, 45.7% of the frozen
-core with the macros.
+the TAP state keeps its encoding in synthesis (d2cf4f4, sign-off's
+register comparison), and frame-end releases wait behind the commit pass
+(c811320, on the main line since 458982b; design review finding 22, a step
+overhead of 139 cycles in `review_frame_end_release`).
+The RTL of 458982b synthesizes to 62,573 cells and 7,248.7 um2 of cells,
+45.9% of the frozen core with the macros.
 
 ## Layout of the repository
 
