@@ -59,6 +59,28 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The pins of every signal net, so that a net whose loads changed is found
+# too: repair can remove a buffer and hang its loads on the buffer's driver,
+# whose cells are all unchanged. In the run of 50e379a such a net kept its old
+# wires, and the loads that it had gained were left open.
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+    continue
+  }
+  dict set pins_before [$net getName] [eco_net_pins $net]
+}
+
 # The margins leave room for the difference between the placement estimate
 # of a changed net and its extraction after routing.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -101,12 +123,23 @@ foreach inst [$block getInsts] {
     dict set changed_nets [$net getName] $net
   }
 }
+set changed_pins 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" || [dict exists $changed_nets [$net getName]] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [eco_net_pins $net] } {
+    dict set changed_nets $name $net
+    incr changed_pins
+  }
+}
 dict for {name net} $changed_nets {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 952 "ECO: [dict size $changed_nets] nets of $changed_insts new, resized or moved cells rerouted."
+utl::info FLW 952 "ECO: [dict size $changed_nets] nets rerouted, of $changed_insts new, resized or moved cells and $changed_pins nets whose pins changed."
 
 source [file join [file dirname [file normalize [info script]]] fastroute.tcl]
 global_route -congestion_iterations 30 -verbose
