@@ -50,6 +50,15 @@ if { $setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_viol
 remove_fillers
 est::set_parasitics_src placement
 
+# Global routing runs incrementally around the repair, so that only the nets
+# that it changes get new guides and every other net keeps the guides that its
+# wires follow. The run of 50e379a routed the whole die globally again: the
+# detailed router then reworked every net for 47 minutes (1,227 violations
+# after its first pass), and the result broke the sign-off deck's M2 and V1
+# rules in thousands of places where the routed database had passed it.
+source [file join [file dirname [file normalize [info script]]] fastroute.tcl]
+global_route -start_incremental
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -100,9 +109,10 @@ source [file join [file dirname [file normalize [info script]]] decap.tcl]
 # ECO routing
 # ============================================================================
 
-# Every signal net on a new, resized or moved cell loses its wires. Global
-# routing then routes exactly the nets without wires, and the detailed
-# router routes them afresh to the new pin shapes.
+# Every signal net on a new, resized or moved cell, and every net whose pins
+# changed, loses its wires. Incremental global routing gives the nets that
+# the repair changed new guides, and the detailed router routes the nets
+# without wires afresh to the new pin shapes.
 set changed_insts 0
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
@@ -141,17 +151,16 @@ dict for {name net} $changed_nets {
 }
 utl::info FLW 952 "ECO: [dict size $changed_nets] nets rerouted, of $changed_insts new, resized or moved cells and $changed_pins nets whose pins changed."
 
-source [file join [file dirname [file normalize [info script]]] fastroute.tcl]
-global_route -congestion_iterations 30 -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The detailed router can stop in pin access with DRT-1231 on a pin whose net
 # the repair did not touch, as the run at 899e970 did. The nets of the pins
-# that its message names then lose their wires too, global routing gives them
-# guides again, and detailed routing runs again. After three stops every
-# signal wire goes, and the die is routed afresh from new guides.
+# that its message names then lose their wires too, and detailed routing runs
+# again on their guides. After three stops every signal wire goes, and the
+# die is routed afresh on the guides.
 proc eco_failed_nets { block message } {
   set nets {}
   foreach word [regexp -all -inline {[^\s'"`(),;]+/[^\s'"`(),;]+} $message] {
@@ -190,7 +199,6 @@ for { set try 1 } { $try <= 3 } { incr try } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 30 -verbose
 }
 if { !$routed } {
   foreach net [$block getNets] {
@@ -200,7 +208,6 @@ if { !$routed } {
     odb::dbWire_destroy [$net getWire]
   }
   utl::warn FLW 994 "ECO detailed route stopped in pin access three times: every signal wire goes."
-  global_route -congestion_iterations 30 -verbose
   detailed_route {*}$route_args
 }
 
