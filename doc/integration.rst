@@ -285,8 +285,9 @@ runs at the functional clock with ``scan_mode`` high and ``scan_en`` low. The
 chain definition is delivered with the netlist.
 
 Each slice has 66 scan ports: 32 ``scan_in``, 32 ``scan_out``, ``scan_en``
-and ``scan_mode``. Its chains held 246 to 249 flops in run full-a8c5647 and hold 243 to 244 on
-the placement of the changed RTL (run run1-969085d). The
+and ``scan_mode``. Its chains held 246 to 249 flops in run full-a8c5647, 243 to 244 on
+the placement of the changed RTL (run run1-969085d), and hold 245 to 246 with
+the forced-commit answers (run clean-50e379a). The
 block has no compression. The server part thus presents 256 chains, which
 the chip brings out, concatenates or compresses. The constraints of each
 scan port leave 40% of the shift period (4 ns at 100 MHz) outside the block

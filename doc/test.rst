@@ -256,8 +256,10 @@ chain properties are given in the table below.
 
 The chain definition of run full-a8c5647 had 7,889 scan flops with chain 31
 alone in ``apb_pclk``. The changed RTL of 9d0d1ec has 104 fewer ``clk`` flops,
-and its placement (run run1-969085d) has 7,786 scan flops in chains of 243
-and 244 with the one lockup latch. The lengths of the delivered netlist come
+and its placement (run run1-969085d) had 7,786 scan flops in chains of 243
+and 244. The forced-commit answers (458982b) add ``clk`` registers, and the
+placement of clean-50e379a has 7,844 scan flops in chains of 245 and 246,
+with the one lockup latch on chain 30. The lengths of the delivered netlist come
 from its chain definition; a chain of odd length is inverting. The definition changes
 with every netlist, so a test program takes its lengths from the delivered
 file.
