@@ -17,31 +17,35 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
 .. table:: Flow runs
    :widths: 16 12 9 12 12 10 10 8 11
 
-   =============================== ========== ========= ============ ============ ========== ========== ====== ===========
-   Run (record)                    Commit     Stage     WNS (ps)     TNS (ns)     Hold (ps)  Overflow   DRC    Area (um2)
-   =============================== ========== ========= ============ ============ ========== ========== ====== ===========
-   place-b8-scan-en (place)        7698aa6+   place     -1,338.8     -12,719      not read   not run    --     not read
-   place-b6 (place)                9fb239b    place     +17.1        0            +0.03      0 (trial)  --     7,582 (B 6)
-   place-stitch (below)            aa0e967+   place     -1,085.9     -70.98       -5.7       not run    --     not read
-   cts-trial (cts)                 9fb239b+   cts       +1.2         0            +9.6       --         --     not read
-   full-a8c5647 (signoff)          a8c5647    place     +42.3        0            +0.02      --         --     8,312
-   full-a8c5647 (signoff)          a8c5647    cts       +2.2         0            -3.2       --         --     8,518
-   full-a8c5647 (signoff)          a8c5647    grt       +0.9         0            +10.0      0          --     8,846
-   full-a8c5647 (signoff)          a8c5647    GDS       -18.4        -0.056       -118.7     0          0 / 0  8,716
-   clean-927f2b9 (signoff)         927f2b9    GDS       -24.1        -0.070       -119.6     0          0 / 0  8,716
-   tree-a (clock-tree)             7001398+   cts       +4.1         0            +4.7       --         --     not read
-   tree-f (clock-tree)             7001398+   cts       +9.5         0            +7.3       --         --     not read
-   tree-d (clock-tree)             7001398+   grt       +0.0         0            +10.0      0          --     8,768
-   tree-f (clock-tree)             7001398+   grt       +0.5         0            +9.6       0          --     8,692
-   eco-a8c5647 (eco)               b0516ae    eco       +9.5         0            -11.9      --         0      not read
-   run1-969085d (below)            969085d    place     +37.2        0            +0.09      --         --     8,071
-   run1-969085d (below)            969085d    cts       +1.5         0            +5.3       --         --     not read
-   run1-969085d (below)            969085d    grt       +1.0         0            +10.0      0          --     8,448
-   clean-9024483 (clean-signoff)   9024483    place     +24.9        0            not read   --         --     8,075
-   clean-9024483 (clean-signoff)   9024483    cts       +0.6         0            +7.6       --         --     not read
-   clean-9024483 (clean-signoff)   9024483    grt       +0.7         0            not read   0          --     8,440
-   clean-9024483 (clean-signoff)   9024483    GDS       +9.8         0            +2.8       0          0 / 0  8,310
-   =============================== ========== ========= ============ ============ ========== ========== ====== ===========
+   =============================== ========== ========= ============ ============ ========== ========== ========== ===========
+   Run (record)                    Commit     Stage     WNS (ps)     TNS (ns)     Hold (ps)  Overflow   DRC        Area (um2)
+   =============================== ========== ========= ============ ============ ========== ========== ========== ===========
+   place-b8-scan-en (place)        7698aa6+   place     -1,338.8     -12,719      not read   not run    --         not read
+   place-b6 (place)                9fb239b    place     +17.1        0            +0.03      0 (trial)  --         7,582 (B 6)
+   place-stitch (below)            aa0e967+   place     -1,085.9     -70.98       -5.7       not run    --         not read
+   cts-trial (cts)                 9fb239b+   cts       +1.2         0            +9.6       --         --         not read
+   full-a8c5647 (signoff)          a8c5647    place     +42.3        0            +0.02      --         --         8,312
+   full-a8c5647 (signoff)          a8c5647    cts       +2.2         0            -3.2       --         --         8,518
+   full-a8c5647 (signoff)          a8c5647    grt       +0.9         0            +10.0      0          --         8,846
+   full-a8c5647 (signoff)          a8c5647    GDS       -18.4        -0.056       -118.7     0          0 / 0      8,716
+   clean-927f2b9 (signoff)         927f2b9    GDS       -24.1        -0.070       -119.6     0          0 / 0      8,716
+   tree-a (clock-tree)             7001398+   cts       +4.1         0            +4.7       --         --         not read
+   tree-f (clock-tree)             7001398+   cts       +9.5         0            +7.3       --         --         not read
+   tree-d (clock-tree)             7001398+   grt       +0.0         0            +10.0      0          --         8,768
+   tree-f (clock-tree)             7001398+   grt       +0.5         0            +9.6       0          --         8,692
+   eco-a8c5647 (eco)               b0516ae    eco       +9.5         0            -11.9      --         0          not read
+   run1-969085d (below)            969085d    place     +37.2        0            +0.09      --         --         8,071
+   run1-969085d (below)            969085d    cts       +1.5         0            +5.3       --         --         not read
+   run1-969085d (below)            969085d    grt       +1.0         0            +10.0      0          --         8,448
+   clean-9024483 (clean-signoff)   9024483    place     +24.9        0            not read   --         --         8,075
+   clean-9024483 (clean-signoff)   9024483    cts       +0.6         0            +7.6       --         --         not read
+   clean-9024483 (clean-signoff)   9024483    grt       +0.7         0            not read   0          --         8,440
+   clean-9024483 (clean-signoff)   9024483    GDS       +9.8         0            +2.8       0          0 / 0      8,310
+   clean-50e379a (clean-50e379a)   50e379a    place     +4.8         0            not read   --         --         8,127
+   clean-50e379a (clean-50e379a)   50e379a    cts       +4.8         0            +6.9       --         --         8,264
+   clean-50e379a (clean-50e379a)   50e379a    grt       +0.1         0            not read   0          --         8,514
+   clean-50e379a (clean-50e379a)   50e379a    GDS       +26.3        0            +4.9       0          0 / 18,138 8,420
+   =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
 before the frame controller and the selector had landed in full; its area
@@ -80,3 +84,10 @@ to 899e970 before its tree step and to 9024483 before its ECO stage, each
 time with the inputs of every finished stage unchanged. Its GDS row is
 sign-off's, with hold the worst of all corners and modes, and its area
 sign-off's cell area.
+
+The clean-50e379a rows are ``make signoff`` in a fresh clone of the
+forced-commit answers, brought forward before the stages that later commits
+changed. Their place, tree and global-route areas are the flow's standard-cell
+area, and the GDS row's is sign-off's. The routed database read hold -11.56
+ps before the ECO, whose repair and reroute then broke routing, DRC and LVS
+(18,138 deck markers); the record gives the causes.
