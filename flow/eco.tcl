@@ -215,6 +215,15 @@ if { !$routed } {
 # Result
 # ============================================================================
 
+# The database is written before extraction: extract_parasitics orders the
+# wires again and drops the detailed router's patches. On the routed database
+# of 50e379a, 117,950 patch rectangles in the DEF fell to 6 after extraction
+# alone, and the ECO's database, written after its extraction, broke the
+# sign-off deck's V1 enclosure and corner spacing rules (17,002 and 1,147
+# markers), the routing check's corner spacing and eight GDS shapes.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_after.spef
@@ -229,6 +238,3 @@ report_tns
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -fields {slew cap fanout} -digits 2
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
