@@ -47,7 +47,7 @@ first iteration, 0 after the fourth) and did not stop in pin access.
 The run ended in SIGNOFF FAIL with 24 checks passed. The register
 comparison (rtl, 7 of 7), structure (7 of 7) and clocks (44 of 44, worst
 clock pin slew 40.7 ps at TT against 60 ps) now pass. Everything that failed
-comes from the ECO stage's routing.
+comes from the ECO stage.
 
 .. table:: Failed checks of clean-50e379a
 
@@ -60,15 +60,14 @@ comes from the ECO stage's routing.
                                                               of new, resized or moved cells, so the net
                                                               kept its old wires. Since 8bb4a2a a net
                                                               whose pins changed loses its wires too.
-   routing,    LEF corner spacing on M2 to M6 (659, 3,534,    The ECO ran global routing over the whole
-   drc         1,068, 40 and 2);                              die again, so every net got new guides, and
-               the deck: V1.M2.EN.2 16,985, M3.S.6 927,       the detailed router reworked the whole die.
-               M2.S.6 219, V1.S.3 7                           Since 941de92 global routing runs
-                                                              incrementally around the repair, as in the
-                                                              flow's own stages. That this removes the
-                                                              violations is not yet shown.
-   lvs, drc    8 wires or vias of the database missing        Not traced. They appeared with the ECO
-               from the GDS, on M2                            route; the database before it passed.
+   routing,    LEF corner spacing on M2 to M6 (659, 3,534,    First taken for the whole-die reroute
+   drc         1,068, 40 and 2);                              after a full global route (941de92 made
+               the deck: V1.M2.EN.2 16,985, M3.S.6 927,       that incremental). Section 4 shows the
+               M2.S.6 219, V1.S.3 7                           cause: the ECO wrote its database after
+                                                              extraction, which drops the router's
+                                                              patches. Fixed in 481ec56.
+   lvs, drc    8 wires or vias of the database missing        Not traced. Seen only after an ECO
+               from the GDS, on M2                            repair; clean-9024483 passed LVS.
    =========== ============================================== ==========================================
 
 3 Figures
@@ -96,3 +95,46 @@ a database that fails routing, DRC and LVS.
 
 The run was stopped after sign-off, before the own checks and the hand-off
 views, and the ECO stage was run again with both fixes.
+
+4 ECO stage again: clean-941de92
+================================
+
+The clone was brought forward to 941de92 (pins-changed nets and incremental
+global routing in the ECO), and ``make signoff`` ran again from the ECO
+stage; every earlier stage kept its content stamp. The repair was the same
+(351 hold buffers); one more net, ``net15526``, lost its wires because its
+pins had changed. Incremental global routing did not shorten the detailed
+route: 1,027 violations after its first iteration, 0 after the fourth, 2,966
+s for the stage. The database read setup +18.60 ps and hold +11.33 ps on the
+ECO's own extraction.
+
+Sign-off ended in SIGNOFF FAIL with 25 checks passed: the open net is gone
+(parasitics 3 of 3), while routing (29,435 LEF rule markers: minimum area
+24,120 on M2 to M6, corner spacing 5,302 on M2 to M7, end of line and
+spacing 13), DRC (18,156 deck markers, nearly the same places as before) and
+the eight GDS shapes remained. Sign-off notes that no wire has a patch.
+
+The cause is the order in the ECO script, not the global route. The ECO
+wrote its database after ``extract_parasitics``, which orders the wires again
+and drops the detailed router's patch shapes. Extraction alone, on the
+routed database of this run, took the DEF's patch rectangles from 117,950
+to 6. clean-9024483 passed routing and DRC because its ECO wrote the routed
+database unchanged, without extracting in that session. Since 481ec56 the
+ECO writes the database before extraction. It is not yet through a whole
+run, and it is not shown that it also removes the eight missing GDS shapes,
+which appeared only on the two databases written after extraction.
+
+.. table:: Sign-off figures of clean-941de92
+
+   ================================ ==================================================
+   Figure                           Value
+   ================================ ==================================================
+   setup, worst                     +29.5 ps at SS, +148.4 ps at TT
+   hold, worst                      +4.9 ps at FF, +11.2 ps at SS
+   clock pin slew at TT             40.5 ps, limit 60 ps
+   port register skew               25.7 ps, limit 53.3 ps
+   clock skew (sign-off figure)     52.9 ps
+   IR drop                          0.86% (6.05 mV), limit 2.4%
+   power, workload at TT            33.59 mW
+   routing, DRC deck, LVS           29,435 markers, 18,156 markers, 6 of 7
+   ================================ ==================================================

@@ -45,6 +45,7 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    clean-50e379a (clean-50e379a)   50e379a    cts       +4.8         0            +6.9       --         --         8,264
    clean-50e379a (clean-50e379a)   50e379a    grt       +0.1         0            not read   0          --         8,514
    clean-50e379a (clean-50e379a)   50e379a    GDS       +26.3        0            +4.9       0          0 / 18,138 8,420
+   clean-941de92 (clean-50e379a)   941de92    GDS       +29.5        0            +4.9       0          0 / 18,156 8,420
    =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -90,4 +91,6 @@ forced-commit answers, brought forward before the stages that later commits
 changed. Their place, tree and global-route areas are the flow's standard-cell
 area, and the GDS row's is sign-off's. The routed database read hold -11.56
 ps before the ECO, whose repair and reroute then broke routing, DRC and LVS
-(18,138 deck markers); the record gives the causes.
+(18,138 deck markers). The clean-941de92 row is the same run with the ECO
+stage run again at 941de92; the record gives the cause, the ECO writing its
+database after extraction, which drops the router's patches.

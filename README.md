@@ -13,46 +13,45 @@ control. The server part carries eight slices and the on-device part one.
 ![placement of the slice with its ten macros, the three M7 bands and the pins by side](runs/layout.png)
 
 **The design is not signed off.** The latest whole run, `make signoff` from
-a clean checkout of 9024483 (clean-9024483, record
-`runs/2026-12-23-clean-signoff.rst`), ended in SIGNOFF FAIL with 23 checks
-passed. Setup, hold, slew, capacitance, IR drop, power, routing, DRC and LVS
-pass at every corner and mode, and the project's own checks on the final
-netlist and layout pass. Three items failed. The register comparison failed
-on the TAP, whose state synthesis had recoded one-hot, one clock pin reads
-62.2 ps of slew at TT against 60 ps, and the chain-30 lockup latch was not
-listed as an allowed latch. The last is fixed in the configuration (5d82196)
-and the first in the RTL (d2cf4f4), which is not yet through a whole run.
-The review of the forced-commit change found that a frame end which releases
-a long path stalled the next step for 139 cycles, against the limit of 40
-(`review_frame_end_release`). The answers to that review are on the main
-line since 458982b (15 cycles), not yet through a whole run.
+a clean checkout (clean-50e379a, its ECO stage run again as clean-941de92;
+record `runs/2026-12-23-clean-50e379a.rst`), carries the forced-commit
+answers. It ended in SIGNOFF FAIL. Timing, clocks, slew, capacitance, IR
+drop, power, the register comparison with the RTL, the netlist structure,
+the bench, gate-level simulation, coverage and mutants pass. The routed
+database missed hold by 11.6 ps at one macro, so the ECO stage repaired it
+(+18.6 ps setup, +11.3 ps hold on its own extraction). The ECO wrote its
+database after extracting it, and extraction drops the detailed router's
+patch shapes, so DRC (17,002 V1 enclosure and 1,147 corner spacing markers
+of the deck), the routing check's corner spacing and eight GDS shapes fail.
+The ECO writes its database before extraction since 481ec56, which is not
+yet through a whole run. There is no release.
 
 The table gives each target against its measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +9.8 ps at SS in `func`, `capture` and `mbist`; +155.3 ps at TT | 9024483, clean-9024483 | met |
-| Hold, 8 ps uncertainty | no violation at any corner | +2.8 ps at FF (`u_trie_mem1` write enable), +15.4 ps at SS | clean-9024483 | met |
-| Clock pin slew | at most 60 ps at TT | 62.2 ps on `u_ingress.beat_score[21]/CLK`, 1 of 7,888 pins | clean-9024483 | open, in `signoff/pending` |
+| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | 941de92, clean-941de92 (sign-off) | met on a database that fails routing and DRC |
+| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`) | clean-941de92 | met on a database that fails routing and DRC |
+| Clock pin slew | at most 60 ps at TT | 40.5 ps at TT (62.2 ps on clean-9024483 before registers moved off trunk nets) | clean-941de92 | met |
 | Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | register arrivals over 58.4 ps at SS routed (239.6 to 298.0 ps); with the macro clock pins 74.3 ps (223.7 to 298.0 ps), the earliest macro pin 35 ps before the mean of 258.9 ps | clean-9024483, `make checks` and `make clock-report` | open |
-| Port skew | registers on port paths within 5% of the period | 22.0 ps at SS (sign-off); 38.5 ps on the own wider register set against 53.3 ps | clean-9024483 | met |
-| Slew, capacitance | Liberty and SDC limits | no violation | clean-9024483 | met |
-| APB 200 MHz, TCK 50 MHz | met, asynchronous | met | clean-9024483 | met |
-| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-9024483 | met |
-| Register comparison with the RTL | every register of the final netlist matches the RTL | 60 of 7,962 TAP registers unequal (state recoded one-hot); since d2cf4f4 the flow's synthesis keeps `u_tap.state[0]` to `[3]`, not yet compared after a whole run | clean-9024483; `make synth` at 71f24c5 | open, pending |
-| Netlist structure | no latch, loop or unlisted constant | the chain-30 lockup latch was not listed; with the entry of 5d82196, `signoff run --only structure` passes 7 of 7 on the same netlist | clean-9024483 | met |
+| Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); own wider register set 38.5 ps against 53.3 ps on clean-9024483 | clean-941de92, clean-9024483 | met |
+| Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | clean-941de92 | met |
+| APB 200 MHz, TCK 50 MHz | met, asynchronous | met | clean-941de92 | met |
+| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-941de92 | met |
+| Register comparison with the RTL | every register of the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | clean-941de92 | met |
+| Netlist structure | no latch, loop or unlisted constant | structure 7 of 7, with the chain-30 lockup latch listed | clean-941de92 | met |
 | Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 15 in the review case `review_frame_end_release` (139 before 458982b) | bench and `make review-cases` at 458982b | met in simulation |
-| Turnaround | at most 10 cycles | 10 cycles | clean-9024483 | met in simulation |
-| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | clean-9024483 | met |
-| Coverage | 90% of lines and branches | 98.3% lines, 96.8% branches | clean-9024483 | met, in CI |
-| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 | clean-9024483 | met, in CI |
-| Size | about 49,000 instances planned, ceiling 98,000 | 56,796 cells without buffers and ties (sign-off), 8,309.7 um2 of cells after routing | clean-9024483 | met against the ceiling |
+| Turnaround | at most 10 cycles | 10 cycles | clean-941de92 | met in simulation |
+| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | clean-941de92 | met |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.6% branches | clean-941de92 | met, in CI |
+| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 | clean-941de92 | met, in CI |
+| Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | clean-941de92 | met against the ceiling |
 | Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.23% | 546f09b (`flow/outline.mk`), clean-9024483 | frozen |
 | Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; M7 free tracks 33.5% | clean-9024483, `make checks` | met |
 | SLVT share | at most 28% of instances | 5.7% | clean-9024483 | met |
-| Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.0 mV) VDD, 0.74% VSS at 33.35 mW | clean-9024483 | met |
-| Routing, DRC, LVS | clean | router 0, DRC deck 0, LVS 7 of 7 (metal and vias to cell pins; the kit has no device deck) | clean-9024483 | met |
+| Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.05 mV) on the worse rail at 33.59 mW | clean-941de92 | met |
+| Routing, DRC, LVS | clean | routing 29,435 LEF rule markers (min area, corner spacing), deck 18,156 markers, LVS 6 of 7 (8 GDS shapes missing): the ECO wrote its database after extraction, which drops the router's patches; fixed in 481ec56, not yet run. clean-9024483, without an ECO repair, was clean | clean-941de92 | open, in `signoff/pending` |
 | Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 243 to 244, one lockup latch (chain 30); shift passes through all 32 on the final netlist | clean-9024483, `make checks` | met |
 | MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist | clean-9024483, `make checks` | met |
 | Reset | no control output unknown after reset | passes on the final netlist | clean-9024483, `make checks` | met |
