@@ -138,3 +138,14 @@ which appeared only on the two databases written after extraction.
    power, workload at TT            33.59 mW
    routing, DRC deck, LVS           29,435 markers, 18,156 markers, 6 of 7
    ================================ ==================================================
+
+The own checks ran on the final database of clean-941de92 and passed: scan
+shift through all 32 chains (508 cycles), MBIST from the TAP and APB on all
+ten macros with the stuck cell on ``u_data_mem2`` showing on its bit, the
+four-state reset check (8 control outputs known 200 cycles after reset), and
+the layout figures (85 of 85 floorplan checks, utilization 46.41%, SLVT
+share 7.5%, M7 free tracks 33.5%, chains of 245 to 246, 7,844 of 7,844 scan
+flops in their chains, own port skew 41.6 ps against 53.3 ps). With the
+macro clock pins, ``clk`` spreads over 64.5 ps at SS (243.9 to 308.4 ps).
+The hand-off views were not built: the run was stopped before them.
+

@@ -34,8 +34,8 @@ described in `runs/`.
 | Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | 941de92, clean-941de92 (sign-off) | met on a database that fails routing and DRC |
 | Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`) | clean-941de92 | met on a database that fails routing and DRC |
 | Clock pin slew | at most 60 ps at TT | 40.5 ps at TT (62.2 ps on clean-9024483 before registers moved off trunk nets) | clean-941de92 | met |
-| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | register arrivals over 58.4 ps at SS routed (239.6 to 298.0 ps); with the macro clock pins 74.3 ps (223.7 to 298.0 ps), the earliest macro pin 35 ps before the mean of 258.9 ps | clean-9024483, `make checks` and `make clock-report` | open |
-| Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); own wider register set 38.5 ps against 53.3 ps on clean-9024483 | clean-941de92, clean-9024483 | met |
+| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | `clk` sinks with the macro clock pins over 64.5 ps at SS routed (243.9 to 308.4 ps, mean 271.6 ps), `make checks` layout figures; sign-off's clock skew figure 52.9 ps; registers alone 58.4 ps on clean-9024483 | clean-941de92, clean-9024483 | open |
+| Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); 41.6 ps on the own wider set of 2,012 port registers against 53.3 ps | clean-941de92 | met |
 | Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | clean-941de92 | met |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met | clean-941de92 | met |
 | Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-941de92 | met |
@@ -47,15 +47,15 @@ described in `runs/`.
 | Coverage | 90% of lines and branches | 98.2% lines, 96.6% branches | clean-941de92 | met, in CI |
 | Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 | clean-941de92 | met, in CI |
 | Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | clean-941de92 | met against the ceiling |
-| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.23% | 546f09b (`flow/outline.mk`), clean-9024483 | frozen |
-| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; M7 free tracks 33.5% | clean-9024483, `make checks` | met |
-| SLVT share | at most 28% of instances | 5.7% | clean-9024483 | met |
+| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.41%, aspect 1.2999 | 546f09b (`flow/outline.mk`), clean-941de92 | frozen |
+| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5% | clean-941de92, `make checks` | met |
+| SLVT share | at most 28% of instances | 7.5% | clean-941de92, `make checks` | met |
 | Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.05 mV) on the worse rail at 33.59 mW | clean-941de92 | met |
 | Routing, DRC, LVS | clean | routing 29,435 LEF rule markers (min area, corner spacing), deck 18,156 markers, LVS 6 of 7 (8 GDS shapes missing): the ECO wrote its database after extraction, which drops the router's patches; fixed in 481ec56, not yet run. clean-9024483, without an ECO repair, was clean | clean-941de92 | open, in `signoff/pending` |
-| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 243 to 244, one lockup latch (chain 30); shift passes through all 32 on the final netlist | clean-9024483, `make checks` | met |
-| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist | clean-9024483, `make checks` | met |
-| Reset | no control output unknown after reset | passes on the final netlist | clean-9024483, `make checks` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built from clean-9024483's final database; Liberty models within tolerance of the flat block at SS, TT and FF for setup, hold, clock-to-output and insertion (worst 0.86 ps on `prd_req_data[32]`); the four SDCs stand alone and give the flow's figures; chain definition 32 chains, 7,787 elements | clean-9024483, `make handoff` at 1c8d159 | met |
+| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 245 to 246 with 7,844 flops, one lockup latch (chain 30); shift passes through all 32 on the final netlist (`make checks`, 508 cycles) | clean-941de92 | met |
+| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, and a stuck cell on `u_data_mem2` shows on its bit | clean-941de92, `make checks` | met |
+| Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist | clean-941de92, `make checks` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built from clean-9024483's final database; Liberty models within tolerance of the flat block at SS, TT and FF for setup, hold, clock-to-output and insertion (worst 0.86 ps on `prd_req_data[32]`); the four SDCs stand alone and give the flow's figures; chain definition 32 chains, 7,787 elements; not built on clean-941de92, whose layout fails routing and DRC | clean-9024483, `make handoff` at 1c8d159 | met on clean-9024483, to be rebuilt for the release |
 | Reproducibility | two builds of one commit alike | identical global placement in six runs of the fixed stitching; later stages not yet repeated | d9e110f | partly shown |
 
 ## RTL freeze
@@ -111,20 +111,23 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 | `make pictures` | `runs/layout.png` and `runs/ir_drop.png` from the final database and the sign-off IR output |
 | `make handoff` | the hand-off views in `build/handoff/`, checked (ports, Liberty models against the flat block, stand-alone SDCs, chain definition) |
 | `make bump-sources` | evaluate the bump offsets and write `signoff/bsd_slice_power.toml` |
-| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (about four hours here for clean-9024483, of which detailed routing 89 minutes and sign-off 28) |
+| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (clean-50e379a took 3 h 40 min here to the end of sign-off, of which detailed routing 81 minutes, the ECO repair 49 and sign-off 31; the own checks and hand-off views add about 45 minutes) |
 
 `build/` holds every result and is not committed. A stage runs again only
 when the content of its inputs changes.
 
 ## Status
 
-Open items, each with its figure, stand in `signoff/pending`. The next
-whole run, `make signoff` from a clean checkout, is to carry the TAP state
-encoding (d2cf4f4), the allowed lockup latch (5d82196) and the resized-latch
-hand-off check, and then the forced-commit answers once the scan layout
-follows them. Still open after clean-9024483: one clock pin's slew at TT
-(62.2 ps against 60 ps), the register skew (58.4 ps against 53 ps, macros to
-35 ps early), the ECO stage's detailed route stopping with DRT-1231 when a
-repair is needed, and detailed routing time (88 minutes, 16,482 violations
-after the first iteration). Design review finding 22 is a confirmed step
-overhead miss on the main line's RTL.
+Open items, each with its figure, stand in `signoff/pending`. Closed by
+clean-941de92: the register comparison (the TAP state keeps its encoding),
+the listed lockup latch, the clock pin slew (registers moved off trunk nets,
+40.5 ps at TT), and design review finding 22 (the forced-commit answers, on
+the main line with the scan chains dealt out in domain order). Open after
+clean-941de92: routing, DRC and LVS of the ECO's database, whose cause, the
+database written after extraction, is fixed in 481ec56 but not yet through
+a whole run; the register skew against the own 53 ps target (registers
+58.4 ps on clean-9024483; with the macro pins 64.5 ps on clean-941de92); the
+ECO stage's detailed route, which reworks the whole die for about 47
+minutes even for 351 hold buffers; and the ECO's handling of DRT-1231, which
+is written but has not been needed in a run. The next step is one whole run,
+`make signoff` from a clean checkout at 481ec56 or later, then the release.
