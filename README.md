@@ -102,7 +102,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; 15 min for 92e5268 in a fresh clone with an empty HOME, beside other runs): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; 19 min for f9b1a3a in a fresh clone with an empty HOME, beside the own checks of a run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
