@@ -89,7 +89,7 @@ signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/bsd_slice || status=1; \
 	$(MAKE) --no-print-directory checks FINAL_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -j3 handoff || status=1; \
 	exit $$status
 
 # Bump array offset and the supply feed points that sign-off reads. The

@@ -30,8 +30,9 @@ SHA-256 sum for each file. The views are listed below.
    ``bsd_slice_typical.lib`` timing model, TT    ``write_timing_model``, own session
    ``bsd_slice.v``           netlist             ``write_verilog``, physical-only cells left out
    ``bsd_slice.spef``        parasitics          the flow's OpenRCX extraction
-   ``bsd_slice_<mode>.sdc``  constraints         ``write_sdc`` for ``func``, ``capture``,
-                                                 ``shift`` and ``mbist``
+   ``bsd_slice_<mode>_``     constraints         ``write_sdc`` for ``func``, ``capture``,
+   ``<corner>.sdc``                              ``shift`` and ``mbist`` at ``slow``, ``fast``
+                                                 and ``typical``, own session
    ``scan_chains.json``      scan chains         the flow's chain definition, checked
    ========================= =================== ===============================================
 
@@ -195,11 +196,21 @@ clock tree's dummy loads, are counted and left out.
 =============
 
 The constraints of each mode are sourced on the final database with the
-built tree, in a session with the slow and fast corners as in the flow, and
+built tree, once per corner in a session that loads that corner alone, and
 written back with ``write_sdc``. The port budgets are then plain input and
 output delays with the reference pin that the flow chose, and the file needs
 neither the helper scripts nor the sign-off procedures. These files keep the
 port drive.
+
+The flow counts each port budget from the register clock pin whose clock
+arrival lies nearest the mean arrival of the clock's sinks, and that pin is
+chosen on the delays of the corner being timed, as sign-off times each
+corner. It is not the same pin at SS, FF and TT, so each file serves one
+corner: a chip session of several corners reads each corner's file for that
+corner. One file per mode written with SS and FF loaded together gave
+27.36 ps of setup slack at SS in ``func`` where the flow's constraints give
+29.49 ps, and 3.62 ps of hold slack at FF against 4.86 ps, on the final
+database of run clean-941de92.
 
 7 Scan chain definition
 =======================
@@ -306,10 +317,12 @@ among them) or a variable (the environment among them), or if an argument
 begins with ``/``, ``~``, ``./`` or ``../``. Nothing outside the hand-off
 folder can then be reached when the file is read.
 
-The file is then read with ``read_sdc`` in a fresh session that loads only
-the delivered netlist and SPEF and the library views below, for SS and FF as
-in the flow. Any STA warning or error from ``read_sdc`` onwards, such as an
-object that matches nothing, fails the file.
+Each file is then read with ``read_sdc`` in a fresh session of its own
+corner that loads only the delivered netlist and SPEF and the library views
+below. With SS and FF loaded in one session the fast corner was given the
+slow delays, which hides hold misses. Any STA warning or error from
+``read_sdc`` onwards, such as an object that matches nothing, fails the
+file, and so does a missing session.
 
 .. table:: Library inputs of the stand-alone session
    :widths: 30 70
@@ -319,8 +332,8 @@ object that matches nothing, fails the file.
    ============================== ===========================================
    technology and cell LEF        ``asap7_tech_1x_201209.lef``,
                                   ``asap7sc7p5t_28_{L,SL}_1x_220121a.lef``
-   cell Liberty, SS and FF        ``asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}``
-                                  ``_{LVT,SLVT}_{SS,FF}``
+   cell Liberty, SS, FF or TT     ``asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}``
+                                  ``_{LVT,SLVT}_{SS,FF,TT}``
    multi-bit flop Liberty         the ``DFFHQN`` views of the same VT and
                                   corner, where the netlist uses them
    macro LEF and Liberty          ``fakeram7_256x34``, ``fakeram7_64x21``,
@@ -328,10 +341,10 @@ object that matches nothing, fails the file.
                                   ``fakeram_32x46``, typical only
    ============================== ===========================================
 
-The worst slack and the total negative slack of setup and of hold at SS and
-at FF must equal, to 0.01 ps, those of a session on the same netlist and
-SPEF that sources the flow's constraints of the mode with the built tree, as
-the constraints view is written (section 6).
+The worst slack and the total negative slack of setup and of hold at SS,
+FF and TT must equal, to 0.01 ps, those of sessions on the same netlist and
+SPEF, again one per corner, that source the flow's constraints of the mode
+with the built tree, as the constraints view is written (section 6).
 
 8.4 Self-tests
 --------------
@@ -355,7 +368,7 @@ its check fail on each copy with the expected message, as listed below.
                                       large, the slow model without
                                       ``lbl_valid``, the block's figures
                                       without the arcs of ``lbl_valid``
-   ``handoff-sdc-check-selftest``     the functional SDC with a ``source`` of
+   ``handoff-sdc-check-selftest``     the slow functional SDC with a ``source`` of
                                       a file in ``constraints/``, with an
                                       environment variable, with ``rst_n``
                                       renamed, and the flow's figures with

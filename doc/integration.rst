@@ -11,7 +11,11 @@ Beam-search decoder slice: integration notes
 
 The slice is delivered as a flat hard block, ``bsd_slice``, with the views
 listed in the Beam-search decoder slice hand-off views document. The server
-part places eight slices and the on-device part one.
+part places eight slices and the on-device part one. The constraints come
+as one file per mode and corner, because the port budgets count from a
+register clock pin chosen on each corner's delays: a chip session of
+several corners reads each corner's file for that corner (hand-off views
+document, section 6).
 
 The clock figures in these notes come from run clean-9024483, the latest
 whole run, and the other figures from the layout of run full-a8c5647 and its

@@ -26,7 +26,8 @@ HANDOFF_LEF      = $(HANDOFF_DIR)/bsd_slice.lef
 HANDOFF_LIBERTY  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bsd_slice_$(corner).lib)
 HANDOFF_NETLIST  = $(HANDOFF_DIR)/bsd_slice.v
 HANDOFF_SPEF     = $(HANDOFF_DIR)/bsd_slice.spef
-HANDOFF_SDC      = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bsd_slice_$(mode).sdc)
+HANDOFF_SDC      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                     $(HANDOFF_DIR)/bsd_slice_$(mode)_$(corner).sdc))
 HANDOFF_SCAN     = $(HANDOFF_DIR)/scan_chains.json
 HANDOFF_VIEWS    = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) \
                    $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SCAN)
@@ -139,14 +140,20 @@ $(HANDOFF_DIR)/bsd_slice_%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST
 	    $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff_views.tcl && \
 	  $(call handoff_check_ports,,$@.partial))
 
-# Each mode's constraints as written by the tool, with the port budgets
-# resolved against the built tree
-$(HANDOFF_DIR)/bsd_slice_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_ROOT)/constraints/bsd_slice_%.sdc \
+# Each mode's constraints at each corner as written by the tool, with the
+# port budgets resolved against the built tree in a session of that corner
+# alone. The budgets count from the register clock pin nearest the corner's
+# mean clock arrival, which is not the same pin at every corner, so one file
+# serves one corner.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/bsd_slice_$(1)_$(2).sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_ROOT)/constraints/bsd_slice_$(1).sdc \
                                 $(wildcard $(HANDOFF_ROOT)/constraints/*.tcl) $(HANDOFF_SETTINGS) \
                                 $(HANDOFF_ROOT)/scripts/handoff_views.tcl
-	$(call handoff_make,sdc_$*,$@, \
-	  HANDOFF_VIEW=sdc HANDOFF_CONSTRAINTS=$(HANDOFF_ROOT)/constraints/bsd_slice_$*.sdc HANDOFF_OUTPUT=$@.partial \
-	    $(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff_views.tcl)
+	$$(call handoff_make,sdc_$(1)_$(2),$$@, \
+	  HANDOFF_VIEW=sdc HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=$(HANDOFF_ROOT)/constraints/bsd_slice_$(1).sdc \
+	    HANDOFF_OUTPUT=$$@.partial $$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/scripts/handoff_views.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 $(HANDOFF_GDS): $(HANDOFF_FLOW_GDS) $(HANDOFF_LEF) $(HANDOFF_ROOT)/scripts/handoff_gds.py
 	$(call handoff_make,gds,$@, \
@@ -179,32 +186,43 @@ HANDOFF_SDC_FIGURES   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TIMING_DIR)/re
 
 # Each port's setup, hold and clock to output delay in the flat block at one
 # corner, with the delivered functional constraints
-$(HANDOFF_TIMING_DIR)/block_%.tsv: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/bsd_slice_func.sdc \
+$(HANDOFF_TIMING_DIR)/block_%.tsv: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/bsd_slice_func_%.sdc \
                                    $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
 	@mkdir -p $(dir $@)
 	$(call handoff_make,block_$*,$@, \
-	  HANDOFF_TIMING_TASK=ports HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/bsd_slice_func.sdc \
+	  HANDOFF_TIMING_TASK=ports HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/bsd_slice_func_$*.sdc \
 	  HANDOFF_FILTERED=$(HANDOFF_TIMING_DIR)/func_$*.sdc HANDOFF_OUTPUT=$@.partial $(HANDOFF_TIMING_SESSION))
 
-# Worst and total slack of a mode at SS and FF, once from the delivered file
-# read alone and once from the flow's own constraints
-$(HANDOFF_TIMING_DIR)/read_%.tsv: $(HANDOFF_DIR)/bsd_slice_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
-                                  $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
+# handoff_slack KIND, CONSTRAINTS, OUTPUT: worst and total slack of setup and
+# hold at each corner, each corner in a session of its own (with slow and fast
+# loaded in one session the fast scene was given slow delays), the rows
+# written to OUTPUT. @CORNER@ in CONSTRAINTS stands for the corner. Fails if
+# any session fails.
+handoff_slack = ( slack_status=0; \
+  for corner in $(HANDOFF_CORNERS); do \
+    HANDOFF_TIMING_TASK=slack HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINT_KIND=$(1) \
+      HANDOFF_CONSTRAINTS=$(subst @CORNER@,$$corner,$(2)) \
+      HANDOFF_OUTPUT=$(3).$$corner $(HANDOFF_TIMING_SESSION) || slack_status=1; \
+  done; \
+  cat $(foreach corner,$(HANDOFF_CORNERS),$(3).$(corner)) > $(3) || slack_status=1; \
+  rm -f $(foreach corner,$(HANDOFF_CORNERS),$(3).$(corner)); \
+  [ $$slack_status -eq 0 ] )
+
+# Worst and total slack of a mode at each corner, once from the delivered
+# files read alone and once from the flow's own constraints
+$(HANDOFF_TIMING_DIR)/read_%.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bsd_slice_%_$(corner).sdc) \
+                                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
 	@mkdir -p $(dir $@)
-	$(call handoff_make,sdc_read_$*,$@, \
-	  HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=delivered HANDOFF_CONSTRAINTS=$< \
-	  HANDOFF_OUTPUT=$@.partial $(HANDOFF_TIMING_SESSION))
+	$(call handoff_make,sdc_read_$*,$@,$(call handoff_slack,delivered,$(HANDOFF_DIR)/bsd_slice_$*_@CORNER@.sdc,$@.partial))
 
 $(HANDOFF_TIMING_DIR)/flow_%.tsv: $(HANDOFF_ROOT)/constraints/bsd_slice_%.sdc $(wildcard $(HANDOFF_ROOT)/constraints/*.tcl) \
                                   $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SETTINGS) $(HANDOFF_TIMING_SCRIPT)
 	@mkdir -p $(dir $@)
-	$(call handoff_make,sdc_flow_$*,$@, \
-	  HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=flow HANDOFF_CONSTRAINTS=$< \
-	  HANDOFF_OUTPUT=$@.partial $(HANDOFF_TIMING_SESSION))
+	$(call handoff_make,sdc_flow_$*,$@,$(call handoff_slack,flow,$<,$@.partial))
 
 # handoff_liberty_compare CORNER, MODEL, FIGURES
 handoff_liberty_compare = python3 $(HANDOFF_ROOT)/scripts/handoff_liberty_check.py --corner $(1) --model $(2) \
-                          --figures $(3) --sdc $(HANDOFF_DIR)/bsd_slice_func.sdc
+                          --figures $(3) --sdc $(HANDOFF_DIR)/bsd_slice_func_$(1).sdc
 
 # handoff_sdc_compare MODE, LOG, FIGURES
 handoff_sdc_compare = python3 $(HANDOFF_ROOT)/scripts/handoff_sdc_check.py --mode $(1) --log $(2) \
@@ -357,21 +375,21 @@ handoff-liberty-check-selftest: $(HANDOFF_DIR)/bsd_slice_slow.lib $(HANDOFF_TIMI
 	echo "handoff-liberty-check-selftest: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-# The constraint check must pass the delivered functional file and fail
-# copies of it that source a file outside the folder, read an environment
+# The constraint check must pass the delivered functional files and fail
+# copies of the slow one that source a file outside the folder, read an environment
 # variable, or name a port that the netlist does not have, and flow figures
 # with a setup TNS 1 ps away from the delivered file's.
 HANDOFF_SDC_SELFTEST = $(HANDOFF_SELFTEST)/sdc
 
-handoff-sdc-check-selftest: $(HANDOFF_DIR)/bsd_slice_func.sdc $(HANDOFF_TIMING_DIR)/read_func.tsv \
+handoff-sdc-check-selftest: $(HANDOFF_DIR)/bsd_slice_func_slow.sdc $(HANDOFF_TIMING_DIR)/read_func.tsv \
                             $(HANDOFF_TIMING_DIR)/flow_func.tsv $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SETTINGS)
 	@mkdir -p $(HANDOFF_SDC_SELFTEST)
 	@sed '/^current_design/a source $(HANDOFF_ROOT)/constraints/bsd_slice_clocks.tcl' \
-	  $(HANDOFF_DIR)/bsd_slice_func.sdc > $(HANDOFF_SDC_SELFTEST)/outside_source.sdc
+	  $(HANDOFF_DIR)/bsd_slice_func_slow.sdc > $(HANDOFF_SDC_SELFTEST)/outside_source.sdc
 	@sed '/^current_design/a set_load -pin_load $$::env(HANDOFF_LOAD) [get_ports {lbl_valid}]' \
-	  $(HANDOFF_DIR)/bsd_slice_func.sdc > $(HANDOFF_SDC_SELFTEST)/environment.sdc
+	  $(HANDOFF_DIR)/bsd_slice_func_slow.sdc > $(HANDOFF_SDC_SELFTEST)/environment.sdc
 	@sed 's/get_ports {rst_n}/get_ports {rst_nx}/' \
-	  $(HANDOFF_DIR)/bsd_slice_func.sdc > $(HANDOFF_SDC_SELFTEST)/renamed_port.sdc
+	  $(HANDOFF_DIR)/bsd_slice_func_slow.sdc > $(HANDOFF_SDC_SELFTEST)/renamed_port.sdc
 	@awk -F '\t' -v OFS='\t' '$$1 == "slow" && $$2 == "setup" { $$4 = sprintf("%.4f", $$4 - 1) } { print }' \
 	  $(HANDOFF_TIMING_DIR)/flow_func.tsv > $(HANDOFF_SDC_SELFTEST)/shifted_flow.tsv
 	@status=0; \
@@ -379,7 +397,8 @@ handoff-sdc-check-selftest: $(HANDOFF_DIR)/bsd_slice_func.sdc $(HANDOFF_TIMING_D
 	  > $(HANDOFF_SDC_SELFTEST)/views.log 2>&1 || \
 	  { echo "handoff-sdc-check-selftest: the delivered functional file fails"; status=1; }; \
 	for copy in outside_source environment; do \
-	  if HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=delivered HANDOFF_CONSTRAINTS=$(HANDOFF_SDC_SELFTEST)/$$copy.sdc \
+	  if HANDOFF_TIMING_TASK=slack HANDOFF_CORNER=slow HANDOFF_CONSTRAINT_KIND=delivered \
+	       HANDOFF_CONSTRAINTS=$(HANDOFF_SDC_SELFTEST)/$$copy.sdc \
 	       HANDOFF_OUTPUT=$(HANDOFF_SDC_SELFTEST)/$$copy.tsv $(HANDOFF_TIMING_SESSION) \
 	       > $(HANDOFF_SDC_SELFTEST)/$$copy.log 2>&1; then \
 	    echo "handoff-sdc-check-selftest: $$copy.sdc passes"; status=1; \
@@ -391,8 +410,7 @@ handoff-sdc-check-selftest: $(HANDOFF_DIR)/bsd_slice_func.sdc $(HANDOFF_TIMING_D
 	grep '^FAIL  environment.sdc stand-alone  line 5: can.t read "::env(HANDOFF_LOAD)"' \
 	  $(HANDOFF_SDC_SELFTEST)/environment.log || \
 	  { echo "handoff-sdc-check-selftest: the environment variable is not reported"; status=1; }; \
-	HANDOFF_TIMING_TASK=slack HANDOFF_CONSTRAINT_KIND=delivered HANDOFF_CONSTRAINTS=$(HANDOFF_SDC_SELFTEST)/renamed_port.sdc \
-	  HANDOFF_OUTPUT=$(HANDOFF_SDC_SELFTEST)/renamed_port.tsv $(HANDOFF_TIMING_SESSION) \
+	$(call handoff_slack,delivered,$(HANDOFF_SDC_SELFTEST)/renamed_port.sdc,$(HANDOFF_SDC_SELFTEST)/renamed_port.tsv) \
 	  > $(HANDOFF_SDC_SELFTEST)/renamed_port_session.log 2>&1; \
 	if $(call handoff_sdc_compare,func,$(HANDOFF_SDC_SELFTEST)/renamed_port_session.log, \
 	     $(HANDOFF_SDC_SELFTEST)/renamed_port.tsv) > $(HANDOFF_SDC_SELFTEST)/renamed_port.log 2>&1; then \
@@ -405,7 +423,7 @@ handoff-sdc-check-selftest: $(HANDOFF_DIR)/bsd_slice_func.sdc $(HANDOFF_TIMING_D
 	     > $(HANDOFF_SDC_SELFTEST)/shifted_flow.log 2>&1; then \
 	  echo "handoff-sdc-check-selftest: the shifted flow figures pass"; status=1; \
 	fi; \
-	grep '^FAIL  func *slow  setup ' $(HANDOFF_SDC_SELFTEST)/shifted_flow.log || \
+	grep '^FAIL  func *slow *setup ' $(HANDOFF_SDC_SELFTEST)/shifted_flow.log || \
 	  { echo "handoff-sdc-check-selftest: the shifted flow figures are not reported"; status=1; }; \
 	echo "handoff-sdc-check-selftest: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status

@@ -121,27 +121,20 @@ proc corner_liberty { pvt } {
   return [concat $files $::platform(ADDITIONAL_LIBS)]
 }
 
-# corners: {scene pvt ...}, one unnamed scene when a single pair is given
-proc load_design { corners } {
+# One corner (scene name for the log, PVT) in the session: each corner's
+# figures come from a session of their own, since with several corners loaded
+# the fast scene was given slow delays.
+proc load_design { scene pvt } {
   read_lef $::platform(TECH_LEF)
   foreach lef [concat $::platform(SC_LEF) $::platform(ADDITIONAL_LEFS)] {
     read_lef $lef
   }
-  if { [llength $corners] > 2 } {
-    define_corners {*}[dict keys $corners]
-  }
-  dict for {scene pvt} $corners {
-    foreach file [corner_liberty $pvt] {
-      if { ![file exists $file] } {
-        error "Liberty $file is missing"
-      }
-      puts "library  $scene  $file"
-      if { [llength $corners] > 2 } {
-        read_liberty -corner $scene $file
-      } else {
-        read_liberty $file
-      }
+  foreach file [corner_liberty $pvt] {
+    if { ![file exists $file] } {
+      error "Liberty $file is missing"
     }
+    puts "library  $scene  $file"
+    read_liberty $file
   }
   read_verilog $::env(HANDOFF_NETLIST)
   link_design bsd_slice
@@ -158,16 +151,7 @@ proc load_design { corners } {
     error "no Liberty cell for [join [lsort [dict keys $missing]] {, }]"
   }
   puts "netlist  [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
-
-  # With several corners loaded, one read_spef left the fast corner's hold
-  # about 3 ps away from sign-off's: each corner reads the parasitics itself.
-  if { [llength $corners] > 2 } {
-    foreach scene [dict keys $corners] {
-      read_spef -corner $scene $::env(HANDOFF_SPEF)
-    }
-  } else {
-    read_spef $::env(HANDOFF_SPEF)
-  }
+  read_spef $::env(HANDOFF_SPEF)
   check_annotation
 }
 
@@ -359,7 +343,7 @@ switch $task {
     if { ![dict exists $corner_pvt $corner] } {
       error "unknown corner $corner"
     }
-    load_design [list default [dict get $corner_pvt $corner]]
+    load_design $corner [dict get $corner_pvt $corner]
 
     # The delivered functional constraints as the model saw them: without the
     # port drive, the derates and the input budgets. write_timing_model sets
@@ -425,6 +409,15 @@ switch $task {
   }
 
   slack {
+    # One corner per session: with slow and fast loaded together the fast
+    # scene was given slow delays, which hides hold misses.
+    set corner $::env(HANDOFF_CORNER)
+    set corner_pvt {slow WC fast BC typical TC}
+    if { ![dict exists $corner_pvt $corner] } {
+      error "unknown corner $corner"
+    }
+    puts "SESSION $corner"
+
     # A delivered file is checked before anything is read, so that nothing
     # it reaches outside is ever run
     set constraints $::env(HANDOFF_CONSTRAINTS)
@@ -435,7 +428,7 @@ switch $task {
     if { $kind eq "delivered" && ![check_standalone $constraints] } {
       exit 1
     }
-    load_design {slow WC fast BC}
+    load_design $corner [dict get $corner_pvt $corner]
     switch $kind {
       delivered {
         puts "SDC BEGIN [file tail $constraints]"
@@ -453,12 +446,9 @@ switch $task {
     }
 
     set channel [open $output w]
-    foreach scene {slow fast} {
-      foreach {side check} {max setup min hold} {
-        puts $channel [format "%s\t%s\t%.4f\t%.4f" $scene $check \
-                         [sta::worst_slack -corner $scene -$side] \
-                         [sta::total_negative_slack -corner $scene -$side]]
-      }
+    foreach {side check} {max setup min hold} {
+      puts $channel [format "%s\t%s\t%.4f\t%.4f" $corner $check \
+                       [sta::worst_slack -$side] [sta::total_negative_slack -$side]]
     }
     close $channel
   }

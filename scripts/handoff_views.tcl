@@ -37,7 +37,7 @@ proc logic_masters { block } {
 # Reads the cell and macro Liberty of one corner (WC, TC or BC), adds the
 # DFFHQN multi-bit views of the same VT and PVT for the cells that the block
 # uses, and fails if a logic master is still without a Liberty cell.
-proc read_corner_liberty { block corner {scene ""} } {
+proc read_corner_liberty { block corner } {
   set files [concat $::platform(${corner}_NLDM_LIB_FILES) $::platform(ADDITIONAL_LIBS)]
   if { [llength $::platform(${corner}_NLDM_LIB_FILES)] == 0 } {
     utl::error FLW 961 "No cell Liberty listed for $corner."
@@ -65,11 +65,7 @@ proc read_corner_liberty { block corner {scene ""} } {
     if { ![file exists $file] } {
       utl::error FLW 962 "Liberty $file is missing."
     }
-    if { $scene eq "" } {
-      read_liberty $file
-    } else {
-      read_liberty -corner $scene $file
-    }
+    read_liberty $file
   }
 
   set missing {}
@@ -396,16 +392,17 @@ switch $view {
   }
 
   sdc {
+    # One corner alone: the port budgets count from the register clock pin
+    # nearest the mean clock arrival, which is chosen on the corner's delays
+    set corner $::env(HANDOFF_CORNER)
+    set corner_pvt {slow WC fast BC typical TC}
+    if { ![dict exists $corner_pvt $corner] } {
+      utl::error FLW 985 "Unknown corner $corner."
+    }
     read_db $::env(HANDOFF_ODB)
     set block [ord::get_db_block]
-
-    # Slow and fast together, as the flow times the block
-    define_corners slow fast
-    read_corner_liberty $block WC slow
-    read_corner_liberty $block BC fast
-    foreach scene {slow fast} {
-      read_spef -corner $scene $::env(HANDOFF_SPEF)
-    }
+    read_corner_liberty $block [dict get $corner_pvt $corner]
+    read_spef $::env(HANDOFF_SPEF)
     check_annotation
 
     set ::clock_tree_built 1
