@@ -17,13 +17,12 @@ register clock pin chosen on each corner's delays: a chip session of
 several corners reads each corner's file for that corner (hand-off views
 document, section 6).
 
-The clock figures in these notes come from run clean-9024483, the latest
-whole run, and the other figures from the layout of run full-a8c5647 and its
-sign-off, run signoff-927f2b9, which share the floorplan, pins and grid.
-Neither layout is signed off. Clean-9024483 ended in FAIL on the register
-comparison of the TAP, one clock pin at 62.2 ps of slew against 60 ps and an
-unlisted lockup latch, with setup and hold met at every corner, and the open
-items stand in the sign-off pending list.
+The insertion delay table, the power and the static drop in these notes
+come from the release run, release-f06b3c3, which is signed off (SIGNOFF
+PASS), and so does the pin table. The port drive and clock pin transition
+table comes from run clean-9024483, and the band and strap figures from the
+layout of run full-a8c5647, which share the release run's floorplan, pins
+and grid.
 
 The totals of each part follow from the per-slice figures of the later
 sections, as given in the table below.
@@ -34,10 +33,10 @@ sections, as given in the table below.
    ============================ ========= ============ ============== ===============
    Figure                       Per slice Server part  On-device part Run
    ============================ ========= ============ ============== ===============
-   die area (um2)               31,943    255,545      31,943         full-a8c5647
-   signal ports                 1,549     12,392       1,549          full-a8c5647
-   scan chains                  32        256          32             full-a8c5647
-   power at the workload (mW)   35.06     280.5        35.06          signoff-927f2b9
+   die area (um2)               31,943    255,545      31,943         release-f06b3c3
+   signal ports                 1,549     12,392       1,549          release-f06b3c3
+   scan chains                  32        256          32             release-f06b3c3
+   power at the workload (mW)   33.59     268.7        33.59          release-f06b3c3
    ============================ ========= ============ ============== ===============
 
 The power of the server part is eight times that of a slice, with all eight
@@ -48,8 +47,9 @@ running the workload. It was not simulated as a whole.
 
 Signal pins sit on M4 on the west edge and on M5 on the north and south
 edges, as the interfaces are assigned in the specification, section 5. The
-table below is generated from the hand-off LEF of run full-a8c5647, which
-``make handoff`` built at 44a97fa, and ``make pin-table`` makes it again.
+table below is generated from the hand-off LEF of the release run,
+release-f06b3c3, which ``make handoff`` built at f06b3c3, and ``make
+pin-table`` makes it again.
 The Beam-search decoder slice pin table document lists the rectangle of
 every pin.
 
@@ -116,11 +116,10 @@ the block other than the eight evaluated, is not covered by a measurement.
 4.2 Power and drop
 ------------------
 
-A slice takes 35.06 mW at the workload (TT, ``func`` mode, ``clk`` at
-1.066 ns), of which 12.84 mW is the macros' budget (run signoff-927f2b9). The
-static drop inside the block at that power is 0.870% (6.09 mV) on ``VDD`` and
-0.752% (5.26 mV) on ``VSS`` with ideal supplies at the feed points (run
-signoff-927f2b9). The drop of the chip's grid, bumps and package adds to it.
+A slice takes 33.59 mW at the workload (TT, ``func`` mode, ``clk`` at
+1.066 ns), in run release-f06b3c3. The static drop inside the block at that
+power is 0.86% (6.05 mV) on ``VDD`` and 0.74% (5.20 mV) on ``VSS`` with
+ideal supplies at the feed points (run release-f06b3c3). The drop of the chip's grid, bumps and package adds to it.
 The split of the power, the drop limit and the share of the chip's budget
 are given in the power and static IR drop document, sections 2, 3 and 7.
 
@@ -135,7 +134,7 @@ see its clock edge later than the edge at the slice's clock port by the mean
 insertion delay of the table below.
 
 The figures were measured by ``make clock-report`` on the final database of
-run clean-9024483, with its extracted SPEF, the functional constraints with
+the release run, release-f06b3c3, with its extracted SPEF, the functional constraints with
 propagated clocks and no timing derate, and one session per corner with that
 corner's cell Liberty and the macro views. The same SPEF serves all three
 corners, because the kit has one RC corner. Times are those of the rising edge, in ps
@@ -150,26 +149,28 @@ and capture clock pins of one timed path, in setup and in hold checks, as
 the launch latency less the capture latency plus the pessimism removal,
 without clock uncertainty.
 
-.. table:: Insertion delay and skew (ps), clean-9024483
+.. table:: Insertion delay and skew (ps), release-f06b3c3
    :widths: 12 8 9 9 9 9 9 12 12
 
    ============ ====== ====== ====== ====== ====== ====== ========== =========
    Clock        Corner Sinks  Min    Mean   Max    Skew   Setup pair Hold pair
    ============ ====== ====== ====== ====== ====== ====== ========== =========
-   ``clk``      SS     7,552  223.7  258.9  298.0  74.3   153.4      132.1
-   ``clk``      TT     7,552  174.0  197.9  233.1  59.1   112.3      96.2
-   ``clk``      FF     7,552  145.0  164.0  198.0  53.0   89.2       76.2
-   ``apb_pclk`` SS     251    108.4  113.2  118.3  9.9    7.7        -12.6
-   ``apb_pclk`` TT     251    80.1   84.0   88.0   7.8    6.1        -9.6
-   ``apb_pclk`` FF     251    64.1   67.3   70.6   6.5    5.2        -7.8
-   ``tap_tck``  SS     97     72.4   76.9   81.8   9.4    5.5        -14.5
-   ``tap_tck``  TT     97     52.9   56.6   60.5   7.6    4.7        -10.4
-   ``tap_tck``  FF     97     42.3   45.6   49.0   6.8    4.4        -8.5
+   ``clk``      SS     7,610  233.5  263.9  308.4  74.9   174.4      152.1
+   ``clk``      TT     7,610  176.8  201.4  237.4  60.6   131.8      115.0
+   ``clk``      FF     7,610  145.3  166.9  200.4  55.1   107.7      93.6
+   ``apb_pclk`` SS     251    112.1  117.0  121.7  9.6    6.8        -13.2
+   ``apb_pclk`` TT     251    82.8   86.6   90.4   7.6    5.4        -10.2
+   ``apb_pclk`` FF     251    66.1   69.2   72.5   6.5    4.6        -8.2
+   ``tap_tck``  SS     85     75.8   81.1   85.5   9.6    5.2        -14.4
+   ``tap_tck``  TT     85     55.6   59.8   63.2   7.5    4.2        -10.8
+   ``tap_tck``  FF     85     44.5   48.4   51.3   6.7    3.8        -8.9
    ============ ====== ====== ====== ====== ====== ====== ========== =========
 
-The register clock pins of ``clk`` alone spread over 58.4 ps at SS (239.6
-to 298.0 ps, ``make checks``), so the earliest ``clk`` sinks at SS are macro
-clock pins, up to 35 ps before the mean. The largest setup and hold pairs
+On run clean-9024483 the register clock pins of ``clk`` alone spread over
+58.4 ps at SS (239.6 to 298.0 ps, ``make checks``) against 74.3 ps for all
+its sinks, so the earliest ``clk`` sinks at SS were macro clock pins, up to
+35 ps before the mean. The register figure was not measured on the release
+database. The largest setup and hold pairs
 include the clock gates' pins, which sit near the root of the tree by
 design.
 
@@ -306,15 +307,15 @@ capacitance, which the constraints widen by 10% each way. Such figures are
 estimates, as listed below:
 
 - the setup and hold slack on paths to and from the macros at SS and FF,
-  among them the worst setup slack at SS (-18.4 ps at ``u_heap_mem0``, run
-  signoff-927f2b9)
+  among them the hold that the ECO repaired at ``u_data_mem0`` (-11.56 ps at
+  FF on the routed database of the release run)
 - the arcs to and from macro pins in the slow and fast timing models
 - the ``clk`` max, skew and worst transition at SS and FF in section 5, which
   are those of a macro clock pin
 
 Sign-off reads the macros without their power groups and counts each at its
-budget (specification, section 8.4). The 12.84 mW of macro power, the
-35.06 mW of the slice and the static drop are therefore estimates as well. The activity
+budget (specification, section 8.4). The macro power, the 33.59 mW of the
+slice and the static drop are therefore estimates as well. The activity
 comes from a simulation without cell delays, which leaves glitch power out.
 
 The following was not measured:

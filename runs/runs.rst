@@ -46,6 +46,9 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    clean-50e379a (clean-50e379a)   50e379a    grt       +0.1         0            not read   0          --         8,514
    clean-50e379a (clean-50e379a)   50e379a    GDS       +26.3        0            +4.9       0          0 / 18,138 8,420
    clean-941de92 (clean-50e379a)   941de92    GDS       +29.5        0            +4.9       0          0 / 18,156 8,420
+   eco-af6cc40 (release)           af6cc40    GDS       +29.5        0            +4.9       0          0 / 0      8,420
+   clean-af6cc40 (release)         af6cc40    grt       +0.1         0            not read   0          --         8,514
+   release-f06b3c3 (release)       f06b3c3    GDS       +29.5        0            +4.9       0          0 / 0      8,420
    =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -94,3 +97,12 @@ ps before the ECO, whose repair and reroute then broke routing, DRC and LVS
 (18,138 deck markers). The clean-941de92 row is the same run with the ECO
 stage run again at 941de92; the record gives the cause, the ECO writing its
 database after extraction, which drops the router's patches.
+
+The eco-af6cc40 row is the clone of clean-50e379a with its ECO stage run
+again at af6cc40, whose ECO writes its database before extraction: routing,
+DRC and LVS pass, and only the stale pending rows failed its sign-off. The
+clean-af6cc40 row is a second fresh clone whose databases equal those of
+clean-50e379a, hash for hash, through global routing; it was killed for
+lack of memory in detailed routing. The release-f06b3c3 row is the first
+clone brought forward to f06b3c3 with every stage's inputs unchanged:
+SIGNOFF PASS, and SIGNOFF PASS with ``--release``.

@@ -12,51 +12,51 @@ control. The server part carries eight slices and the on-device part one.
 
 ![placement of the slice with its ten macros, the three M7 bands and the pins by side](runs/layout.png)
 
-**The design is not signed off.** The latest whole run, `make signoff` from
-a clean checkout (clean-50e379a, its ECO stage run again as clean-941de92;
-record `runs/2026-12-23-clean-50e379a.rst`), carries the forced-commit
-answers. It ended in SIGNOFF FAIL. Timing, clocks, slew, capacitance, IR
-drop, power, the register comparison with the RTL, the netlist structure,
-the bench, gate-level simulation, coverage and mutants pass. The routed
-database missed hold by 11.6 ps at one macro, so the ECO stage repaired it
-(+18.6 ps setup, +11.3 ps hold on its own extraction). The ECO wrote its
-database after extracting it, and extraction drops the detailed router's
-patch shapes, so DRC (17,002 V1 enclosure and 1,147 corner spacing markers
-of the deck), the routing check's corner spacing and eight GDS shapes fail.
-The ECO writes its database before extraction since 481ec56, which is not
-yet through a whole run. There is no release.
+**The design is signed off: SIGNOFF PASS, release 1.0.** The release run,
+release-f06b3c3 (record `runs/2026-12-24-release.rst`), is `make signoff` in
+a clone whose `build/` began empty and which was brought forward to each
+later commit before the stages that the commit changed; every stage's
+content stamp equals that of f06b3c3. Its sign-off gave SIGNOFF PASS with 28
+checks passed, and `signoff run --release` on the same build gave SIGNOFF
+PASS as well. A second build in a fresh clone of af6cc40 gave the same
+database, hash for hash, from synthesis to global routing, and was then
+killed by the kernel for lack of memory in detailed routing, because other
+jobs ran beside it, so the whole run has not been repeated end to end from
+an empty build at one commit. Open: the register clock skew against the
+specification's own 53 ps target (section 6.4), which sign-off does not
+judge (see the table and the release notes).
 
 The table gives each target against its measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | 941de92, clean-941de92 (sign-off) | met on a database that fails routing and DRC |
-| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`) | clean-941de92 | met on a database that fails routing and DRC |
-| Clock pin slew | at most 60 ps at TT | 40.5 ps at TT (62.2 ps on clean-9024483 before registers moved off trunk nets) | clean-941de92 | met |
-| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | `clk` sinks with the macro clock pins over 64.5 ps at SS routed (243.9 to 308.4 ps, mean 271.6 ps), `make checks` layout figures; sign-off's clock skew figure 52.9 ps; registers alone 58.4 ps on clean-9024483 | clean-941de92, clean-9024483 | open |
-| Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); 41.6 ps on the own wider set of 2,012 port registers against 53.3 ps | clean-941de92 | met |
-| Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | clean-941de92 | met |
-| APB 200 MHz, TCK 50 MHz | met, asynchronous | met | clean-941de92 | met |
-| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | clean-941de92 | met |
-| Register comparison with the RTL | every register of the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | clean-941de92 | met |
-| Netlist structure | no latch, loop or unlisted constant | structure 7 of 7, with the chain-30 lockup latch listed | clean-941de92 | met |
-| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 15 in the review case `review_frame_end_release` (139 before 458982b) | bench and `make review-cases` at 458982b | met in simulation |
-| Turnaround | at most 10 cycles | 10 cycles | clean-941de92 | met in simulation |
-| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | clean-941de92 | met |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.6% branches | clean-941de92 | met, in CI |
-| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 | clean-941de92 | met, in CI |
-| Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | clean-941de92 | met against the ceiling |
-| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.41%, aspect 1.2999 | 546f09b (`flow/outline.mk`), clean-941de92 | frozen |
-| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5% | clean-941de92, `make checks` | met |
-| SLVT share | at most 28% of instances | 7.5% | clean-941de92, `make checks` | met |
-| Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.05 mV) on the worse rail at 33.59 mW | clean-941de92 | met |
-| Routing, DRC, LVS | clean | routing 29,435 LEF rule markers (min area, corner spacing), deck 18,156 markers, LVS 6 of 7 (8 GDS shapes missing): the ECO wrote its database after extraction, which drops the router's patches; fixed in 481ec56, not yet run. clean-9024483, without an ECO repair, was clean | clean-941de92 | open, in `signoff/pending` |
-| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 245 to 246 with 7,844 flops, one lockup latch (chain 30); shift passes through all 32 on the final netlist (`make checks`, 508 cycles) | clean-941de92 | met |
-| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, and a stuck cell on `u_data_mem2` shows on its bit | clean-941de92, `make checks` | met |
-| Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist | clean-941de92, `make checks` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built from clean-9024483's final database; Liberty models within tolerance of the flat block at SS, TT and FF for setup, hold, clock-to-output and insertion (worst 0.86 ps on `prd_req_data[32]`); the four SDCs stand alone and give the flow's figures; chain definition 32 chains, 7,787 elements; not built on clean-941de92, whose layout fails routing and DRC | clean-9024483, `make handoff` at 1c8d159 | met on clean-9024483, to be rebuilt for the release |
-| Reproducibility | two builds of one commit alike | identical global placement in six runs of the fixed stitching; later stages not yet repeated | d9e110f | partly shown |
+| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | f06b3c3, release-f06b3c3 (sign-off) | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`, repaired with 351 hold buffers) | f06b3c3, release-f06b3c3 | met |
+| Clock pin slew | at most 60 ps at TT | 40.5 ps at TT | f06b3c3, release-f06b3c3 | met |
+| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | sign-off's clock skew figure 52.9 ps (its check passes, clocks 44 of 44); `clk` sinks with the macro clock pins over 64.5 ps at SS (243.9 to 308.4 ps, mean 271.6 ps, `make checks` layout figures); `make clock-report` on the release database: `clk` over 74.9 ps at SS, 60.6 ps at TT and 55.1 ps at FF from the earliest early to the latest late arrival of its 7,610 sinks with the 12 macro pins (233.5 to 308.4 ps at SS); registers alone not measured on this database (58.4 ps on clean-9024483) | f06b3c3, release-f06b3c3 | open against the own target |
+| Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); 41.6 ps on the own wider set of 2,012 port registers against 53.3 ps | f06b3c3, release-f06b3c3 | met |
+| Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | f06b3c3, release-f06b3c3 | met |
+| APB 200 MHz, TCK 50 MHz | met, asynchronous | met (slack 84 of 84) | f06b3c3, release-f06b3c3 | met |
+| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | f06b3c3, release-f06b3c3 | met |
+| Register comparison with the RTL | every register of the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | f06b3c3, release-f06b3c3 | met |
+| Netlist structure | no latch, loop or unlisted constant | structure 7 of 7, with the chain-30 lockup latch listed | f06b3c3, release-f06b3c3 | met |
+| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 15 in the review case `review_frame_end_release` | bench of f06b3c3, release-f06b3c3; `make review-cases` at 458982b | met in simulation |
+| Turnaround | at most 10 cycles | 10 cycles | f06b3c3, release-f06b3c3 | met in simulation |
+| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | f06b3c3, release-f06b3c3 | met |
+| Coverage | 90% of lines and branches | 98.2% lines, 96.6% branches | f06b3c3, release-f06b3c3 | met, in CI |
+| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 (survivors listed under Status) | f06b3c3, release-f06b3c3 | met, in CI |
+| Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | f06b3c3, release-f06b3c3 | met against the ceiling |
+| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.41%, aspect 1.2999 | 546f09b (`flow/outline.mk`), f06b3c3, release-f06b3c3 | frozen |
+| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5%, no net in the three bands | f06b3c3, release-f06b3c3, `make checks` | met |
+| SLVT share | at most 28% of instances | 7.5% | f06b3c3, release-f06b3c3, `make checks` | met |
+| Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.05 mV) on VDD, 0.74% (5.20 mV) on VSS, at 33.59 mW | f06b3c3, release-f06b3c3 | met |
+| Routing, DRC, LVS | clean | routing 6 of 6 (0 rule violations), DRC 3 of 3 (0 judged deck markers, 0 GDS shapes missing), LVS 7 of 7 | f06b3c3, release-f06b3c3 | met |
+| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 245 to 246 with 7,844 flops, one lockup latch (chain 30); shift passes through all 32 on the final netlist (`make checks`) | f06b3c3, release-f06b3c3 | met |
+| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, and a stuck cell on `u_data_mem2` shows on its bit, on the TAP and on APB (`make checks`) | f06b3c3, release-f06b3c3 | met |
+| Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist (`make checks`) | f06b3c3, release-f06b3c3 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built by `make signoff` from the release database (manifest: commit f06b3c3, sign-off PASS); abstract and models 6 of 6 port checks; Liberty models within tolerance of the flat block at SS, FF and TT for setup, hold, clock-to-output, the one combinational arc and insertion (worst 0.81 ps, clock to output of `prd_req_data[26]` at SS, against 3.86 ps); the twelve SDCs (four modes, three corners) stand alone and give the flow's figures to 0.01 ps; chain definition 32 chains, 7,845 elements | f06b3c3, release-f06b3c3, `make handoff` | met |
+| Reproducibility | two builds of one commit alike | two builds with the same flow inputs (clean-50e379a and clean-af6cc40) gave the same databases, hash for hash, from synthesis through global routing; routing and later not repeated (clean-af6cc40 was killed for lack of memory in detailed routing) | clean-af6cc40 | shown through global routing |
 
 ## RTL freeze
 
@@ -118,16 +118,53 @@ when the content of its inputs changes.
 
 ## Status
 
-Open items, each with its figure, stand in `signoff/pending`. Closed by
-clean-941de92: the register comparison (the TAP state keeps its encoding),
-the listed lockup latch, the clock pin slew (registers moved off trunk nets,
-40.5 ps at TT), and design review finding 22 (the forced-commit answers, on
-the main line with the scan chains dealt out in domain order). Open after
-clean-941de92: routing, DRC and LVS of the ECO's database, whose cause, the
-database written after extraction, is fixed in 481ec56 but not yet through
-a whole run; the register skew against the own 53 ps target (registers
-58.4 ps on clean-9024483; with the macro pins 64.5 ps on clean-941de92); the
-ECO stage's detailed route, which reworks the whole die for about 47
-minutes even for 351 hold buffers; and the ECO's handling of DRT-1231, which
-is written but has not been needed in a run. The next step is one whole run,
-`make signoff` from a clean checkout at 481ec56 or later, then the release.
+Closed by the release run: every sign-off check (SIGNOFF PASS, 28 checks,
+and SIGNOFF PASS with `--release`), the own checks on its final database
+and the hand-off views built from it and checked. The ECO stage writes its
+database before extraction since 481ec56, which removed the routing, DRC
+and LVS failures of clean-941de92. `signoff/pending` is empty.
+
+Open, and not judged by sign-off:
+
+- Register clock skew against the specification's own target of 53 ps
+  between registers with the macros within 27 ps of the mean (section 6.4):
+  sign-off's clock skew figure is 52.9 ps, but `clk` spreads over 64.5 ps
+  at SS with the macro clock pins by the own layout figures, and over
+  74.9 ps from the earliest early to the latest late arrival by
+  `make clock-report`.
+- The release build was brought forward through commits rather than run
+  end to end from an empty build at one commit; a second fresh build
+  matched it hash for hash through global routing and was then killed for
+  lack of memory in detailed routing.
+- The routed database misses hold at `u_data_mem0` by 11.56 ps at FF, whose
+  clock pin comes about 40 ps after the launching registers', and the ECO
+  stage repairs it with 351 hold buffers; its detailed route then reworks
+  the whole die for about 40 minutes.
+- The ECO's handling of the router's DRT-1231 error is written but has not
+  been needed in a run.
+- Mutants that survive: 6, 27, 29 and 30 of 30, and 101 among the control
+  mutants; no test has yet been written to kill them.
+- Antenna is not judged (not applicable in sign-off), and every figure that
+  passes through a macro rests on the kit's typical-only SRAM models
+  (integration notes, section 10).
+
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0` on f06b3c3, made on 2026-12-24
+from run release-f06b3c3.
+
+- Verdict: SIGNOFF PASS at `bsd_slice` (28 checks passed; frozen, antenna,
+  rebuilt, levels, faults and record not applicable), and SIGNOFF PASS from
+  `signoff run --release`.
+- Delivered, built by `make handoff` from the release run's final database:
+  GDS, abstract LEF with the M7 bands open, Liberty models at SS, FF and
+  TT, netlist, SPEF, the constraints of `func`, `capture`, `shift` and
+  `mbist` for each of the three corners, the scan chain definition, and
+  `manifest.txt` with the SHA-256 sums. Every check of the views passed.
+- Documents: specification, interface, integration notes with the pin
+  table, test document (TAP, MBIST, scan protocol), power and IR drop
+  report, hand-off views, design review, model checking.
+- Figures: setup +29.5 ps at SS, hold +4.9 ps at FF, clock pin slew
+  40.5 ps at TT, port skew 25.7 ps, IR drop 0.86% at 33.59 mW,
+  8,419.8 um2 of cells on a 31,943 um2 die.
+- Open items: as listed under Status.
