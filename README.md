@@ -102,7 +102,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; 19 min for f9b1a3a in a fresh clone with an empty HOME, beside the own checks of a run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
@@ -111,7 +111,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 | `make pictures` | `runs/layout.png` and `runs/ir_drop.png` from the final database and the sign-off IR output |
 | `make handoff` | the hand-off views in `build/handoff/`, checked (ports, Liberty models against the flat block, stand-alone SDCs, chain definition) |
 | `make bump-sources` | evaluate the bump offsets and write `signoff/bsd_slice_power.toml` |
-| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (clean-50e379a took 3 h 40 min here to the end of sign-off, of which detailed routing 81 minutes, the ECO repair 49 and sign-off 31; the own checks and hand-off views add about 45 minutes) |
+| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (clean-50e379a took 3 h 40 min here to the end of sign-off, of which detailed routing 81 minutes, the ECO repair 49 and sign-off 31; on the release run the own checks took 21 minutes and the hand-off views, built with `-j3` beside other jobs, 38 minutes more; detailed routing needs about 27 GB of memory, so nothing large should run beside it) |
 
 `build/` holds every result and is not committed. A stage runs again only
 when the content of its inputs changes.
@@ -155,7 +155,8 @@ from run release-f06b3c3.
 
 - Verdict: SIGNOFF PASS at `bsd_slice` (28 checks passed; frozen, antenna,
   rebuilt, levels, faults and record not applicable), and SIGNOFF PASS from
-  `signoff run --release`.
+  `signoff run --release` (29 checks passed, the record within 2% of
+  `runs/signoff.csv`).
 - Delivered, built by `make handoff` from the release run's final database:
   GDS, abstract LEF with the M7 bands open, Liberty models at SS, FF and
   TT, netlist, SPEF, the constraints of `func`, `capture`, `shift` and
