@@ -10,7 +10,7 @@ macros (prefix trie, prediction-state cache, working heap, finished set) and
 has 32 scan chains, March C- MBIST started from an IEEE 1149.1 TAP, and APB4
 control. The server part carries eight slices and the on-device part one.
 
-![placement of the slice with its ten macros, the three M7 bands and the pins by side](runs/layout.png)
+![placement of the slice with its ten macros, the three M7 bands and the pins by side, final layout of release-f06b3c3](runs/layout.png)
 
 **The design is signed off: SIGNOFF PASS, release 1.0.** The release run,
 release-f06b3c3 (record `runs/2026-12-24-release.rst`), is `make signoff` in
