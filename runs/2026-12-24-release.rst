@@ -47,7 +47,7 @@ sign-off clock skew 52.9 ps, port register skew 25.7 ps, IR drop 0.86% at
 ========================
 
 The release run below was started in a second fresh clone, in another
-folder, with ``build/`` empty. Its stages from synthesis to global routing
+folder, with ``build/`` empty. Its stages from synthesis to detailed routing
 gave databases with the same content hash (the flow's ``sha1sum`` of each
 ``.odb``, first 20 digits) as those of clean-50e379a, whose flow inputs were
 the same:
@@ -63,6 +63,7 @@ the same:
    placement and repair   9c46c1951ab3a57dfc10    9c46c1951ab3a57dfc10
    clock tree             9271a27811f08ad4fc2a    9271a27811f08ad4fc2a
    global route           24bffb5581909df41f62    24bffb5581909df41f62
+   detailed route         4c6e9cbdbbf43033f7c7    4c6e9cbdbbf43033f7c7
    ====================== ======================= =======================
 
 3 Constraints per corner
@@ -86,8 +87,9 @@ flow's figures to 0.01 ps at SS, FF and TT (setup +29.49 ps at SS, hold
 The second fresh clone, clean-af6cc40, was to be the release run. Its
 detailed route was killed by the kernel for lack of memory after 30 minutes
 (27.0 GB, signal 9), while the sign-off of eco-af6cc40 and hand-off trial
-sessions ran beside it; it was not started again, because a whole run would
-not have ended within the session.
+sessions ran beside it. It was not carried on to sign-off, because that
+would not have ended within the session; its detailed route alone was run
+again after the release run (section 6).
 
 The release run is therefore the clone of clean-50e379a and eco-af6cc40,
 brought forward to f06b3c3 (pending list emptied, hand-off constraints per
@@ -154,3 +156,14 @@ were not measured on this database.
 ``.ci/run`` in a fresh clone of f06b3c3 with an empty HOME passed in
 2,744 s, beside the release run's sign-off, own checks and hand-off views;
 f9b1a3a had taken 1,118 s on an otherwise idle machine.
+
+6 Detailed route repeated
+=========================
+
+After the release run, the detailed route of the second fresh clone
+(clean-af6cc40) was started again with nothing large beside it (``make
+route``, 5,089 s). It went through the same violation counts as the release
+build's (16,766 after the first iteration, 0 after the seventh), and its
+routed database has the same SHA-1 as the release build's
+(4c6e9cbdbbf43033f7c7b2bd452722f2c92d8b3e). The ECO, final and sign-off
+stages of this clone were not run.

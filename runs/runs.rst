@@ -48,6 +48,7 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    clean-941de92 (clean-50e379a)   941de92    GDS       +29.5        0            +4.9       0          0 / 18,156 8,420
    eco-af6cc40 (release)           af6cc40    GDS       +29.5        0            +4.9       0          0 / 0      8,420
    clean-af6cc40 (release)         af6cc40    grt       +0.1         0            not read   0          --         8,514
+   clean-af6cc40 (release)         af6cc40    route     not read     not read     not read   0          0 / --     not read
    release-f06b3c3 (release)       f06b3c3    GDS       +29.5        0            +4.9       0          0 / 0      8,420
    =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
@@ -102,7 +103,8 @@ The eco-af6cc40 row is the clone of clean-50e379a with its ECO stage run
 again at af6cc40, whose ECO writes its database before extraction: routing,
 DRC and LVS pass, and only the stale pending rows failed its sign-off. The
 clean-af6cc40 row is a second fresh clone whose databases equal those of
-clean-50e379a, hash for hash, through global routing; it was killed for
-lack of memory in detailed routing. The release-f06b3c3 row is the first
+clean-50e379a, hash for hash, through global routing; its first detailed
+route was killed for lack of memory beside other jobs, and the route run
+again gave the release build's routed database, hash for hash. The release-f06b3c3 row is the first
 clone brought forward to f06b3c3 with every stage's inputs unchanged:
 SIGNOFF PASS, and SIGNOFF PASS with ``--release``.

@@ -19,10 +19,10 @@ later commit before the stages that the commit changed; every stage's
 content stamp equals that of f06b3c3. Its sign-off gave SIGNOFF PASS with 28
 checks passed, and `signoff run --release` on the same build gave SIGNOFF
 PASS as well. A second build in a fresh clone of af6cc40 gave the same
-database, hash for hash, from synthesis to global routing, and was then
-killed by the kernel for lack of memory in detailed routing, because other
-jobs ran beside it, so the whole run has not been repeated end to end from
-an empty build at one commit. Open: the register clock skew against the
+databases, hash for hash, from synthesis through detailed routing (its
+first detailed route was killed for lack of memory beside other jobs and
+was run again); its ECO, final and sign-off stages were not run, so the
+whole run has not gone end to end from an empty build at one commit. Open: the register clock skew against the
 specification's own 53 ps target (section 6.4), which sign-off does not
 judge (see the table and the release notes).
 
@@ -56,7 +56,7 @@ described in `runs/`.
 | MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, and a stuck cell on `u_data_mem2` shows on its bit, on the TAP and on APB (`make checks`) | f06b3c3, release-f06b3c3 | met |
 | Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist (`make checks`) | f06b3c3, release-f06b3c3 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built by `make signoff` from the release database (manifest: commit f06b3c3, sign-off PASS); abstract and models 6 of 6 port checks; Liberty models within tolerance of the flat block at SS, FF and TT for setup, hold, clock-to-output, the one combinational arc and insertion (worst 0.81 ps, clock to output of `prd_req_data[26]` at SS, against 3.86 ps); the twelve SDCs (four modes, three corners) stand alone and give the flow's figures to 0.01 ps; chain definition 32 chains, 7,845 elements | f06b3c3, release-f06b3c3, `make handoff` | met |
-| Reproducibility | two builds of one commit alike | two builds with the same flow inputs (clean-50e379a and clean-af6cc40) gave the same databases, hash for hash, from synthesis through global routing; routing and later not repeated (clean-af6cc40 was killed for lack of memory in detailed routing) | clean-af6cc40 | shown through global routing |
+| Reproducibility | two builds of one commit alike | two builds with the same flow inputs (the release build and the fresh clone clean-af6cc40) gave the same databases, hash for hash, from synthesis through detailed routing (routed database SHA-1 4c6e9cbd...); the ECO, final and sign-off stages of the second build were not run | clean-af6cc40 | shown through detailed routing |
 
 ## RTL freeze
 
@@ -134,8 +134,8 @@ Open, and not judged by sign-off:
   `make clock-report`.
 - The release build was brought forward through commits rather than run
   end to end from an empty build at one commit; a second fresh build
-  matched it hash for hash through global routing and was then killed for
-  lack of memory in detailed routing.
+  matched it hash for hash through detailed routing, and its ECO and later
+  stages were not run.
 - The routed database misses hold at `u_data_mem0` by 11.56 ps at FF, whose
   clock pin comes about 40 ps after the launching registers', and the ECO
   stage repairs it with 351 hold buffers; its detailed route then reworks
