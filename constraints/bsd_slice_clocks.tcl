@@ -23,10 +23,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The macro views are typical-only and stand in at every corner, so their arcs
-# carry 10% each way.
+# carry 10% each way and their setup and hold times grow by 10%. The hold
+# check takes the early factor, which is therefore above one here.
 foreach macro {fakeram7_256x34 fakeram7_64x21 fakeram_256x128 fakeregfile_64x64 fakeram_32x46} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # ============================================================================

@@ -25,8 +25,10 @@ source $constraints/bsd_slice_ports.tcl
 # ============================================================================
 
 # scan_en and scan_mode hold still through every functional and capture
-# cycle, and their changes are timed at 100 MHz by the shift mode's own SDC.
-# At-speed repair therefore leaves their fanout trees alone; otherwise the
-# apb_pclk-relative budget of scan_en met the clk crossing bound at every
-# scan flop and repair buffered a 10,000-pin net for a path that never runs.
+# cycle. scan_en changes only between shift and capture, at the shift clock,
+# and the shift mode's own SDC times it at 100 MHz. scan_mode is static for a
+# whole test and is held by case analysis in every test mode. At-speed repair
+# therefore leaves their fanout trees alone, because the apb_pclk-relative
+# budget of scan_en met the clk crossing bound at every scan flop and repair
+# buffered a 10,000-pin net for a path that never runs at speed.
 set_false_path -from [get_ports {scan_en scan_mode}]

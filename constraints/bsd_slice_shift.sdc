@@ -21,7 +21,10 @@ source $constraints/bsd_slice_clocks.tcl
 
 # The tester holds scan_mode high for the whole of the shift
 set_case_analysis 1 [get_ports scan_mode]
-# With scan_en high every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so that its tree to every scan flop and clock gate
+# is timed against the shift clocks with the scan ports' budget. Its rise
+# before the first shift edge and its fall before the launch edge of a
+# capture are both these paths.
 
 source $constraints/bsd_slice_ports.tcl
