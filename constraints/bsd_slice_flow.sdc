@@ -26,9 +26,12 @@ source $constraints/bsd_slice_ports.tcl
 
 # scan_en and scan_mode hold still through every functional and capture
 # cycle. scan_en changes only between shift and capture, at the shift clock,
-# and the shift mode's own SDC times it at 100 MHz. scan_mode is static for a
-# whole test and is held by case analysis in every test mode. At-speed repair
-# therefore leaves their fanout trees alone, because the apb_pclk-relative
-# budget of scan_en met the clk crossing bound at every scan flop and repair
-# buffered a 10,000-pin net for a path that never runs at speed.
-set_false_path -from [get_ports {scan_en scan_mode}]
+# and the shift mode's own SDC times its setup at 100 MHz. scan_mode is
+# static for a whole test and is held by case analysis in every test mode.
+# At-speed repair therefore leaves their setup alone, because the
+# apb_pclk-relative budget of scan_en met the clk crossing bound at every
+# scan flop and repair buffered a 10,000-pin net for a path that never runs
+# at speed. The hold of scan_en does not depend on the period, so it is
+# repaired here as sign-off checks it in shift mode.
+set_false_path -from [get_ports scan_mode]
+set_false_path -setup -from [get_ports scan_en]
