@@ -12,6 +12,7 @@ FINAL_SPEF    ?= $(wildcard $(basename $(FINAL_ODB)).spef)
 CHECK_THREADS ?= 4
 
 .PHONY: checks checks-selftest scan-shift mbist-sim mbist-sim-selftest reset-x layout-figures
+.PHONY: clock-report clock-report-selftest scan-enable
 
 # ============================================================================
 # Commands
@@ -25,6 +26,35 @@ LAYOUT_FIGURES = FIGURES_ODB=$(1) FIGURES_CHAINS=$(FINAL_CHAINS) FIGURES_SPEF=$(
                  FIGURES_SYNTH_ODB=$(dir $(FINAL_ODB))1_synth.odb \
                  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
                  $(CHECKS_ROOT)/scripts/layout_figures.tcl
+
+# Clock figures at the three corners from the SPEF beside the database. The
+# script's other settings are cleared, so that an estimate, a single corner
+# or another SPEF set in the environment never stands in for them.
+CLOCK_REPORT_DIR ?= $(CHECKS_WORK)/clock_report
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+FLOW_HOME        ?= /opt/orfs/flow
+CLOCK_REPORT     = $(call CLOCK_LIBRARIES,$(CLOCK_REPORT_DIR)) && \
+                   env -u CLOCK_ESTIMATE -u CLOCK_CORNER -u CLOCK_SPEF -u CLOCK_SDC CLOCK_CORNERS="SS TT FF" \
+                   CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_LIBRARIES=$(CLOCK_REPORT_DIR)/libraries.txt \
+                   CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report.txt CLOCK_THREADS=$(CHECK_THREADS) \
+                   openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/clock_report.tcl
+
+# CLOCK_LIBRARIES DIR: the Liberty lists that ORFS gives for the design's
+# config, in DIR/libraries.txt
+CLOCK_LIBRARIES = mkdir -p $(1)/orfs && \
+                  $(MAKE) -j1 --no-print-directory -C $(1)/orfs -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk WORK_HOME=$(1)/orfs \
+                    print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+                    print-ADDITIONAL_LIBS > $(1)/libraries.txt
+
+# scan_en from its port to every scan flop and clock gate at SS, TT and FF,
+# timed in shift mode on the SPEF beside the database
+SCAN_ENABLE_DIR ?= $(CHECKS_WORK)/scan_enable
+SCAN_ENABLE     = $(call CLOCK_LIBRARIES,$(SCAN_ENABLE_DIR)) && \
+                  env -u SCAN_EN_CORNER -u SCAN_EN_SPEF -u SCAN_EN_SDC SCAN_EN_CORNERS="SS TT FF" \
+                  SCAN_EN_ODB=$(FINAL_ODB) SCAN_EN_LIBRARIES=$(SCAN_ENABLE_DIR)/libraries.txt \
+                  SCAN_EN_TABLE=$(SCAN_ENABLE_DIR)/scan_enable.txt SCAN_EN_THREADS=$(CHECK_THREADS) \
+                  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/scan_enable.tcl
 
 # check_run NAME, COMMAND: runs COMMAND with its log in NAME.log and writes
 # the verdict, the time taken and the log's last line to NAME.result
@@ -59,6 +89,8 @@ checks:
 	{ $(call check_run,mbist-sim,$(MBIST_SIM) --work $(CHECKS_WORK)/mbist); } || failed=1; \
 	{ $(call check_run,reset-x,$(RESET_X) --work $(CHECKS_WORK)/reset_x); } || failed=1; \
 	{ $(call check_run,layout-figures,$(call LAYOUT_FIGURES,$(FINAL_ODB))); } || failed=1; \
+	{ $(call check_run,clock-report,$(CLOCK_REPORT)); } || failed=1; \
+	{ $(call check_run,scan-enable,$(SCAN_ENABLE)); } || failed=1; \
 	exit $$failed
 
 # ============================================================================
@@ -125,30 +157,71 @@ checks-selftest:
 	echo "selftest-layout-figures: $$([ $$layout -eq 0 ] && echo PASS || echo FAIL)," \
 	     "damaged copy: $$(tail -n 1 $(CHECKS_SELFTEST)/figures_damaged.log)" | \
 	  tee $(CHECKS_WORK)/selftest-layout-figures.result; \
+	{ $(call check_run,selftest-clock-report,$(CLOCK_SELFTEST)); } || failed=1; \
 	exit $$(( failed | layout ))
 
 # ============================================================================
 # Clock report
 # ============================================================================
 
-CLOCK_REPORT_DIR ?= $(CHECKS_WORK)/clock_report
-CLOCK_REPORT_ODB ?= $(FINAL_ODB)
-FLOW_HOME        ?= /opt/orfs/flow
-
-.PHONY: clock-report
-
 # Insertion delay, skew and clock pin slew of each clock at SS, TT and FF,
-# with the Liberty lists that ORFS gives for the design's config
+# and the clock tree targets of the specification
 clock-report:
-	@mkdir -p $(CLOCK_REPORT_DIR)/orfs
-	@cd $(CLOCK_REPORT_DIR)/orfs && \
-	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk \
-	    WORK_HOME=$(CLOCK_REPORT_DIR)/orfs print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES \
-	    print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS > $(CLOCK_REPORT_DIR)/libraries.txt
-	@$(call check_run,clock-report, \
-	  CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_LIBRARIES=$(CLOCK_REPORT_DIR)/libraries.txt \
-	  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report.txt CLOCK_THREADS=$(CHECK_THREADS) \
-	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/clock_report.tcl); \
+	@$(call check_run,clock-report,$(CLOCK_REPORT)); \
 	status=$$?; \
-	grep -h '^\(CLOCK\|FAIL\) ' $(CHECKS_WORK)/clock-report.log; \
+	grep -h '^\(CLOCK\|REGISTERS\|MACRO\|SLEW\|PASS\|FAIL\) ' $(CHECKS_WORK)/clock-report.log; \
+	exit $$status
+
+# The clock report must fail a copy of the database with two buffers made
+# HB4xp67 delay cells: the tap buffer of the macro that meets its target at
+# every corner and has the shortest wire to its pins, and the leaf buffer of
+# the latest register at TT. The macro must fail at every corner, the spread
+# must fail and grow with a slowed register as the latest, and a slowed
+# register must fail the slew at TT.
+CLOCK_SELFTEST = $(call CLOCK_LIBRARIES,$(CHECKS_SELFTEST)/clock) && \
+                 python3 $(CHECKS_ROOT)/scripts/clock_selftest.py --odb $(CLOCK_REPORT_ODB) \
+                   --libraries $(CHECKS_SELFTEST)/clock/libraries.txt --work $(CHECKS_SELFTEST)/clock \
+                   --threads $(CHECK_THREADS)
+
+clock-report-selftest:
+	@mkdir -p $(CHECKS_SELFTEST)
+	@$(call check_run,selftest-clock-report,$(CLOCK_SELFTEST))
+
+# ============================================================================
+# Macro what-if
+# ============================================================================
+
+MACRO_WHATIF_DIR      ?= $(CHECKS_WORK)/macro_whatif
+MACRO_WHATIF_ODB      ?= $(FINAL_ODB)
+MACRO_WHATIF_SPEF     ?= $(wildcard $(basename $(MACRO_WHATIF_ODB)).spef)
+MACRO_WHATIF_ESTIMATE ?=
+
+.PHONY: macro-whatif
+
+# Worst macro read and write paths at SS setup and FF hold, once with the
+# project's derates and once with the macro arcs and checks scaled by the kit
+# flop ratios. A database without SPEF is timed on global-route estimates
+# only when MACRO_WHATIF_ESTIMATE=global_route is given.
+macro-whatif:
+	@mkdir -p $(MACRO_WHATIF_DIR)/orfs
+	@$(MAKE) -j1 --no-print-directory -C $(MACRO_WHATIF_DIR)/orfs -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CHECKS_ROOT)/flow/config.mk WORK_HOME=$(MACRO_WHATIF_DIR)/orfs \
+	    print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS > $(MACRO_WHATIF_DIR)/libraries.txt
+	@$(call check_run,macro-whatif, \
+	  WHATIF_ODB=$(MACRO_WHATIF_ODB) WHATIF_SPEF=$(MACRO_WHATIF_SPEF) WHATIF_ESTIMATE=$(MACRO_WHATIF_ESTIMATE) \
+	  WHATIF_LIBRARIES=$(MACRO_WHATIF_DIR)/libraries.txt WHATIF_REPORT=$(MACRO_WHATIF_DIR)/macro_whatif.txt \
+	  WHATIF_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/macro_whatif.tcl); \
+	status=$$?; \
+	grep -h '^\(SUMMARY\|VERIFY\|FAIL\) ' $(CHECKS_WORK)/macro-whatif.log; \
+	exit $$status
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+
+scan-enable:
+	@$(call check_run,scan-enable,$(SCAN_ENABLE)); \
+	status=$$?; \
+	grep -h '^\(SCAN_EN\|FAIL\) ' $(CHECKS_WORK)/scan-enable.log; \
 	exit $$status
