@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=misses",
-      "+test=backpressure",
+      "+test=backpressure +then=node_reserve",
       "+test=apb_tap",
       "+test=mbist",
       "+test=reset_core",
@@ -78,7 +78,7 @@
       "+test=node_pressure",
       "+test=forced_commit",
       "+test=ties",
-      "+test=stop_rule"
+      "+test=stop_rule +then=deep_scores"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,7 @@ module bsd_joint_engine (
   input  logic [7:0]    shift,
   input  logic [7:0]    blank_bias,
   input  logic [15:0]   floor,
+  input  logic [1:0]    lp_rule,
   input  logic [7:0]    pressure,
   input  logic [31:0]   random_seed,
   input  logic          ready_rule_on,
@@ -59,7 +60,10 @@ module bsd_joint_engine (
                                                 inout logic [63:0] state);
     logic [255:0] data;
     for (int lane = 0; lane < 16; lane++) begin
-      if (beat < 64) begin
+      if ((beat < 64 || lane == 0) && lp_rule != 2'(RULE_FORMULA)) begin
+        data[16*lane +: 16] = directed_log_prob(int'(lp_rule), seed, header[7:0], request,
+                                                beat < 64 ? 16 * beat + lane : 1024);
+      end else if (beat < 64) begin
         data[16*lane +: 16] = log_prob(seed, header[7:0], request, context_mask,
                                        16 * beat + lane, int'(shift), int'(blank_bias),
                                        int'(floor));

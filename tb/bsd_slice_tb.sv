@@ -163,6 +163,7 @@ module bsd_slice_tb;
   logic [7:0]  engine_shift         = 8'd15;
   logic [7:0]  engine_blank_bias    = '0;
   logic [15:0] engine_floor         = '0;
+  logic [1:0]  engine_rule          = '0;
   logic [7:0]  engine_pressure      = '0;
   logic [31:0] engine_random_seed   = 32'd1;
   logic        ready_rule_on        = 1'b0;
@@ -191,6 +192,7 @@ module bsd_slice_tb;
     .shift         (engine_shift),
     .blank_bias    (engine_blank_bias),
     .floor         (engine_floor),
+    .lp_rule       (engine_rule),
     .pressure      (engine_pressure),
     .random_seed   (engine_random_seed),
     .ready_rule_on (ready_rule_on),
@@ -233,6 +235,7 @@ module bsd_slice_tb;
   // ==========================================================================
 
   string        test_name;
+  string        case_name;
   string        case_dir;
   int           seed;
 
@@ -292,7 +295,7 @@ module bsd_slice_tb;
       end
     end
     $display("case %s: %0d utterances, beam width %0d, %0d states, %0d misses, %0d labels",
-             test_name, utterances, beam_width, state_total, miss_total, label_total);
+             case_name, utterances, beam_width, state_total, miss_total, label_total);
   endtask
 
   function automatic int frames_of(input int u);
@@ -1072,6 +1075,7 @@ module bsd_slice_tb;
     engine_shift        = word[15:8];
     engine_blank_bias   = word[7:0];
     engine_pressure     = word[31:24];
+    engine_rule         = word[19:18];
   endtask
 
   // Sets the expected ranges of utterance u from the current pointers.
@@ -1376,7 +1380,7 @@ module bsd_slice_tb;
   task automatic run_all();
     for (int u = 0; u < utterances; u++) begin
       if (flags_of(u)[1]) begin
-        bench_fail($sformatf("case %s does not abort utterances, utterance %0d has flag bit 1", test_name, u));
+        bench_fail($sformatf("case %s does not abort utterances, utterance %0d has flag bit 1", case_name, u));
       end
       run_utterance(u);
     end
@@ -2269,8 +2273,11 @@ module bsd_slice_tb;
   // Watchdog
   // ==========================================================================
 
-  // The limit follows the size of the case, so a hang ends the run early.
-  task automatic watchdog();
+  // The limit follows the size of the case, so a hang ends the run early. A
+  // case that follows in the same run moves the deadline by its own limit.
+  realtime watchdog_deadline;
+
+  function automatic realtime case_limit();
     realtime limit;
     limit = 0;
     for (int u = 0; u < utterances; u++) begin
@@ -2282,8 +2289,37 @@ module bsd_slice_tb;
     if (test_name == "mbist") begin
       limit = limit + 400us;
     end
-    #(limit);
-    bench_fail($sformatf("watchdog: no verdict after %0t", limit));
+    return limit;
+  endfunction
+
+  task automatic watchdog();
+    while ($realtime < watchdog_deadline) begin
+      #(watchdog_deadline - $realtime);
+    end
+    bench_fail($sformatf("watchdog: no verdict by %0t", watchdog_deadline));
+  endtask
+
+  // ==========================================================================
+  // Case that follows
+  // ==========================================================================
+
+  // +then=NAME runs the case NAME after the procedure, from its own reset, so
+  // a directed case needs no run of its own.
+  task automatic run_follow_on(input string name);
+    case_name     = name;
+    case_dir      = {"tests/cases/", name};
+    state_pointer = 0;
+    miss_pointer  = 0;
+    label_pointer = 0;
+    state_limit   = 0;
+    label_limit   = 0;
+    cache_clear();
+    load_case();
+    if (!flags_of(0)[0]) begin
+      bench_fail($sformatf("case %s follows another without flag bit 0", name));
+    end
+    watchdog_deadline = $realtime + case_limit();
+    run_all();
   endtask
 
   // ==========================================================================
@@ -2291,6 +2327,7 @@ module bsd_slice_tb;
   // ==========================================================================
 
   initial begin
+    string follow_name;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.066667;
     end
@@ -2303,6 +2340,7 @@ module bsd_slice_tb;
     $timeformat(-9, 1, " ns", 0);
     bench_random       = random_start(seed, 32'h2d04);
     engine_random_seed = mix32(seed);
+    case_name          = test_name;
     case_dir           = {"tests/cases/", test_name};
 
     state_pointer    = 0;
@@ -2333,6 +2371,7 @@ module bsd_slice_tb;
     void'($value$plusargs("fill_delay_max=%d", fill_delay_max));
 
     load_case();
+    watchdog_deadline = case_limit();
     fork
       watchdog();
     join_none
@@ -2372,6 +2411,9 @@ module bsd_slice_tb;
         run_all();
       default:      bench_fail($sformatf("unknown case %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", follow_name)) begin
+      run_follow_on(follow_name);
+    end
 
     apb_expect(REG_FILL_DROPS, 32'hFFFF, test_name == "misses" ? 32'h1 : 32'h0, "FILL_DROPS at the end");
     expect_quiet(50, "at the end");
