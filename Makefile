@@ -9,13 +9,13 @@ BEAM_WIDTH  ?= 6
 CORES       ?= 8
 
 .PHONY: all help views lint model cases model-test review-cases bench ci-signoff early check-floorplan \
-        ci signoff bump-sources clean
+        ci signoff bump-sweep bump-sources clean
 
 all: place
 
 help:
 	@echo "targets: lint model cases model-test bench synth floorplan place_gp place"
-	@echo "         cts grt route final check-floorplan early bump-sources checks ci signoff"
+	@echo "         cts grt route final check-floorplan early bump-sweep bump-sources checks ci signoff"
 
 # ----------------------------------------------------------------------------
 # RTL and reference model
@@ -92,15 +92,48 @@ signoff: final views
 	$(MAKE) --no-print-directory -j3 handoff || status=1; \
 	exit $$status
 
-# Bump array offset and the supply feed points that sign-off reads. The
-# output is committed, so this runs only when the power grid changes.
-bump-sources: place
-	@mkdir -p $(BUILD)/bumps
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_ODB=$(FLOW_RESULTS)/3_place.odb \
-	BUMP_WORK=$(BUILD)/bumps/work BUMP_OUT=signoff/bsd_slice_power.toml \
-	BUMP_REPORT=$(BUILD)/bumps/offsets.txt \
-	    openroad -no_init -threads 4 -exit scripts/bump_sources.tcl > $(BUILD)/bumps/bump_sources.log
-	@grep FLW-0954 $(BUILD)/bumps/bump_sources.log
+# Bump array offsets and the supply feed points that sign-off reads. Both
+# outputs are committed, so these run only when the power grid changes.
+# BUMP_ODB picks the database, for example BUMP_STAGE=final
+# BUMP_ODB=$(FLOW_RESULTS)/6_final.odb for the routed one, and BUMP_RUN
+# names its run in the table.
+BUMP_STAGE ?= place
+BUMP_ODB   ?= $(FLOW_RESULTS)/3_place.odb
+BUMP_WORK  ?= $(BUILD)/bumps
+BUMP_TABLE ?= doc/tables/ir_offsets.rst
+BUMP_OUT   ?= signoff/bsd_slice_power.toml
+BUMP_RUN   ?=
+BUMP_PARTS := VDD_0 VDD_1 VSS_0 VSS_1
+
+# Each rail's 242 offsets are split over two single-thread sessions. A
+# session spends about 3 min on the database, the grid and the power before
+# its first offset and 25 to 30 s on each offset after that, so the sweep
+# takes about an hour.
+bump-sweep: $(BUMP_STAGE)
+	@mkdir -p $(BUMP_WORK)/sweep
+	@rm -f $(BUMP_WORK)/sweep/*.txt
+	@status=0; pids=""; \
+	for part in $(BUMP_PARTS); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_ODB=$(BUMP_ODB) \
+	  BUMP_NET=$${part%_*} BUMP_PART=$${part#*_}/2 BUMP_WORK=$(BUMP_WORK)/sweep/$$part \
+	  BUMP_RESULTS=$(BUMP_WORK)/sweep/$$part.txt \
+	      openroad -no_init -threads 1 -exit scripts/bump_sweep.tcl > $(BUMP_WORK)/sweep/$$part.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(BUMP_PARTS); do \
+	  [ -f $(BUMP_WORK)/sweep/$$part.txt ] || { echo "bump sweep $$part failed, see $(BUMP_WORK)/sweep/$$part.log"; status=1; }; \
+	done; \
+	exit $$status
+	python3 scripts/bump_table.py --out $(BUMP_TABLE) --kept $(BUMP_WORK)/sweep/kept.txt \
+	    $(if $(BUMP_RUN),--run $(BUMP_RUN)) $(patsubst %,$(BUMP_WORK)/sweep/%.txt,$(BUMP_PARTS))
+
+# The feed points are those of the sweep's worst offset.
+bump-sources: bump-sweep
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUMP_ODB=$(BUMP_ODB) \
+	BUMP_KEPT="$$(cat $(BUMP_WORK)/sweep/kept.txt)" BUMP_WORK=$(BUMP_WORK)/work BUMP_OUT=$(BUMP_OUT) \
+	    openroad -no_init -threads 4 -exit scripts/bump_sources.tcl > $(BUMP_WORK)/bump_sources.log
+	@grep FLW-0954 $(BUMP_WORK)/bump_sources.log
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
