@@ -439,3 +439,22 @@ PIN_TABLE ?= $(HANDOFF_ROOT)/doc/pin_table.rst
 # The pin table of the integration notes, generated from the abstract
 pin-table: $(HANDOFF_LEF) $(HANDOFF_ROOT)/scripts/pin_table.py
 	@python3 $(HANDOFF_ROOT)/scripts/pin_table.py --lef $(HANDOFF_LEF) --output $(PIN_TABLE)
+
+# ============================================================================
+# Document tables
+# ============================================================================
+
+DOC_BUILD  ?= build
+DOC_TABLES ?= $(HANDOFF_ROOT)/doc/tables
+
+.PHONY: doc-tables
+
+# The run tables that the documents include, written from the reports that
+# make signoff left in the build folder. DOC_RUN names that run, for example
+# DOC_RUN=release-f06b3c3, and must end in the commit of its hand-off views.
+doc-tables:
+	@if [ -z "$(DOC_RUN)" ]; then \
+	  echo "doc-tables: DOC_RUN is not set, for example DOC_RUN=release-$$(git -C $(HANDOFF_ROOT) rev-parse --short HEAD)"; \
+	  exit 1; \
+	fi
+	@cd $(HANDOFF_ROOT) && python3 scripts/doc_tables.py --build $(DOC_BUILD) --run $(DOC_RUN) --output $(DOC_TABLES)
