@@ -32,6 +32,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fastroute.tcl
 
+# Macro clock taps are read again on the global routes
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/decap.tcl
 
 export OR_SEED                = 1

@@ -32,28 +32,7 @@ proc cts_ungated { net } {
   return 0
 }
 
-proc cts_net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# A macro's tap buffer stands beside the driver of the net that it taps, so
-# that the tree net gains a short stub, and it drives the long wire to a
-# second buffer at the macro, which drives the clock pins (25 fF each). Hung
-# at the macro's pin, the wire loaded the tree net and delayed every register
-# below it, and a single buffer beside the tree left the pins' slew at the far
-# end of the wire.
-proc cts_tap { buffer net } {
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  lassign [[cts_net_driver $net] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
+source [file join [file dirname [file normalize [info script]]] clock_taps.tcl]
 
 # ============================================================================
 # Registers off trunk nets
@@ -236,6 +215,77 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   }
 }
 utl::info FLW 950 "$branch_moves moves of clock tree buffers to their loads."
+
+# ============================================================================
+# Leaves onto the nearest branch
+# ============================================================================
+
+# A branch buffer legalized in the channel between data macros drove leaves
+# 70 to 120 um away on the far side of the macros, with 101 ps of slew at
+# their inputs, and its 122 registers were the latest of the tree (366 ps
+# against a mean of 314 ps at SS with placement parasitics). A leaf more
+# than 30 um from its driver moves to the nearest driver of the same tree
+# level, when that one is at most half as far.
+proc cts_tree_level { inst } {
+  set level 0
+  while { 1 } {
+    set net [[$inst findITerm A] getNet]
+    set driver [cts_net_driver $net]
+    if { $driver == "" || ![cts_tree_buffer $driver] } {
+      return [list [$net getName] $level]
+    }
+    set inst $driver
+    incr level
+  }
+}
+
+set tree_levels [dict create]
+set level_of [dict create]
+foreach inst [$block getInsts] {
+  if { [cts_tree_buffer $inst] } {
+    set level [cts_tree_level $inst]
+    dict lappend tree_levels $level $inst
+    dict set level_of [$inst getName] $level
+  }
+}
+
+set leaf_limit [expr { 30 * [$block getDbUnitsPerMicron] }]
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+    continue
+  }
+  set parent [cts_net_driver [[$inst findITerm A] getNet]]
+  if { $parent == "" || ![dict exists $level_of [$parent getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$parent getLocation] parent_x parent_y
+  set parent_dist [expr { abs($parent_x - $x) + abs($parent_y - $y) }]
+  if { $parent_dist <= $leaf_limit } {
+    continue
+  }
+  set best ""
+  set best_dist $parent_dist
+  foreach other [dict get $tree_levels [dict get $level_of [$parent getName]]] {
+    lassign [$other getLocation] other_x other_y
+    set dist [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $dist < $best_dist } {
+      set best $other
+      set best_dist $dist
+    }
+  }
+  if { $best == "" || $best_dist > $parent_dist / 2 } {
+    continue
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [[$best findITerm Y] getNet]
+  incr leaf_moves
+  utl::info FLW 960 [format "%s moved from %s, %.1f um away, to %s, %.1f um away" [$inst getName] \
+    [$parent getName] [expr { $parent_dist / double([$block getDbUnitsPerMicron]) }] \
+    [$best getName] [expr { $best_dist / double([$block getDbUnitsPerMicron]) }]]
+}
+utl::info FLW 961 "$leaf_moves leaves moved to a nearer branch of their level."
 detailed_placement
 
 # ============================================================================
@@ -331,6 +381,95 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 # ============================================================================
+# Leaf drivers sized toward the mean
+# ============================================================================
+
+# The gated trees and the branches of the register tree end at different
+# arrivals, which the tree builder does not balance against each other. Each
+# leaf driver takes the buffer size that brings its registers nearest to the
+# middle of a 53 ps window whose top is the latest leaf, so late leaves take
+# the fastest driver and early ones a slower one, with at most 50 ps of slew
+# at their clock pins. On the placed database of the release the leaves then
+# spread over 46.5 ps at SS with placement parasitics instead of 55.4 ps.
+# Two passes, because a resized leaf changes its parent's load.
+proc cts_leaf_arrival { inst } {
+  set total 0.0
+  set count 0
+  set slew 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm getInst] == $inst } {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    set slew [expr { max($slew, [get_property $pin slew_max_rise]) }]
+    incr count
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $total / $count }] $slew]
+}
+
+# A resized cell loses the estimated parasitics of its nets, which made the
+# trial arrivals 10 ps early. The estimate is therefore written and read back
+# as SPEF, whose annotation survives the trials, and estimated again after.
+# With two corners the estimate is written to one file for each.
+set leaf_spef [file join $::env(RESULTS_DIR) 4_leaf_sizing]
+estimate_parasitics -placement -spef_file $leaf_spef.spef
+set leaf_spefs [glob ${leaf_spef}_*.spef]
+foreach file $leaf_spefs {
+  read_spef -corner [string range [file rootname [file tail $file]] [string length [file tail $leaf_spef]_] end] $file
+}
+set leaf_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set latest 0.0
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf_leaf_* [$inst getName]] } {
+      set arrival [cts_leaf_arrival $inst]
+      if { $arrival != {} } {
+        set latest [expr { max($latest, [lindex $arrival 0]) }]
+      }
+    }
+  }
+  set register_arrival [expr { $latest - 26.5 }]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_leaf_* [$inst getName]] } {
+      continue
+    }
+    set arrival [cts_leaf_arrival $inst]
+    if { $arrival == {} || abs([lindex $arrival 0] - $register_arrival) <= 5 } {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_diff [expr { abs([lindex $arrival 0] - $register_arrival) }]
+    foreach master $leaf_masters {
+      if { $master == $original } {
+        continue
+      }
+      replace_cell [$inst getName] $master
+      lassign [cts_leaf_arrival $inst] trial_arrival trial_slew
+      if { $trial_slew <= 50 && abs($trial_arrival - $register_arrival) < $best_diff } {
+        set best $master
+        set best_diff [expr { abs($trial_arrival - $register_arrival) }]
+      }
+    }
+    replace_cell [$inst getName] $best
+    if { $best != $original } {
+      incr resized
+    }
+  }
+  utl::info FLW 962 [format "Leaf sizing pass %d: %d leaf drivers resized toward %.1f ps, latest leaf %.1f ps" \
+    $pass $resized $register_arrival $latest]
+}
+estimate_parasitics -placement
+file delete {*}$leaf_spefs
+
+# ============================================================================
 # Macro clock latency
 # ============================================================================
 
@@ -341,46 +480,6 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # taps the net whose arrival brings the macro closest to the mean register
 # arrival at the slow corner. A higher tap also lengthens the macro's own
 # wire, so a level can lose where the next one gains.
-proc cts_mean_register_arrival { } {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if { ![string match DFF* $master] && ![string match SDF* $master] } {
-      continue
-    }
-    set clocked 0
-    foreach clock [get_property $pin clocks] {
-      if { [get_name $clock] == "clk" } {
-        set clocked 1
-      }
-    }
-    if { !$clocked } {
-      continue
-    }
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  return [expr { $total / $count }]
-}
-
-proc cts_macro_arrival { buffer } {
-  set latest 0.0
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { $inst == $buffer } {
-      continue
-    }
-    if { [[$inst getMaster] isBlock] } {
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
-    } else {
-      set latest [expr { max($latest, [cts_macro_arrival $inst]) }]
-    }
-  }
-  return $latest
-}
-
 estimate_parasitics -placement
 set register_arrival [cts_mean_register_arrival]
 utl::info FLW 948 [format "Mean register arrival on clk %.1f ps" $register_arrival]

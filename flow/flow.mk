@@ -100,11 +100,11 @@ place: place_gp
 	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb)
 
 cts: place
-	$(call flow_stage,cts,place,flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl,4_cts.odb, \
+	$(call flow_stage,cts,place,flow/config_backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_taps.tcl,4_cts.odb, \
 	  $(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
-	$(call flow_stage,grt,cts,flow/config_backend.mk flow/fastroute.tcl,5_1_grt.odb, \
+	$(call flow_stage,grt,cts,flow/config_backend.mk flow/fastroute.tcl flow/grt_post.tcl flow/clock_taps.tcl,5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
 
 # The detailed router's result is kept as 5_route_drt.odb, and the ECO
