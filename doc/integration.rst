@@ -313,6 +313,59 @@ estimates, as listed below:
 - the ``clk`` max, skew and worst transition at SS and FF in section 5, which
   are those of a macro clock pin
 
+The constraints now widen the macros' setup and hold times by 10% as well
+as their arcs. To bound what real SRAM corner views could change, ``make
+macro-whatif`` times the macro paths once more with the macro arcs and checks
+scaled by the kit's own corner ratios in place of the 10%. The ratios are
+those of the LVT flops DFFHQNx1 and SDFHx1 between the SS, TT and FF Liberty
+at a 20 ps clock and data slew and a 2.88 fF load, the table points nearest
+the design's median clock pin slew (18.1 ps) and flop load (2.78 fF) at TT.
+The slow corner takes the larger ratio of the two flops and the fast corner
+the smaller delay ratio and the larger hold ratio, because each makes its
+check harder. The ratios are given in the table below.
+
+.. table:: Kit corner ratios applied to the macros
+   :widths: 14 22 22 22 20
+
+   ======= ================== ================== ================== ==================
+   Corner  Clock to output    Setup              Hold               Constraints
+   ======= ================== ================== ================== ==================
+   SS      1.418 (309.0 ps)   1.740 (87.0 ps)    not timed          1.10 (239.8 ps,
+                                                                    55.0 ps)
+   FF      0.745 (162.5 ps)   not timed          0.969 (48.4 ps)    0.90 and 1.10
+                                                                    (196.2 ps, 55.0 ps)
+   ======= ================== ================== ================== ==================
+
+The figures in parentheses are those of ``fakeram_256x128`` (218 ps read
+delay, 50 ps setup and hold at TT). On the global-routed database of run
+base-eb43969 (global-route estimates, run record of 2026-12-24 on the clock
+tree balance), the what-if leaves 41 endpoints failing setup at SS, every
+one behind bit 21 of a trie macro's read word, which is bit 2 of the node
+count. The worst paths are given in the table below, in ps.
+
+.. table:: Worst macro paths under the what-if, base-eb43969, estimates
+   :widths: 10 34 34 8 8 6
+
+   ========== ==================================== ==================================== ======= ======= ======
+   Check      Start                                End                                  Own     What-if Cover
+   ========== ==================================== ==================================== ======= ======= ======
+   SS setup   ``u_trie_mem1.u_macro/rd_out[21]``   ``u_trie_mem0.u_macro/addr_in[7]``   12.3    -88.9   text
+   SS setup   ``u_trie_mem0.u_macro/rd_out[21]``   ``u_trie_mem1.u_macro/addr_in[7]``   21.5    -79.7   text
+   SS setup   ``u_tag_mem.u_macro/rd_out[15]``     ``u_cache.miss_count[29]``           192.7   123.5   none
+   FF hold    ``u_finished_mem.u_macro/rd_out``    ``u_heap_mem1.u_macro/raddr_in[3]``  144.2   117.1   none
+              ``[27]``
+   FF hold    ``u_cache.data_wdata[467]``          ``u_data_mem3.u_macro/wd_in[83]``    10.5    17.1    none
+   ========== ==================================== ==================================== ======= ======= ======
+
+No hold path fails at FF. The failing trie paths run from one trie macro's
+read data through the node count to the other's address in one cycle. The
+last buffer and its wire take 77.9 ps of the worst path, less than the
+88.9 ps missing, so a floorplan move alone does not cover it. A register at
+the trie macro outputs would, at one more cycle per trie step, which is an
+RTL change. These figures estimate the exposure and do not replace the
+sign-off figures. They are to be read again on the final database of the
+next release.
+
 Sign-off reads the macros without their power groups and counts each at its
 budget (specification, section 8.4). The macro power, the 33.59 mW of the
 slice and the static drop are therefore estimates as well. The activity
@@ -325,4 +378,6 @@ The following was not measured:
 - the macro clock pins' transition against any limit
 - the server part as a whole, in simulation, timing or power
 - a chain of several TAPs, or several slices on one APB bus
-- the drop with the bumps at an offset other than the eight evaluated
+- the sign-off drop with the bumps at an offset other than the kept one
+  (the flow's analysis ranks every offset, power and IR drop report,
+  section 4)

@@ -24,7 +24,8 @@ first detailed route was killed for lack of memory beside other jobs and
 was run again); its ECO, final and sign-off stages were not run, so the
 whole run has not gone end to end from an empty build at one commit. Open: the register clock skew against the
 specification's own 53 ps target (section 6.4), which sign-off does not
-judge (see the table and the release notes).
+judge (see the table and the release notes). Work toward release 1.1 is on
+the main line and listed under Status; it has not been through a full run.
 
 The table gives each target against its measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
@@ -44,8 +45,8 @@ described in `runs/`.
 | Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 15 in the review case `review_frame_end_release` | bench of f06b3c3, release-f06b3c3; `make review-cases` at 458982b | met in simulation |
 | Turnaround | at most 10 cycles | 10 cycles | f06b3c3, release-f06b3c3 | met in simulation |
 | Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | f06b3c3, release-f06b3c3 | met |
-| Coverage | 90% of lines and branches | 98.2% lines, 96.6% branches | f06b3c3, release-f06b3c3 | met, in CI |
-| Mutants | 26 of 30 overall, 14 of 20 control | 26 of 30, 19 of 20 (survivors listed under Status) | f06b3c3, release-f06b3c3 | met, in CI |
+| Coverage | 90% of lines and branches | 98.7% lines, 97.1% branches with the bench of 7b21a63; 98.2% and 96.6% in release-f06b3c3 | 7b21a63; f06b3c3, release-f06b3c3 | met, in CI |
+| Mutants | 26 of 30 overall, 14 of 20 control | 28 of 30, 19 of 20 with the bench of 7b21a63 (`signoff run --only lock,design,bench,coverage,mutants`); 26 of 30, 19 of 20 in release-f06b3c3 (survivors listed under Status) | 7b21a63; f06b3c3, release-f06b3c3 | met, in CI |
 | Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | f06b3c3, release-f06b3c3 | met against the ceiling |
 | Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.41%, aspect 1.2999 | 546f09b (`flow/outline.mk`), f06b3c3, release-f06b3c3 | frozen |
 | Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5%, no net in the three bands | f06b3c3, release-f06b3c3, `make checks` | met |
@@ -107,10 +108,13 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place`, `make final` | the flow to placement, or on to GDS (stages synth, floorplan, place_gp, place, cts, grt, route, eco, final) |
-| `make checks` | scan shift, MBIST, reset X and layout figures on the final database; `make checks-selftest` and `make mbist-sim-selftest` show them failing on bad inputs; `make clock-report` gives insertion delay and skew per clock and corner |
+| `make checks` | scan shift, MBIST, reset X, layout figures, the clock tree targets (`make clock-report`: register spread, macro pins against the mean register arrival, insertion delay and register clock-pin slew at SS, TT and FF) and `scan_en` in shift mode (`make scan-enable`) on the final database; `make checks-selftest`, `make clock-report-selftest` and `make mbist-sim-selftest` show them failing on bad inputs |
+| `make macro-whatif` | the macro paths with their arcs and checks at the kit flop's corner ratios, an estimate beside sign-off (integration notes, section 10) |
+| `make bump-sweep` | the flow's grid analysis at every bump offset on a 5 um grid, written to `doc/tables/ir_offsets.rst` |
+| `make doc-tables DOC_RUN=<run>` | the run-figure tables of the documents, from one build's reports, into `doc/tables/` |
 | `make pictures` | `runs/layout.png` and `runs/ir_drop.png` from the final database and the sign-off IR output |
 | `make handoff` | the hand-off views in `build/handoff/`, checked (ports, Liberty models against the flat block, stand-alone SDCs, chain definition) |
-| `make bump-sources` | evaluate the bump offsets and write `signoff/bsd_slice_power.toml` |
+| `make bump-sources` | write `signoff/bsd_slice_power.toml` for the worst offset of `make bump-sweep` |
 | `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (clean-50e379a took 3 h 40 min here to the end of sign-off, of which detailed routing 81 minutes, the ECO repair 49 and sign-off 31; on the release run the own checks took 21 minutes and the hand-off views, built with `-j3` beside other jobs, 38 minutes more; detailed routing needs about 27 GB of memory, so nothing large should run beside it) |
 
 `build/` holds every result and is not committed. A stage runs again only
@@ -131,7 +135,9 @@ Open, and not judged by sign-off:
   sign-off's clock skew figure is 52.9 ps, but `clk` spreads over 64.5 ps
   at SS with the macro clock pins by the own layout figures, and over
   74.9 ps from the earliest early to the latest late arrival by
-  `make clock-report`.
+  `make clock-report` of release 1.0. `make checks` now judges these
+  targets, so a build of the main line fails them until the tree meets
+  them.
 - The release build was brought forward through commits rather than run
   end to end from an empty build at one commit; a second fresh build
   matched it hash for hash through detailed routing, and its ECO and later
@@ -142,11 +148,43 @@ Open, and not judged by sign-off:
   the whole die for about 40 minutes.
 - The ECO's handling of the router's DRT-1231 error is written but has not
   been needed in a run.
-- Mutants that survive: 6, 27, 29 and 30 of 30, and 101 among the control
-  mutants; no test has yet been written to kill them.
+- Mutant 6 of 30 survives (the TAP status word is armed one TCK earlier,
+  within the 16 TCK that the test document allows); mutants 29 and 101 were
+  shown equivalent by proofs run outside the repository, the frame half of
+  101 by argument only.
 - Antenna is not judged (not applicable in sign-off), and every figure that
   passes through a macro rests on the kit's typical-only SRAM models
   (integration notes, section 10).
+
+On the main line since release 1.0, not yet through a full run (run record
+`runs/2026-12-24-clock-balance.rst`):
+
+- The macro setup and hold times are derated 10% with their arcs
+  (eb43969). Under the kit flop's corner ratios instead, 41 trie paths fail
+  setup at SS by up to 88.9 ps on global-route estimates of the 1.0 layout
+  (integration notes, section 10); a register at the trie outputs, an RTL
+  change, would cover them.
+- `scan_en` is timed in shift mode (eb43969), which showed a hold miss of
+  19.3 ps at FF on global-route estimates; the flow now repairs its hold
+  (df8ae98). The test document does not yet give its insertion delay or the
+  tester's gap before the launch edge, which come from `make scan-enable`
+  on the next release's final database.
+- The clock tree moves far leaves to the nearest branch of their level and
+  sizes leaf drivers into a 53 ps window, and a step after global routing
+  taps each macro again when it lies more than 20 ps from the mean register
+  arrival (cf60224). A new tree spread over 56.0 ps at SS and 42.5 ps at FF
+  with placement parasitics (69.3 ps at SS for the 1.0 flow); the routed
+  figures are not yet measured, nor is the difference between the
+  global-route estimate and the extraction that set the macro offsets and
+  the hold miss of 1.0.
+- The bump sweep ranks every offset with the flow's analysis; the worst,
+  (6.5, 4.2) um, reads 4.331% against 3.645% at the kept offset, about 1.0%
+  by the sign-off factor of the kept offset (power and IR drop report,
+  section 4). Sign-off has been run at the kept offset only.
+- `make doc-tables` writes the documents' run-figure tables from one build,
+  but has not yet run on a release build, so the power and IR report, the
+  integration notes' clock tables, the hand-off document's error table and
+  the test document's gate-level table still name older runs.
 
 ## Release 1.0
 
