@@ -419,7 +419,12 @@ of chains 30 and 31 keep their loaded state and drive the crossings into the
    unloaded.
 
 ``scan_en`` changes only while both clocks are low, at least one shift period
-away from the neighbouring edges. The ``apb_pclk`` domain is captured in the
+away from the neighbouring edges. The shift mode's constraints time exactly
+this: ``scan_en`` may change up to 4 ns after a shift edge, the scan ports'
+budget, and must settle at all 7,844 scan flops and seven clock gates before
+the next edge, with its hold checked at the same edge. ``make scan-enable``
+gives its insertion delay at SS, TT and FF and the shortest gap from the
+last shift edge to the launch edge that this timing allows. The ``apb_pclk`` domain is captured in the
 same way with two ``apb_pclk`` edges 5 ns apart and ``clk`` held low. Paths
 between the two domains cross through synchronizers or held words and are not
 tested at speed.
