@@ -30,10 +30,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/fastroute.tcl
-
-# Macro clock taps are read again on the global routes
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+# The step before global routing sets the layers and capacity
+# (fastroute.tcl) and reports the macro clock taps on a trial route.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_taps.tcl
 
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/decap.tcl
 

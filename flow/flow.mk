@@ -104,7 +104,7 @@ cts: place
 	  $(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
-	$(call flow_stage,grt,cts,flow/config_backend.mk flow/fastroute.tcl flow/grt_post.tcl flow/clock_taps.tcl,5_1_grt.odb, \
+	$(call flow_stage,grt,cts,flow/config_backend.mk flow/fastroute.tcl flow/grt_taps.tcl flow/clock_taps.tcl,5_1_grt.odb, \
 	  $(ORFS) do-5_1_grt)
 
 # The detailed router's result is kept as 5_route_drt.odb, and the ECO

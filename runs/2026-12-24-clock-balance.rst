@@ -92,19 +92,33 @@ leaf drivers in its first pass and 16 in its second.
 The latest registers of dev-cf60224 are again the north-east leaves under
 ``clkbuf_5_31__f_clk_regs`` (356 to 358 ps at SS), fed from the channel.
 
-After global routing, ``flow/grt_post.tcl`` read every macro against the
-mean register arrival (327.4 ps late at SS, 176.5 ps early at FF) and
-tapped ``u_data_mem2`` again:
+After global routing, a step read every macro against the mean register
+arrival (327.4 ps late at SS, 176.5 ps early at FF) and tried tapping
+``u_data_mem2`` again on the tree nets within two levels of its tap:
 
 .. code-block:: text
 
    macro_clock_buffer_u_data_mem2_u_macro on clknet_2_3_0_clk_regs: -27.3 ps at SS, -13.0 ps at FF
+     clknet_1_1_0_clk_regs: -60.2 ps at SS, -27.6 ps at FF
+     clknet_4_12_0_clk_regs: +4.0 ps at SS, +6.1 ps at FF
+     clknet_5_26__leaf_clk_regs: +66.8 ps at SS, +46.1 ps at FF
    macro_clock_buffer_u_data_mem2_u_macro tapped on clknet_4_12_0_clk_regs: +4.0 ps at SS, +6.1 ps at FF
-   1 macro clock taps moved after global routing.
 
-The other nine macros lay between -19.8 and +15.8 ps at SS. Two first runs
-of the step failed: one on a variable set inside the flow's procedure, one
-with EST-0104 because the repair ran inside an incremental global route.
+The other nine macros lay between -19.8 and +15.8 ps at SS. The step could
+not be kept as written. Run after the flow's global route, its repair
+stopped with EST-0104 (inconsistent parasitics state); run before it, on a
+trial route of its own, the flow's repair stopped the same way. Sessions on
+the tree database showed the cause: reconnecting a tap buffer's input
+through the database while global-route parasitics are in use leaves the
+estimator in that state, and a full global route and estimate after it do
+not clear it (repair_design fails after the reconnection alone, and passes
+after an empty incremental route or an estimate alone; reconnecting with
+the timer's connect_pin and disconnect_pin fails the same way). The retap was
+therefore taken out: the step now reports the offsets on its trial route
+and warns above 20 ps, and the taps stay as the tree step chose them. With
+that step the global-routing stage of dev-cf60224 ran through in 631 s
+and warned for ``u_data_mem2`` alone. Two earlier runs of
+the step failed on a variable set inside the flow's procedure.
 
 4 Not done in this run
 ======================

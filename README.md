@@ -170,9 +170,11 @@ On the main line since release 1.0, not yet through a full run (run record
   tester's gap before the launch edge, which come from `make scan-enable`
   on the next release's final database.
 - The clock tree moves far leaves to the nearest branch of their level and
-  sizes leaf drivers into a 53 ps window, and a step after global routing
-  taps each macro again when it lies more than 20 ps from the mean register
-  arrival (cf60224). A new tree spread over 56.0 ps at SS and 42.5 ps at FF
+  sizes leaf drivers into a 53 ps window (cf60224), and a step before
+  global routing reads each macro against the mean register arrival on a
+  trial route and warns beyond 20 ps. Moving a tap there stopped the
+  flow's repair with EST-0104, so it only reports; `u_data_mem2` lay
+  27.3 ps early at SS and a tap one level lower would bring it to +4.0 ps. A new tree spread over 56.0 ps at SS and 42.5 ps at FF
   with placement parasitics (69.3 ps at SS for the 1.0 flow); the routed
   figures are not yet measured, nor is the difference between the
   global-route estimate and the extraction that set the macro offsets and
