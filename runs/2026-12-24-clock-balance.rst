@@ -120,6 +120,29 @@ that step the global-routing stage of dev-cf60224 ran through in 631 s
 and warned for ``u_data_mem2`` alone. Two earlier runs of
 the step failed on a variable set inside the flow's procedure.
 
+``make clock-report`` on the global-routed databases, with global-route
+estimates and the derate taken out (the report marks every line as an
+estimate), gave the figures below. The two builds differ in placement as
+well, so the comparison is not of the tree steps alone.
+
+.. table:: Clock report on global-route estimates, ps
+
+   ============================ ============ ============ ============ ==============
+   Figure                       SS           TT           FF           Target
+   ============================ ============ ============ ============ ==============
+   register spread, base        65.6         54.9         49.2         53
+   register spread, dev         60.1         58.1         58.5         53
+   largest macro offset, base   -20.8        -16.8        -14.9        27
+   largest macro offset, dev    -26.1        -20.2        -17.0        27
+   register clock-pin slew, dev --           43.8         --           60 at TT
+   ============================ ============ ============ ============ ==============
+
+On dev-cf60224 the spread runs from ``u_frame.live_branch[13]`` to
+``u_frame.stage_context[1]`` at every corner, so the tree still misses the
+register target by 5 to 7 ps on these estimates, and the sizing toward a
+window read at SS did not carry to TT and FF. The latest registers are the
+ones behind the channel buffers of section 1, which neither step moves.
+
 4 Not done in this run
 ======================
 

@@ -108,3 +108,8 @@ route was killed for lack of memory beside other jobs, and the route run
 again gave the release build's routed database, hash for hash. The release-f06b3c3 row is the first
 clone brought forward to f06b3c3 with every stage's inputs unchanged:
 SIGNOFF PASS, and SIGNOFF PASS with ``--release``.
+
+Runs base-eb43969 and dev-cf60224 (clock-balance record of 2026-12-24)
+went through global routing only and are not in the table: the detailed
+route of base-eb43969 was stopped in its second iteration, and neither was
+extracted. Their clock figures are in that record.

@@ -103,7 +103,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 20 min for cf60224 beside a global-routing run, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
@@ -170,7 +170,10 @@ On the main line since release 1.0, not yet through a full run (run record
   tester's gap before the launch edge, which come from `make scan-enable`
   on the next release's final database.
 - The clock tree moves far leaves to the nearest branch of their level and
-  sizes leaf drivers into a 53 ps window (cf60224), and a step before
+  sizes leaf drivers into a 53 ps window (cf60224); on global-route
+  estimates its registers still spread over 60.1, 58.1 and 58.5 ps at SS,
+  TT and FF (65.6, 54.9 and 49.2 ps for the 1.0 flow on another
+  placement), with every macro within 26.1 ps. A step before
   global routing reads each macro against the mean register arrival on a
   trial route and warns beyond 20 ps. Moving a tap there stopped the
   flow's repair with EST-0104, so it only reports; `u_data_mem2` lay
