@@ -225,3 +225,45 @@ scan-enable:
 	status=$$?; \
 	grep -h '^\(SCAN_EN\|FAIL\) ' $(CHECKS_WORK)/scan-enable.log; \
 	exit $$status
+
+# ============================================================================
+# Hold before the ECO
+# ============================================================================
+
+HOLD_COMPARE_DIR    ?= $(CHECKS_WORK)/hold_compare
+HOLD_COMPARE_ROUTED ?= $(dir $(FINAL_ODB))5_route_drt.odb
+HOLD_COMPARE_SPEF   ?= $(dir $(FINAL_ODB))5_eco_before.spef
+HOLD_COMPARE_GRT    ?= $(dir $(FINAL_ODB))5_1_grt.odb
+HOLD_COMPARE_COUNT  ?= 200
+
+.PHONY: hold-compare
+
+# The worst hold endpoints at FF of the routed database as the ECO reads it,
+# split into launch and capture clock, data cells and wires and the check,
+# then the same endpoints on the global-route estimate of the database that
+# detailed routing started from. The estimate is read twice: with the
+# constraints read afresh, as the ECO reads them, and with the SDC that the
+# global-route stage wrote, whose port budgets keep the reference register
+# chosen at the tree step.
+hold-compare:
+	@$(call CLOCK_LIBRARIES,$(HOLD_COMPARE_DIR))
+	@$(call check_run,hold-compare, \
+	  HOLD_ODB=$(HOLD_COMPARE_ROUTED) HOLD_SPEF=$(HOLD_COMPARE_SPEF) HOLD_COUNT=$(HOLD_COMPARE_COUNT) \
+	    HOLD_LIBRARIES=$(HOLD_COMPARE_DIR)/libraries.txt HOLD_OUT=$(HOLD_COMPARE_DIR)/extracted.txt \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_ROOT)/scripts/hold_compare.tcl && \
+	  HOLD_ODB=$(HOLD_COMPARE_GRT) HOLD_ESTIMATE=global_routing HOLD_ENDPOINTS=$(HOLD_COMPARE_DIR)/extracted.txt \
+	    HOLD_LIBRARIES=$(HOLD_COMPARE_DIR)/libraries.txt HOLD_OUT=$(HOLD_COMPARE_DIR)/estimate.txt \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_ROOT)/scripts/hold_compare.tcl && \
+	  HOLD_ODB=$(HOLD_COMPARE_GRT) HOLD_ESTIMATE=global_routing HOLD_ENDPOINTS=$(HOLD_COMPARE_DIR)/extracted.txt \
+	    HOLD_SDC=$(basename $(HOLD_COMPARE_GRT)).sdc \
+	    HOLD_LIBRARIES=$(HOLD_COMPARE_DIR)/libraries.txt HOLD_OUT=$(HOLD_COMPARE_DIR)/estimate_flow.txt \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_ROOT)/scripts/hold_compare.tcl && \
+	  python3 $(CHECKS_ROOT)/scripts/hold_compare.py --estimate $(HOLD_COMPARE_DIR)/estimate_flow.txt \
+	    --extracted $(HOLD_COMPARE_DIR)/extracted.txt --out $(HOLD_COMPARE_DIR)/hold_compare_flow.txt && \
+	  python3 $(CHECKS_ROOT)/scripts/hold_compare.py --estimate $(HOLD_COMPARE_DIR)/estimate.txt \
+	    --extracted $(HOLD_COMPARE_DIR)/extracted.txt --out $(HOLD_COMPARE_DIR)/hold_compare.txt); \
+	status=$$?; \
+	cat $(HOLD_COMPARE_DIR)/hold_compare_flow.txt $(HOLD_COMPARE_DIR)/hold_compare.txt 2>/dev/null; \
+	exit $$status
