@@ -8,7 +8,7 @@ CONFIG      := signoff/bsd_slice.toml
 BEAM_WIDTH  ?= 6
 CORES       ?= 8
 
-.PHONY: all help views lint model cases model-test review-cases bench ci-signoff early check-floorplan \
+.PHONY: all help views lint model mutant-proofs cases model-test review-cases bench ci-signoff early check-floorplan \
         ci signoff bump-sweep bump-sources clean
 
 all: place
@@ -50,6 +50,9 @@ model-test:
 
 model:
 	$(MAKE) -f formal/model.mk model
+
+mutant-proofs:
+	$(MAKE) -f formal/mutants.mk mutant-proofs
 
 # ----------------------------------------------------------------------------
 # Sign-off checks on the sources

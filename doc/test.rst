@@ -529,3 +529,153 @@ The runs are given in the table below.
    MBIST sequence        final netlist of run full-a8c5647, whose     fails, the status reads
                          toggle has no reset                          unknown after the start
    ===================== ============================================ ============================
+
+5 Mutation results
+==================
+
+Sign-off measures the testbench by mutation. It draws mutants of the RTL,
+each a single change to one signal (a bit stuck at 0 or 1, or inverted), 30
+from the whole design and 20 from its control logic, and runs the testbench
+on every mutant. A mutant that passes every run survives. Release 1.0 left
+mutants 6, 27, 29 and 30 of the first draw and mutant 101 of the control
+draw.
+
+The five survivors are given in the table below, with the reason that no run
+of release 1.0 saw them and what accounts for each now. The RTL has not
+changed since release 1.0 (f06b3c3), so the line numbers hold for both.
+
+.. table:: Survivors of release 1.0
+   :widths: 6 24 24 28 26
+
+   ====== ======================== ======================== ============================ ==========================
+   Mutant Place                    Change                   Why no run saw it            Accounted for by
+   ====== ======================== ======================== ============================ ==========================
+   6      ``bsd_cdc_word.sv``      bit 0 of the count is    the word can cross one TCK   nothing, so it stays a
+          line 115,                read as 1 in its         cycle sooner after a reset,  listed survivor
+          ``settle_count`` of      increment, so the TAP's  within the 16 TCK cycles
+          ``u_tap.u_status_cdc``   status word arms after   that section 2.4 gives a
+                                   two TCK cycles instead   host before it reads
+                                   of three
+   27     ``bsd_select.sv``        equality bit 20 of the   it decides only between      the directed case
+          line 41,                 compare of an upper with scores on both sides of an   ``deep_scores``, run after
+          ``u_select.cross_above`` a lower lane stuck at 1, odd multiple of 2^20, the    ``stop_rule``, where state
+                                   so two scores with equal nearest being -2^20, about   392 goes out with the
+                                   bits 23 to 21 are        2^20 below the best          wrong request word
+                                   ordered by bits 19 to 0  hypothesis, which the cases
+                                                            of release 1.0 did not reach
+   29     ``bsd_cache.sv``         bit 4 of the tag address every tag word is written    a proof of equivalence,
+          line 164,                inverted outside the     and read at the same moved   ``make mutant-proofs``
+          ``u_cache.tag_addr``     sweep, for the tag write address, and the sweep after (section 5.1)
+                                   (``hash[5:0]``) and the  reset clears all 64 words
+                                   lookup
+                                   (``lookup_hash[5:0]``)
+                                   alike
+   30     ``bsd_trie.sv``          bit 1 of                 the trie keeps the pool      the directed case
+          line 547,                ``u_trie.pool_count``    topped up, so it falls to    ``node_reserve``, run
+          ``pool_valid`` of        stuck at 0 in            two nodes only when the trie after ``backpressure``, in
+          ``u_frame``              ``pool_count != '0``, so is nearly out of free nodes, which no utterance closes
+                                   a pool of exactly two    which the cases of release   (826 of 829 states after
+                                   nodes reads as empty     1.0 did not reach            205,696 cycles)
+   101    ``bsd_frame.sv``         ``blank_accept``         a blank is never accepted in a proof of equivalence,
+          line 639,                inverted as the load     two cycles running, and in   ``make mutant-proofs``
+          ``u_frame.stage_hash``   condition of             the cycle before one         (section 5.1)
+                                   ``stage_hash`` alone, so ``blank_index`` and its
+                                   it loads in every cycle  ``live_hash`` already hold
+                                   without an accepted      their final values, so the
+                                   blank and holds in the   hash held is the one the
+                                   cycle of one             original loads
+   ====== ======================== ======================== ============================ ==========================
+
+Both directed cases are described in the Testbench cases notes, section
+Directed cases. ``deep_scores`` lets five hypotheses fall 16,383 further
+behind the best one in every frame, so that in frame 64 their candidates lie
+on both sides of -2^20. In ``node_reserve`` a step continues after a forced
+commit with exactly B or B + 1 free nodes and allocates B, so an allocation
+waits while the pool holds two nodes. With the bench of 7b21a63 the mutation
+check catches 28 of 30 and 19 of 20, and the survivors left are 6, 29 and 101.
+
+5.1 Equivalence proofs
+----------------------
+
+``make mutant-proofs`` (``formal/mutants.mk``) proves mutants 29 and 101
+equivalent with SymbiYosys, in functional mode (``scan_en`` low) and with
+``BEAM_WIDTH`` = 6. ``formal/mutants/mutate.py`` writes each mutated copy
+from the committed RTL by the text changes of ``formal/mutants/mutations.txt``
+and stops when a text to change is not found exactly once. Each proof has a
+negative control, a mutant that changes the outputs, which the same harness
+must fail. A proof passes only on PASS and a control only on FAIL, and a
+time-out (25 minutes in sby, 30 in make), an UNKNOWN or an ERROR fails the
+target. The results are written to ``build/formal/mutants``, and the runs go
+one after another with at most two solver processes at a time. The target is
+not part of CI.
+
+Mutant 29 is checked in ``formal/mutants/mutant29.sv``, which holds the
+original cache and the mutant with the same inputs. Each copy has its own tag
+macro with plain writes, as in the testbench's kit model, and a free word on
+a read without enable. The copies power up with the same register state,
+since the mutant changes only a mux, and their macros start with unrelated
+contents. The harness asserts that every output is equal, except that the
+mutant's tag address is the original's with bit 4 inverted outside the sweep.
+The data macros are one free read word shared by both copies, which is sound
+because their addresses and write data are among the compared outputs.
+k-induction closes with three invariants: the register states are equal, the
+sweep has cleared both macros below its index, and after the sweep every word
+of the mutant's macro equals the original's word at the address with bit 4
+inverted. MBIST is not modelled. It needs the cache quiesced, destroys the
+tags and leaves the slice locked until ``rst_n``, whose sweep clears them.
+
+Mutant 101 is checked in ``formal/mutants/mutant101.sv``, which holds the
+ingress and the mutated frame controller, with every other input of the frame
+free. A register beside them takes ``stage_hash`` by the original rule, and
+the harness asserts that it equals the mutant's ``stage_hash`` whenever
+``stage_valid`` is high. ``stage_hash`` is read only then (the finished-set
+write and ``place_hash``), and no other register differs, so the outputs of
+the two frame controllers are equal. ``halt`` is tied low, because it is
+``quiesce_request`` or ``locked``, which only ``rst_n`` clears, and no blank
+is accepted while it is high. The proof covers both halves of the argument.
+The ingress never gives blanks in two cycles running and keeps
+``blank_index`` in the cycle before one. The frame controller never writes
+the ``live_hash`` of that hypothesis in the cycle before its blank, because
+every hypothesis in flight is counted in ``issued_count`` until its
+``hypothesis_done``, so no step ends while one is on its way, and its record
+was copied into the live list before it was issued.
+
+The controls are given in the table below.
+
+.. table:: Negative controls
+   :widths: 14 52 34
+
+   ============ ================================================= =================================
+   Control      Change                                            Result
+   ============ ================================================= =================================
+   29           the sweep clears only the even tag words, so odd  FAIL on the tag address compare
+                words keep their tags through a reset             at step 3
+   101          the blank's ``stage_hash`` is taken from the      FAIL on the blank's hash check at
+                neighbouring slot (``blank_live ^ 1``)            step 143, the first blank after
+                                                                  reset
+   ============ ================================================= =================================
+
+A control for mutant 29 that inverts bit 4 of the lookup address alone was
+also tried. Its counterexample needs the 64-cycle sweep, a miss and a fill,
+147 steps in all, and the solver did not finish the check at step 150 in
+18 minutes, so the sweep control is the one in the target.
+
+The results of ``make mutant-proofs`` on the RTL of release 1.0 are given
+in the table below. Steps count both edges of ``clk``, as the harnesses run
+with multiclock on.
+
+.. table:: Proof results
+   :widths: 24 30 22 24
+
+   ==================== ============================== ============== ================
+   Run                  Engine                         Result         Time
+   ==================== ============================== ============== ================
+   mutant 29 proof      k-induction, depth 4, yices    PASS           207 s
+   mutant 29 control    BMC, depth 8, yices            FAIL, step 3   116 s
+   mutant 101 proof     k-induction, depth 6, yices    PASS           6 s
+   mutant 101 control   BMC, steps 140 to 160, yices   FAIL, step 143 269 s
+   ==================== ============================== ============== ================
+
+The whole target took 10 minutes of wall-clock time on a shared machine
+(load average about 9). Over three runs the proof of mutant 29 took 142 to
+207 s and the control of mutant 101 203 to 269 s.
