@@ -8,7 +8,8 @@ import re
 import sys
 
 PARTS = ["launch_cell", "launch_wire", "data_cell", "data_wire",
-         "capture_cell", "capture_wire", "uncertainty", "crpr", "check", "input"]
+         "capture_cell", "capture_wire", "uncertainty", "crpr", "check", "input",
+         "launch_edge", "capture_edge", "output"]
 
 
 def read_paths(path):

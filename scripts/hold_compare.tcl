@@ -133,11 +133,16 @@ if { [info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne "" } {
 # second clock edge to the end point's clock pin.
 proc split_path { endpoint } {
   sta::redirect_string_begin
-  report_checks -path_delay min -to [get_pins $endpoint] -format full_clock_expanded -fields input_pin -digits 3
+  set target [get_pins -quiet $endpoint]
+  if { $target eq "" } {
+    set target [get_ports $endpoint]
+  }
+  report_checks -path_delay min -to $target -format full_clock_expanded -fields input_pin -digits 3
   set report [sta::redirect_string_end]
 
   set parts [dict create launch_cell 0 launch_wire 0 data_cell 0 data_wire 0 \
-                         capture_cell 0 capture_wire 0 crpr 0 check 0 input 0 uncertainty 0]
+                         capture_cell 0 capture_wire 0 crpr 0 check 0 input 0 uncertainty 0 \
+                         launch_edge 0 capture_edge 0 output 0]
   set section ""
   set startpoint ""
   set edges 0
@@ -151,9 +156,10 @@ proc split_path { endpoint } {
          || [regexp {^\(.*\)$} $text] || [regexp {^-+( +-+)*$} $text] } {
       continue
     }
-    if { [regexp {^[-0-9.]+ +[-0-9.]+ +clock \S+ \((rise|fall) edge\)$} $text] } {
+    if { [regexp {^([-0-9.]+) +[-0-9.]+ +clock \S+ \((rise|fall) edge\)$} $text -> value] } {
       incr edges
       set section [expr {$edges == 1 ? "launch" : "capture"}]
+      dict set parts ${section}_edge $value
       continue
     }
     if { [regexp {^[-0-9.]+ +[-0-9.]+ +clock source latency$} $text] } {
@@ -176,6 +182,10 @@ proc split_path { endpoint } {
       set section data
       continue
     }
+    if { [regexp {^([-0-9.]+) +[-0-9.]+ +output external delay$} $text -> value] } {
+      dict set parts output $value
+      continue
+    }
     if { [regexp {^([-0-9.]+) +[-0-9.]+ +clock uncertainty$} $text -> value] } {
       dict set parts uncertainty $value
       continue
@@ -187,9 +197,12 @@ proc split_path { endpoint } {
       if { $section eq "" || $section eq "done" } {
         fail "pin outside a path section in the report to $endpoint: $text"
       }
-      # A port's increment is the delay of its driving cell.
-      if { $cell in {in out} } {
+      # An input port's increment is the delay of its driving cell, an output
+      # port's the wire to it.
+      if { $cell eq "in" } {
         set kind cell
+      } elseif { $cell eq "out" } {
+        set kind wire
       } elseif { [get_property [get_pins $pin] direction] eq "input" } {
         set kind wire
       } else {
@@ -210,11 +223,11 @@ proc split_path { endpoint } {
 
   # The parts must add up to the reported slack.
   set arrival 0.0
-  foreach part {launch_cell launch_wire input data_cell data_wire} {
+  foreach part {launch_edge launch_cell launch_wire input data_cell data_wire} {
     set arrival [expr {$arrival + [dict get $parts $part]}]
   }
   set required 0.0
-  foreach part {capture_cell capture_wire uncertainty crpr check} {
+  foreach part {capture_edge capture_cell capture_wire uncertainty crpr check output} {
     set required [expr {$required + [dict get $parts $part]}]
   }
   if { abs($arrival - $required - $slack) > 0.02 } {
