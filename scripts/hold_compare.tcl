@@ -209,7 +209,7 @@ proc split_path { endpoint } {
         set kind cell
       }
       # The data path starts at the start point's clock pin.
-      if { $section eq "launch" && $kind eq "cell" && [string match "$startpoint/*" $pin] } {
+      if { $section eq "launch" && $kind eq "cell" && [string first "$startpoint/" $pin] == 0 } {
         set section data
       }
       dict set parts ${section}_$kind [expr {[dict get $parts ${section}_$kind] + $increment}]
@@ -219,6 +219,9 @@ proc split_path { endpoint } {
   }
   if { $slack eq "" || $edges != 2 } {
     fail "no slack or not two clock edges in the report to $endpoint"
+  }
+  if { [dict get $parts data_cell] == 0 && [dict get $parts data_wire] == 0 } {
+    fail "no data path found in the report to $endpoint"
   }
 
   # The parts must add up to the reported slack.
