@@ -35,3 +35,21 @@ source $constraints/bsd_slice_ports.tcl
 # repaired here as sign-off checks it in shift mode.
 set_false_path -from [get_ports scan_mode]
 set_false_path -setup -from [get_ports scan_en]
+
+# ============================================================================
+# Macro inputs on estimated wires
+# ============================================================================
+
+# On the routed database of release-bf97883 the hold slack at the macro
+# inputs read 14.3 ps (median) and up to 19.5 ps less than on the global
+# routes it came from, because extraction speeds up the registers' clock more
+# than the macro taps'. The tree and global-route repairs therefore give the
+# macro clock pins 10 ps more hold uncertainty. The ECO times the extraction,
+# so it takes the margin out of the SDC that the stages wrote.
+set macro_clock_pins {u_*.u_macro/clk u_*.u_macro/rclk u_*.u_macro/wclk}
+if {[info exists ::flow_estimated_wires] && $::flow_estimated_wires} {
+    set_clock_uncertainty -hold 18 [get_pins $macro_clock_pins]
+} elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
+}
+

@@ -365,20 +365,9 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
-# ============================================================================
-# Constraints after the tree
-# ============================================================================
-
-# Port budgets count from the built tree's mean arrival.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+# The placement constraints stay loaded while the tree is tuned, because they
+# already carry its clocks and derates.
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# The platform's *xp* pattern also bars the HB delay cells. Each fakeram
-# input wants about 50 ps of hold, which takes one or two of them instead of
-# four or five plain buffers.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 # ============================================================================
 # Leaf drivers sized toward the mean
@@ -516,6 +505,29 @@ dict for {buffer_name tap_net} $macro_taps {
   utl::info FLW 949 [format "%s from %s, arrival %.1f ps, mean register arrival %.1f ps" \
     $buffer_name [$best_net getName] [cts_macro_arrival $buffer] [cts_mean_register_arrival]]
 }
+
+# ============================================================================
+# Constraints after the tree
+# ============================================================================
+
+# Port budgets count from the register nearest the tree's mean arrival, so
+# the constraints are read once the leaves and macro taps are final. Read
+# before the leaf sizing in release-bf97883, they took a register that lay
+# 19.6 ps after a fresh choice on the global routes at FF, and the repairs
+# read the hold of every input port that much too optimistically. A
+# reference pin cannot be set twice in one session. The flag gives the macro
+# clock pins the hold margin of estimated wires (flow constraints).
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set ::flow_estimated_wires 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's *xp* pattern also bars the HB delay cells. Each fakeram
+# input wants about 50 ps of hold, which takes one or two of them instead of
+# four or five plain buffers.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 # ============================================================================
 # Repair
