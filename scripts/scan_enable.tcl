@@ -142,6 +142,9 @@ set_propagated_clock [all_clocks]
 
 # Counted from the input pins on the port's net, so that the tester's
 # budget and the driving cell stay out of the figure
+# Arrivals are read as properties, which the timer does not update by itself.
+report_wns > /dev/null
+
 set port [get_ports scan_en]
 set port_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
 if { [llength $port_loads] == 0 } {
