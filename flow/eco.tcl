@@ -3,7 +3,11 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route_drt.sdc
+
+# A second pass starts from the first one's database and extraction.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_drt"}]
+set eco_spef  [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_eco_before.spef"}]
+load_design $eco_input.odb $eco_input.sdc
 
 set block [ord::get_db_block]
 
@@ -18,7 +22,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -40,6 +44,9 @@ if { $setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_viol
   utl::info FLW 956 "ECO: no repair needed, the routed database is written unchanged."
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  set channel [open $::env(RESULTS_DIR)/5_eco_after.txt w]
+  puts $channel [format "setup %.2f hold %.2f" $setup_slack $hold_slack]
+  close $channel
   exit 0
 }
 
@@ -234,6 +241,9 @@ foreach corner {slow fast} {
 puts "ECO after routing"
 report_worst_slack -max
 report_worst_slack -min
+set channel [open $::env(RESULTS_DIR)/5_eco_after.txt w]
+puts $channel [format "setup %.2f hold %.2f" [worst_slack -max] [worst_slack -min]]
+close $channel
 report_tns
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -fields {slew cap fanout} -digits 2

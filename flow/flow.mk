@@ -115,13 +115,22 @@ route: grt
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_drt.odb && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_drt.sdc)
 
+# A repair whose new nets route slower or faster than their placement
+# estimate can leave a miss on the ECO's own extraction (hold -0.36 ps at
+# u_data_mem0 in release-bf97883), so a second pass then starts from the
+# first one's database and extraction.
 eco: route
 	$(call flow_stage,eco,route,flow/config_backend.mk flow/eco_extract.tcl flow/eco.tcl flow/fastroute.tcl flow/decap.tcl,5_route.odb, \
-	  rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco_before.spef && \
+	  rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco_before.spef $(FLOW_RESULTS)/5_eco_after.txt && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  test -f $(FLOW_RESULTS)/5_eco_before.spef && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
-	  test -f $(FLOW_RESULTS)/5_route.odb)
+	  test -f $(FLOW_RESULTS)/5_route.odb && \
+	  if awk '{ exit !($$2 < 0 || $$4 < 0) }' $(FLOW_RESULTS)/5_eco_after.txt; then \
+	    export ECO_INPUT=5_route ECO_SPEF=5_eco_after.spef && \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_again; \
+	  fi && \
+	  test -f $(FLOW_RESULTS)/5_eco_after.txt)
 
 final: eco
 	$(call flow_stage,final,eco,flow/config_backend.mk,6_final.gds, \
