@@ -130,23 +130,23 @@ together cover all of the pitch but 4.556 um. ``make bump-sweep`` therefore
 evaluates both rails at every offset of a 5 um grid over one pitch in x and
 y, with both parities, and just past the points where the east bump column
 (x = 6.492 um) or the north row (y = 4.12 um) leaves the die. Its table
-below comes from the clock tree database of run base-eb43969 (run record of
-2026-12-24 on the clock tree balance), again at the analysis' default
-activity (88.7 mW), so it ranks the offsets.
+below comes from the final database of run release-bf97883 (run record of
+release 1.1, which missed sign-off by one hold path), at the analysis'
+default activity (92.2 mW), so it ranks the offsets.
 
 .. include:: tables/ir_offsets.rst
 
 The worst node is a supply pin of a heap or finished-set macro at the east
-edge at every offset. The worst offset, (6.5, 4.2) um, reads 4.331% on
-``VDD`` against 3.645% at the kept (25, 25) on the same database. At the
-kept offset sign-off of release-f06b3c3 read 0.237 times the flow's figure
-on ``VDD`` and 0.270 times on ``VSS``; applied to the worst offset these
-factors give about 1.0% and 1.2%, below the 2.4% limit. Sign-off has been
-run at the kept offset only. Because the slices cover nearly every x
-offset, the chip can choose only y: a bump row within 4.12 um of the
-block's north edge lowers the worst of the flow's figures over every x from
-4.33% to 3.66%. The feed points of sign-off stay at the kept offset until
-the next release, whose ``make bump-sources`` keeps the sweep's worst.
+edge at every offset. The worst offset, (6.5, 4.2) um, reads 4.363% on
+``VDD`` against 3.667% at the kept (25, 25) on the same database. At the
+kept offset sign-off of that run read 0.865% on ``VDD``, 0.236 times the
+flow's figure; applied to the worst offset this factor gives about 1.03%,
+below the 2.4% limit. Sign-off has been run at the kept offset only.
+Because the slices cover nearly every x offset, the chip can choose only
+y: a bump row within 4.12 um of the block's north edge lowers the worst of
+the flow's figures over every x from 4.36% to 3.68%. The feed points of
+sign-off stay at the kept offset until the next release, whose ``make
+bump-sources`` keeps the sweep's worst.
 
 The kept offset places the bumps below, in um from the die's lower left
 corner.

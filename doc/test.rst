@@ -424,7 +424,29 @@ this: ``scan_en`` may change up to 4 ns after a shift edge, the scan ports'
 budget, and must settle at all 7,844 scan flops and seven clock gates before
 the next edge, with its hold checked at the same edge. ``make scan-enable``
 gives its insertion delay at SS, TT and FF and the shortest gap from the
-last shift edge to the launch edge that this timing allows. The ``apb_pclk`` domain is captured in the
+last shift edge to the launch edge that this timing allows. On the final
+database of run release-bf97883, which missed sign-off by one functional
+hold path and whose ``scan_en`` tree is that of the current flow, it gave
+the figures in the table below. The insertion delay is counted from the
+input pin of the port's first buffer to the ``SE`` pins of the 7,844 scan
+flops and seven clock gates, and the gap is the shift period less the setup
+slack, so it includes the 4 ns budget.
+
+.. table:: ``scan_en`` in shift mode, release-bf97883
+
+   ======= =============== =============== ============= ============ ===========
+   Corner  Insertion min   Insertion max   Setup slack   Hold slack   Gap
+           (ps)            (ps)            (ps)          (ps)         (ns)
+   ======= =============== =============== ============= ============ ===========
+   SS      111.4           2,362.5         3,448.0       65.9         6.56
+   TT      78.3            1,695.6         4,156.4       35.1         5.85
+   FF      60.5            1,391.6         4,491.4       16.1         5.51
+   ======= =============== =============== ============= ============ ===========
+
+The tester must therefore leave at least 6.6 ns from the last shift edge to
+the launch edge, less than one shift period. The latest pin is the ``SE``
+of ``u_cache.data_wdata[118]``. The flow leaves the setup of ``scan_en``
+to this check, so its tree is built for slew and hold only. The ``apb_pclk`` domain is captured in the
 same way with two ``apb_pclk`` edges 5 ns apart and ``clk`` held low. Paths
 between the two domains cross through synchronizers or held words and are not
 tested at speed.

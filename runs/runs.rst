@@ -50,6 +50,13 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    clean-af6cc40 (release)         af6cc40    grt       +0.1         0            not read   0          --         8,514
    clean-af6cc40 (release)         af6cc40    route     not read     not read     not read   0          0 / --     not read
    release-f06b3c3 (release)       f06b3c3    GDS       +29.5        0            +4.9       0          0 / 0      8,420
+   release-bf97883 (release-1.1)   bf97883    cts       +0.5         0            +8.5       --         --         8,279
+   release-bf97883 (release-1.1)   bf97883    grt       +1.9         0            +9.9       0          --         8,480
+   release-bf97883 (release-1.1)   bf97883    GDS       +22.8        0            -0.4       0          0 / 0      8,416
+   dev2-bf97883 (release-1.1)      bf97883+   cts       +0.8         0            +6.5       --         --         8,279
+   dev2-bf97883 (release-1.1)      bf97883+   grt       +1.9         0            +10.0      0          --         8,504
+   dev3-bf97883 (release-1.1)      bf97883+   cts       +0.8         0            +6.5       --         --         8,279
+   dev3-bf97883 (release-1.1)      bf97883+   grt       +1.7         0            +10.0      0          --         8,517
    =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -113,3 +120,12 @@ Runs base-eb43969 and dev-cf60224 (clock-balance record of 2026-12-24)
 went through global routing only and are not in the table: the detailed
 route of base-eb43969 was stopped in its second iteration, and neither was
 extracted. Their clock figures are in that record.
+
+The release-bf97883 rows are one ``make signoff`` from an empty build at
+bf97883 in a fresh clone; its GDS row is sign-off's (SIGNOFF FAIL, hold
+-0.36 ps at FF into ``u_data_mem0``). Their areas are the flow's
+standard-cell area (design area less 6,966 um2 of macros) and the GDS row's
+is sign-off's. The dev2-bf97883 and dev3-bf97883 rows take its placement,
+with the constraints read last in the tree step (dev2) and with the macro
+clock pins' hold margin as well (dev3); both stopped after global routing.
+

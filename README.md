@@ -24,8 +24,14 @@ first detailed route was killed for lack of memory beside other jobs and
 was run again); its ECO, final and sign-off stages were not run, so the
 whole run has not gone end to end from an empty build at one commit. Open: the register clock skew against the
 specification's own 53 ps target (section 6.4), which sign-off does not
-judge (see the table and the release notes). Work toward release 1.1 is on
-the main line and listed under Status; it has not been through a full run.
+judge (see the table and the release notes).
+
+Release 1.1 is not made. Its run, release-bf97883 (record
+`runs/2026-12-24-release-1.1.rst`), is one `make signoff` from an empty
+`build/` at bf97883 in a fresh clone, which took 4 h 38 min to the end of
+sign-off. It gave SIGNOFF FAIL on one hold path of -0.36 ps at FF, into
+`u_data_mem0`; every other check passed. The causes and the changes made
+for the next release run are under Status.
 
 The table gives each target against its measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
@@ -33,9 +39,9 @@ described in `runs/`.
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | f06b3c3, release-f06b3c3 (sign-off) | met |
-| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`, repaired with 351 hold buffers) | f06b3c3, release-f06b3c3 | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`, repaired with 351 hold buffers); release-bf97883: -0.36 ps at FF into `u_data_mem0.u_macro/wd_in[118]` after its ECO (the routed database read -8.47 ps, 127 hold buffers, 2,321 nets rerouted, 3,445 s) | f06b3c3, release-f06b3c3; bf97883, release-bf97883 | met in 1.0, missed in release-bf97883 |
 | Clock pin slew | at most 60 ps at TT | 40.5 ps at TT | f06b3c3, release-f06b3c3 | met |
-| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | sign-off's clock skew figure 52.9 ps (its check passes, clocks 44 of 44); `clk` sinks with the macro clock pins over 64.5 ps at SS (243.9 to 308.4 ps, mean 271.6 ps, `make checks` layout figures); `make clock-report` on the release database: `clk` over 74.9 ps at SS, 60.6 ps at TT and 55.1 ps at FF from the earliest early to the latest late arrival of its 7,610 sinks with the 12 macro pins (233.5 to 308.4 ps at SS); registers alone not measured on this database (58.4 ps on clean-9024483) | f06b3c3, release-f06b3c3 | open against the own target |
+| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | release-bf97883, `make clock-report` on its extracted final database: registers alone over 60.6, 57.2 and 57.0 ps at SS, TT and FF, every macro clock pin within 27 ps of their mean (largest -26.9 ps at SS, `u_heap_mem0`); sign-off's clock skew figure 56.7 ps. Release 1.0: sign-off's clock skew figure 52.9 ps (its check passes, clocks 44 of 44); `clk` sinks with the macro clock pins over 64.5 ps at SS (243.9 to 308.4 ps, mean 271.6 ps, `make checks` layout figures); `make clock-report` on the release database: `clk` over 74.9 ps at SS, 60.6 ps at TT and 55.1 ps at FF from the earliest early to the latest late arrival of its 7,610 sinks with the 12 macro pins (233.5 to 308.4 ps at SS); registers alone not measured on this database (58.4 ps on clean-9024483) | bf97883, release-bf97883; f06b3c3, release-f06b3c3 | macro pins met, registers open (4 to 8 ps over) |
 | Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); 41.6 ps on the own wider set of 2,012 port registers against 53.3 ps | f06b3c3, release-f06b3c3 | met |
 | Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | f06b3c3, release-f06b3c3 | met |
 | APB 200 MHz, TCK 50 MHz | met, asynchronous | met (slack 84 of 84) | f06b3c3, release-f06b3c3 | met |
@@ -84,7 +90,7 @@ The RTL of 458982b synthesizes to 62,573 cells and 7,248.7 um2 of cells,
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `tests/unit/` | unit benches of the infrastructure, selector, cache and frame units |
-| `formal/` | Murphi models of the prediction link and the cache pipeline |
+| `formal/` | Murphi models of the prediction link and the cache pipeline, and the equivalence proofs of the surviving mutants |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`, `mbist`) and the flow's SDC |
 | `flow/` | ORFS configuration and the project's floorplan, macro, pin, grid, scan, clock tree, decap and outline files |
 | `scripts/` | the project's own checks (floorplan, layout figures, scan shift, MBIST, reset X, Vt share, macro power views, bump offsets, hand-off views) |
@@ -105,10 +111,12 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 |---|---|
 | `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 20 min for cf60224 beside a global-routing run, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
+| `make mutant-proofs` | equivalence proofs of mutants 29 and 101 with their negative controls, SymbiYosys (outside CI, about 8 minutes) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place`, `make final` | the flow to placement, or on to GDS (stages synth, floorplan, place_gp, place, cts, grt, route, eco, final) |
 | `make checks` | scan shift, MBIST, reset X, layout figures, the clock tree targets (`make clock-report`: register spread, macro pins against the mean register arrival, insertion delay and register clock-pin slew at SS, TT and FF) and `scan_en` in shift mode (`make scan-enable`) on the final database; `make checks-selftest`, `make clock-report-selftest` and `make mbist-sim-selftest` show them failing on bad inputs |
+| `make hold-compare` | the worst hold paths at FF of the routed database before the ECO, split into clock, data and check parts, against the same endpoints on the global-route estimate |
 | `make macro-whatif` | the macro paths with their arcs and checks at the kit flop's corner ratios, an estimate beside sign-off (integration notes, section 10) |
 | `make bump-sweep` | the flow's grid analysis at every bump offset on a 5 um grid, written to `doc/tables/ir_offsets.rst` |
 | `make doc-tables DOC_RUN=<run>` | the run-figure tables of the documents, from one build's reports, into `doc/tables/` |
@@ -122,79 +130,78 @@ when the content of its inputs changes.
 
 ## Status
 
-Closed by the release run: every sign-off check (SIGNOFF PASS, 28 checks,
-and SIGNOFF PASS with `--release`), the own checks on its final database
-and the hand-off views built from it and checked. The ECO stage writes its
-database before extraction since 481ec56, which removed the routing, DRC
-and LVS failures of clean-941de92. `signoff/pending` is empty.
+Release 1.0 stands as the signed-off release: SIGNOFF PASS (28 checks, and
+SIGNOFF PASS with `--release`), the own checks on its final database and
+the hand-off views built from it and checked. `signoff/pending` is empty.
 
-Open, and not judged by sign-off:
+Release 1.1 is not made. Its run, release-bf97883, gave SIGNOFF FAIL with 26
+checks passed and `slack` failed: hold -0.36 ps at FF in `func`, `capture`
+and `shift`, from `u_cache.data_wdata[118]` to
+`u_data_mem0.u_macro/wd_in[118]`. The release bars were therefore not run,
+and the own checks and hand-off views of that build are not a release.
+`make hold-compare` on its routed database found the causes (record,
+sections 3 and 4):
 
-- Register clock skew against the specification's own target of 53 ps
-  between registers with the macros within 27 ps of the mean (section 6.4):
-  sign-off's clock skew figure is 52.9 ps, but `clk` spreads over 64.5 ps
-  at SS with the macro clock pins by the own layout figures, and over
-  74.9 ps from the earliest early to the latest late arrival by
-  `make clock-report` of release 1.0. `make checks` now judges these
-  targets, so a build of the main line fails them until the tree meets
-  them.
-- The release build was brought forward through commits rather than run
-  end to end from an empty build at one commit; a second fresh build
-  matched it hash for hash through detailed routing, and its ECO and later
-  stages were not run.
-- The routed database misses hold at `u_data_mem0` by 11.56 ps at FF, whose
-  clock pin comes about 40 ps after the launching registers', and the ECO
-  stage repairs it with 351 hold buffers; its detailed route then reworks
-  the whole die for about 40 minutes.
+- The extraction makes the clock tree 12 to 16 ps faster at FF than the
+  global-route estimate. Register paths move together (-1.3 ps on average),
+  but macro inputs lose 14.3 ps (median, up to 19.5 ps), because the macro
+  tap wires do not get faster, and input-port paths lose 11.5 ps, because
+  their budgets count from one reference register. The 10 ps hold margin of
+  the tree and global-route repairs covers the registers only. The data
+  wires read alike, so the estimate's layer RC is not the cause.
+- The reference register of the port budgets was chosen before the tree
+  step sized its leaf drivers and lay 19.6 ps late on the global routes, so
+  the flow repaired port hold that much too optimistically; the routed
+  database read -8.47 ps at an input port path.
+- The ECO timed its changed nets on placement estimates and met +12 ps
+  there, while its own extraction after the reroute read -0.36 ps on the
+  `u_data_mem0` path.
+
+On the main line after release-bf97883, not yet through a full run:
+
+- The tree step reads the constraints after the leaf sizing and macro taps
+  (e6b8ef4). On this build's placement (dev2-bf97883) global routing
+  then read the port paths within 5 ps of a fresh reading, with no hold
+  endpoint below 0 where release-bf97883 had 89.
+- The tree and global-route repairs give the macro clock pins 10 ps more
+  hold uncertainty, taken out again for the ECO (e6b8ef4). Through
+  global routing on the same placement (dev3-bf97883) it cost 897 hold
+  buffers at the tree step and 103 at global routing, with no setup
+  violation.
+- The ECO runs a second pass from its own database and extraction when
+  that extraction still misses setup or hold (6724de9). A hand run of the second pass on a copy of the ECO database of release-bf97883 repaired 27 hold endpoints with 25 buffers; its result after routing is in the run record.
+
+Open:
+
+- Register clock spread against the specification's own 53 ps (section
+  6.4), which sign-off does not judge: 60.6, 57.2 and 57.0 ps at SS, TT and
+  FF on the extracted final database of release-bf97883, after three
+  attempts (record, section 5). The macro clock pins meet their 27 ps at
+  every corner there. `make checks` judges both targets, so it fails on the
+  register spread until the tree meets it.
+- Under the kit flop's corner ratios, on the extracted final database of
+  release-bf97883, the trie paths fail setup at SS by up to 78.4 ps
+  (u_trie_mem1 to u_trie_mem0 through bit 21 of the read word); no macro
+  hold path fails at FF (integration notes, section 10). A register at the
+  trie outputs, an RTL change, would cover them.
 - The ECO's handling of the router's DRT-1231 error is written but has not
   been needed in a run.
 - Mutant 6 of 30 survives (the TAP status word is armed one TCK earlier,
-  within the 16 TCK that the test document allows); mutants 29 and 101 were
-  shown equivalent by proofs run outside the repository, the frame half of
-  101 by argument only.
+  within the 16 TCK that the test document allows). Mutants 29 and 101 are
+  proven equivalent by `make mutant-proofs` (test document, section 5).
+- `make doc-tables` reads a build whose sign-off passed, so the power and IR
+  report, the integration notes' clock tables, the hand-off document's
+  error table and the test document's gate-level table still name the runs
+  of release 1.0 and before.
 - Antenna is not judged (not applicable in sign-off), and every figure that
   passes through a macro rests on the kit's typical-only SRAM models
   (integration notes, section 10).
 
-On the main line since release 1.0, not yet through a full run (run record
-`runs/2026-12-24-clock-balance.rst`):
-
-- The macro setup and hold times are derated 10% with their arcs
-  (eb43969). Under the kit flop's corner ratios instead, 41 trie paths fail
-  setup at SS by up to 88.9 ps on global-route estimates of the 1.0 layout
-  (integration notes, section 10); a register at the trie outputs, an RTL
-  change, would cover them.
-- `scan_en` is timed in shift mode (eb43969), which showed a hold miss of
-  19.3 ps at FF on global-route estimates; the flow now repairs its hold
-  (df8ae98). The test document does not yet give its insertion delay or the
-  tester's gap before the launch edge, which come from `make scan-enable`
-  on the next release's final database.
-- The clock tree moves far leaves to the nearest branch of their level and
-  sizes leaf drivers into a 53 ps window (cf60224); on global-route
-  estimates its registers still spread over 60.1, 58.1 and 58.5 ps at SS,
-  TT and FF (65.6, 54.9 and 49.2 ps for the 1.0 flow on another
-  placement), with every macro within 26.1 ps. A step before
-  global routing reads each macro against the mean register arrival on a
-  trial route and warns beyond 20 ps. Moving a tap there stopped the
-  flow's repair with EST-0104, so it only reports; `u_data_mem2` lay
-  27.3 ps early at SS and a tap one level lower would bring it to +4.0 ps. A new tree spread over 56.0 ps at SS and 42.5 ps at FF
-  with placement parasitics (69.3 ps at SS for the 1.0 flow); the routed
-  figures are not yet measured, nor is the difference between the
-  global-route estimate and the extraction that set the macro offsets and
-  the hold miss of 1.0.
-- The bump sweep ranks every offset with the flow's analysis; the worst,
-  (6.5, 4.2) um, reads 4.331% against 3.645% at the kept offset, about 1.0%
-  by the sign-off factor of the kept offset (power and IR drop report,
-  section 4). Sign-off has been run at the kept offset only.
-- `make doc-tables` writes the documents' run-figure tables from one build,
-  but has not yet run on a release build, so the power and IR report, the
-  integration notes' clock tables, the hand-off document's error table and
-  the test document's gate-level table still name older runs.
-
 ## Release 1.0
 
-Release 1.0 is the annotated tag `v1.0` on f06b3c3, made on 2026-12-24
-from run release-f06b3c3.
+Release 1.0 is the annotated tag `v1.0` on f06b3c3, from run
+release-f06b3c3 of 2026-12-24. The repository had lost the tag, which was
+made again on 2026-12-25 with these notes.
 
 - Verdict: SIGNOFF PASS at `bsd_slice` (28 checks passed; frozen, antenna,
   rebuilt, levels, faults and record not applicable), and SIGNOFF PASS from
