@@ -72,6 +72,12 @@ path, the figure of sign-off, so its view of the path was at least 12 ps
 optimistic and a single pass could not see it. The path runs through
 ``hold19921``, a BUFx2 that was already in the routed database.
 
+The own checks of ``make signoff`` ran in part before the build was
+stopped: scan shift (241 s), MBIST (680 s) and reset X (45 s) passed, and
+the layout figures failed one item, the register skew on ``clk`` port paths
+(56.9 ps against 53.3 ps; 41.6 ps in release 1.0, and sign-off's own port
+skew figure, 42.2 ps, passed). The hand-off views were not built.
+
 3 Hold before the ECO
 =====================
 
@@ -294,6 +300,14 @@ offset at (6.5, 4.2) um again: 4.363% on ``VDD`` at 92.2 mW against 3.667%
 at the kept (25, 25). With the ratio of sign-off to the flow's figure at
 the kept offset (0.865% against 3.667%, 0.236), the worst offset would read
 about 1.03%. The power and IR drop report, section 4, includes the table.
+
+``make scan-enable`` failed at every corner on this database with an empty
+port arrival: the script read arrivals as properties before the timer had
+updated them (fixed in 708d763). Run again, it gave an insertion delay of
+111.4 to 2,362.5 ps at SS, a hold slack of +16.1 ps at FF in shift mode
+and a tester gap of 6.56 ns from the last shift edge to the launch edge
+(test document, section 3.6). The clock report, the what-if and this check
+were run from the main line on this build's final database.
 
 ``make mutant-proofs`` ran on the RTL of this release in 8 min 10 s:
 mutant 29 proven equivalent in 175 s, its control failed in 80 s, mutant

@@ -179,6 +179,9 @@ Open:
   attempts (record, section 5). The macro clock pins meet their 27 ps at
   every corner there. `make checks` judges both targets, so it fails on the
   register spread until the tree meets it.
+- The own layout figures of release-bf97883 read 56.9 ps of register skew
+  on `clk` port paths against 53.3 ps (41.6 ps in release 1.0), while
+  sign-off's port skew check passed at 42.2 ps.
 - Under the kit flop's corner ratios, on the extracted final database of
   release-bf97883, the trie paths fail setup at SS by up to 78.4 ps
   (u_trie_mem1 to u_trie_mem0 through bit 21 of the read word); no macro
