@@ -109,7 +109,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 20 min for cf60224 beside a global-routing run, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 20 min (1,196 s) for fb4fb4a beside a detailed-routing run, 20 min for cf60224 beside a global-routing run, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make mutant-proofs` | equivalence proofs of mutants 29 and 101 with their negative controls, SymbiYosys (outside CI, about 8 minutes) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
@@ -169,7 +169,10 @@ On the main line after release-bf97883, not yet through a full run:
   buffers at the tree step and 103 at global routing, with no setup
   violation.
 - The ECO runs a second pass from its own database and extraction when
-  that extraction still misses setup or hold (6724de9). A hand run of the second pass on a copy of the ECO database of release-bf97883 repaired 27 hold endpoints with 25 buffers; its result after routing is in the run record.
+  that extraction still misses setup or hold (6724de9). A hand run of the
+  second pass on a copy of the ECO database of release-bf97883 repaired 27
+  hold endpoints with 25 buffers; its result after routing is in the run
+  record.
 
 Open:
 
@@ -192,8 +195,8 @@ Open:
 - Mutant 6 of 30 survives (the TAP status word is armed one TCK earlier,
   within the 16 TCK that the test document allows). Mutants 29 and 101 are
   proven equivalent by `make mutant-proofs` (test document, section 5).
-- `make doc-tables` reads a build whose sign-off passed, so the power and IR
-  report, the integration notes' clock tables, the hand-off document's
+- `make doc-tables` reads a build whose sign-off passed, so the power and
+  drop tables of the power and IR report, the integration notes' clock tables, the hand-off document's
   error table and the test document's gate-level table still name the runs
   of release 1.0 and before.
 - Antenna is not judged (not applicable in sign-off), and every figure that
