@@ -280,7 +280,13 @@ database, dev4-bf97883, with the same ORFS command and 8 threads:
    [INFO RSZ-0032] Inserted 25 hold buffers.
    [INFO FLW-0952] ECO: 255 nets rerouted, of 137 new, resized or moved cells and 0 nets whose pins changed.
 
-Its detailed route had not finished when this record was written; its result is not known.
+Its detailed route went from 241 violations after the first iteration to
+0 after the sixth, and the pass took 3,583 s beside a CI run. Its own
+extraction after routing then read setup +23.22 ps and hold +8.59 ps, where
+the first pass had left -0.36 ps; the same extraction had read the failing
+path exactly as sign-off did. This database was not taken through the
+final stage or sign-off, so it is no release result. With the second pass
+the ECO stage of a build like this one would take about two hours.
 
 7 Macro what-if, bump sweep and mutant proofs
 =============================================
@@ -320,7 +326,8 @@ mutant 29 proven equivalent in 175 s, its control failed in 80 s, mutant
   the tag: sign-off failed, and ``make doc-tables`` reads only a build
   whose sign-off passed.
 - A full run with the changes of sections 4 and 6 and the macro hold
-  margin; they were judged at global routing (dev2 and dev3) and on a copy
-  of this build's ECO database only.
+  margin; they were judged at global routing (dev2 and dev3) and, for the
+  second ECO pass, on a copy of this build's ECO database, which was not
+  taken through the final stage or sign-off.
 - The ECO's DRT-1231 handling was again not needed.
 

@@ -171,8 +171,9 @@ On the main line after release-bf97883, not yet through a full run:
 - The ECO runs a second pass from its own database and extraction when
   that extraction still misses setup or hold (6724de9). A hand run of the
   second pass on a copy of the ECO database of release-bf97883 repaired 27
-  hold endpoints with 25 buffers; its result after routing is in the run
-  record.
+  hold endpoints with 25 buffers, and its own extraction after routing
+  read setup +23.22 ps and hold +8.59 ps (3,583 s; not taken through
+  sign-off).
 
 Open:
 
