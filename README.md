@@ -12,26 +12,29 @@ control. The server part carries eight slices and the on-device part one.
 
 ![placement of the slice with its ten macros, the three M7 bands and the pins by side, final layout of release-f06b3c3](runs/layout.png)
 
-**The design is signed off: SIGNOFF PASS, release 1.0.** The release run,
-release-f06b3c3 (record `runs/2026-12-24-release.rst`), is `make signoff` in
-a clone whose `build/` began empty and which was brought forward to each
-later commit before the stages that the commit changed; every stage's
-content stamp equals that of f06b3c3. Its sign-off gave SIGNOFF PASS with 28
-checks passed, and `signoff run --release` on the same build gave SIGNOFF
-PASS as well. A second build in a fresh clone of af6cc40 gave the same
-databases, hash for hash, from synthesis through detailed routing (its
-first detailed route was killed for lack of memory beside other jobs and
-was run again); its ECO, final and sign-off stages were not run, so the
-whole run has not gone end to end from an empty build at one commit. Open: the register clock skew against the
-specification's own 53 ps target (section 6.4), which sign-off does not
-judge (see the table and the release notes).
+**The design on main is not signed off under its current constraints.**
+Release 1.0 (f06b3c3, run release-f06b3c3, record
+`runs/2026-12-24-release.rst`) gave SIGNOFF PASS with 28 checks, and SIGNOFF
+PASS with `--release`, under constraints that the repository has since made
+stricter in two places:
 
-Release 1.1 is not made. Its run, release-bf97883 (record
+- Its macros' arcs were derated by 0.90 and 1.10, but their setup and hold
+  checks were timed at the typical values. The 1.10 check derate came in
+  eb43969. Release 1.0 read +4.86 ps of hold at FF into
+  `u_data_mem0.u_macro/wd_in[118]`, less than the 5.0 ps that this derate
+  takes from a macro input with the kit's 50 ps hold, so it would not pass
+  today's constraints.
+- Its shift mode held `scan_en` at 1 and the other modes at 0, and the flow
+  constraints false-pathed it, so no mode timed `scan_en` for setup or hold.
+  Its hand-off views for shift still hold it constant. Since eb43969 the
+  shift mode leaves `scan_en` free and times it against the shift clocks.
+
+The last full run of main, release-bf97883 (record
 `runs/2026-12-24-release-1.1.rst`), is one `make signoff` from an empty
-`build/` at bf97883 in a fresh clone, which took 4 h 38 min to the end of
-sign-off. It gave SIGNOFF FAIL on one hold path of -0.36 ps at FF, into
-`u_data_mem0`; every other check passed. The causes and the changes made
-for the next release run are under Status.
+`build/` at bf97883 in a fresh clone. It gave SIGNOFF FAIL on one hold path
+of -0.36 ps at FF, into `u_data_mem0`, and every other check passed. Each
+miss of that run and of the own checks stands in `signoff/pending` with its
+figure.
 
 The table gives each target against its measured figure, with the commit and run that produced it. Runs are
 described in `runs/`.
@@ -39,7 +42,7 @@ described in `runs/`.
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | f06b3c3, release-f06b3c3 (sign-off) | met |
-| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`, repaired with 351 hold buffers); release-bf97883: -0.36 ps at FF into `u_data_mem0.u_macro/wd_in[118]` after its ECO (the routed database read -8.47 ps, 127 hold buffers, 2,321 nets rerouted, 3,445 s) | f06b3c3, release-f06b3c3; bf97883, release-bf97883 | met in 1.0, missed in release-bf97883 |
+| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`, repaired with 351 hold buffers); release-bf97883: -0.36 ps at FF into `u_data_mem0.u_macro/wd_in[118]` after its ECO (the routed database read -8.47 ps, 127 hold buffers, 2,321 nets rerouted, 3,445 s) | f06b3c3, release-f06b3c3; bf97883, release-bf97883 | met in 1.0 under its older constraints, missed in release-bf97883 (pending) |
 | Clock pin slew | at most 60 ps at TT | 40.5 ps at TT | f06b3c3, release-f06b3c3 | met |
 | Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | release-bf97883, `make clock-report` on its extracted final database: registers alone over 60.6, 57.2 and 57.0 ps at SS, TT and FF, every macro clock pin within 27 ps of their mean (largest -26.9 ps at SS, `u_heap_mem0`); sign-off's clock skew figure 56.7 ps. Release 1.0: sign-off's clock skew figure 52.9 ps (its check passes, clocks 44 of 44); `clk` sinks with the macro clock pins over 64.5 ps at SS (243.9 to 308.4 ps, mean 271.6 ps, `make checks` layout figures); `make clock-report` on the release database: `clk` over 74.9 ps at SS, 60.6 ps at TT and 55.1 ps at FF from the earliest early to the latest late arrival of its 7,610 sinks with the 12 macro pins (233.5 to 308.4 ps at SS); registers alone not measured on this database (58.4 ps on clean-9024483) | bf97883, release-bf97883; f06b3c3, release-f06b3c3 | macro pins met, registers open (4 to 8 ps over) |
 | Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); 41.6 ps on the own wider set of 2,012 port registers against 53.3 ps | f06b3c3, release-f06b3c3 | met |
@@ -130,9 +133,12 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 stands as the signed-off release: SIGNOFF PASS (28 checks, and
-SIGNOFF PASS with `--release`), the own checks on its final database and
-the hand-off views built from it and checked. `signoff/pending` is empty.
+The design on main is not signed off. `signoff/pending` lists the misses
+of the last full run and of the own checks: hold -0.36 ps at FF
+(`bsd_slice:slack`), the register clock spread (`clock_spread_registers`)
+and the register skew on `clk` port paths (`port_path_register_skew`).
+Release 1.0's SIGNOFF PASS was obtained under the older constraints given
+at the top of this file.
 
 Release 1.1 is not made. Its run, release-bf97883, gave SIGNOFF FAIL with 26
 checks passed and `slack` failed: hold -0.36 ps at FF in `func`, `capture`
@@ -210,7 +216,8 @@ Release 1.0 is the annotated tag `v1.0` on f06b3c3, from run
 release-f06b3c3 of 2026-12-24. The repository had lost the tag, which was
 made again on 2026-12-25 with these notes.
 
-- Verdict: SIGNOFF PASS at `bsd_slice` (28 checks passed; frozen, antenna,
+- Verdict, under the constraints of f06b3c3 (see the top of this file):
+  SIGNOFF PASS at `bsd_slice` (28 checks passed; frozen, antenna,
   rebuilt, levels, faults and record not applicable), and SIGNOFF PASS from
   `signoff run --release` (29 checks passed, the record within 2% of
   `runs/signoff.csv`).
