@@ -56,8 +56,11 @@ covers it. Bench runs are named by their ``+test`` value.
         score narrows the beam.                                   candidate beats the best finished
                                                                   score (2.7).
    11   A bump every 50 um on each rail doubles the      high     Checkerboard array on a 50 um       sign-off ``ir`` with bump
-        feed sites of a 50 um alternating array.                  pitch, worst offset kept, sources   sources (0.87% at the
-                                                                  at pad footprints (8.4).            worst of eight offsets)
+        feed sites of a 50 um alternating array.                  pitch, sources at pad footprints    sources at (25, 25) um,
+                                                                  (8.4). Sign-off feeds the offset    which is not the worst
+                                                                  (25, 25) um. The worst offset of    offset; the worst only by
+                                                                  the 5 um sweep, (6.5, 4.2) um, is   the power report's scaled
+                                                                  not signed off.                     estimate (about 1.03%)
    12   Macro power counted twice, 44 mW against a       medium   Sign-off reads macro views with     ``strip_macro_power.py``
         budget of 12.8 mW.                                        their power groups removed.         self test; sign-off
                                                                                                       ``power`` (macros 12.84 mW)

@@ -107,11 +107,13 @@ chip must feed them from the bumps above M9, onto the straps of each supply.
 M8 is obstructed and has no pins.
 
 The sign-off drop assumes bumps on a 50 um pitch with ``VDD`` and ``VSS`` in a
-checkerboard, at the worst of the eight offsets evaluated, with 20 feed
-points per supply on the M9 straps under the pads. The offsets and the feed
-points are given in the Beam-search decoder slice power and static IR drop
-document, section 4. A chip whose bumps are sparser, or lie at an offset to
-the block other than the eight evaluated, is not covered by a measurement.
+checkerboard, with 20 feed points per supply on the M9 straps under the
+pads, at the offset (25, 25) um. That offset is not the worst. The 5 um
+sweep in section 4 of the Beam-search decoder slice power and static IR drop
+document found (6.5, 4.2) um worse, and that offset is covered only by the
+document's scaled estimate of about 1.03%, not by sign-off. The same section
+gives the feed points. A chip whose bumps are sparser is not covered by a
+measurement.
 
 4.2 Power and drop
 ------------------

@@ -54,8 +54,10 @@ in every cycle in which both are high at the rising clock edge.
    ``tap_tdi``            in    1      ``tap_tck``  test data in
    ``tap_tdo``            out   1      ``tap_tck``  test data out, falling edge
    ``tap_tdo_en``         out   1      ``tap_tck``  TDO drive enable
-   ``scan_in``            in    32     ``clk``      scan chain inputs
-   ``scan_out``           out   32     ``clk``      scan chain outputs
+   ``scan_in[30:0]``      in    31     ``clk``      scan chain inputs
+   ``scan_in[31]``        in    1      ``apb_pclk`` scan chain input
+   ``scan_out[29:0]``     out   30     ``clk``      scan chain outputs
+   ``scan_out[31:30]``    out   2      ``apb_pclk`` scan chain outputs
    ``scan_en``            in    1      static       scan shift enable
    ``scan_mode``          in    1      static       scan test mode
    ====================== ===== ====== ============ =====================================
@@ -130,10 +132,11 @@ owns four credits: the engine starts with none after reset and gains one for
 every ``prd_fill_credit`` pulse. After ``rst_n`` is released and the tag
 valid bits are cleared, the slice returns all four credits as four pulses in
 consecutive cycles. It returns one credit for each beat drained from its fill
-buffer into the data macros. A miss is outstanding from its request
-handshake until its fourth beat. A beat that arrives while no miss is
-outstanding (also while the request still waits for ``prd_req_ready``), or
-beyond the fourth beat, is dropped, counted in FILL_DROPS, and its credit is
+buffer into the data macros. A miss is outstanding from the edge after
+its request handshake until its fourth beat. A beat that arrives while no
+miss is outstanding (also while the request still waits for
+``prd_req_ready`` and at the edge of the handshake itself), or beyond the
+fourth beat, is dropped, counted in FILL_DROPS, and its credit is
 still returned. A beat that arrives while the engine holds no credit is a
 protocol error of the engine: it is dropped and counted, and no credit is
 returned for it, since none was used. The four initial credits are sampled
@@ -192,7 +195,9 @@ an unmapped offset, or a write to a read-only register, gives
 BUSY is 1 from the start event until the closing beat has been accepted,
 or until an MBIST start abandons the utterance.
 DONE is set when the closing beat is accepted and cleared by the next start
-event. The core fields are copied into the APB domain continuously as a held
+event. LOCKED is set when an MBIST run ends and stays until ``rst_n``. While
+the run goes, running reads 1 in the MBIST register, BUSY and LOCKED read 0,
+and the core ignores a START. The core fields are copied into the APB domain continuously as a held
 word, so a read returns a value at most 64 ``apb_pclk`` cycles old.
 
 6 TAP
@@ -266,11 +271,12 @@ in the table below.
    two lookups on one slot                 the later lookup sees the tag written by the earlier fill,
                                            which replaced the slot's previous state
    FRAMES written during decoding          takes effect at the next start event
-   START while BUSY or LOCKED              the core ignores the event
+   START while BUSY or LOCKED, or while    the core ignores the event
+   MBIST runs
    START while START_PENDING               ignored on the APB side
    MBIST_RUN during decoding               the slice stops accepting new transfers, finishes those
-                                           outstanding, then runs MBIST; the utterance is abandoned
-                                           and the slice stays LOCKED until ``rst_n``
+                                           outstanding, then runs MBIST; the utterance is abandoned;
+                                           LOCKED is set when the run ends and stays until ``rst_n``
    MBIST_RUN while running                 ignored
    MBIST_RUN while LOCKED                  a new run starts; the functional logic
                                            stays locked until ``rst_n``

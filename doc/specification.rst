@@ -21,7 +21,7 @@ MBIST, an IEEE 1149.1 TAP and an APB4 register interface.
 values 6 to 12 and no override above the top. It sets the held candidate list,
 the hypothesis slots and the step sequencing. The macros keep their sizes at
 every beam width. The chosen value and the cell counts behind it are recorded
-in section 8.
+in section 8.1.
 
 The ports and registers are specified in the Beam-search decoder slice
 interface document. This document gives the algorithm exactly enough for a
@@ -662,6 +662,11 @@ with every ready low, until the next ``rst_n``.
 
 8.1 Outline
 -----------
+
+The slice is delivered with ``BEAM_WIDTH`` = 6, the width whose cell count
+comes nearest the planned 49,000 instances. The trial synthesis of
+2026-12-22 gave 63,952 cells at a width of 6, 71,843 at 8 and 92,351 at 12,
+buffers and ties included and macros excluded.
 
 The outline is a rectangle whose west edge is 1.3 times its north edge. The
 core area is the synthesized netlist's standard-cell area plus 6,966 um2 of

@@ -193,8 +193,8 @@ cycles to done.
 -----------
 
 A fail bit is 1 when at least one read of its macro returned a word that
-differs from the expected one. The bits are cleared by the next start and by
-``rst_n``. Fail bit k is bit k of MBIST_STATUS on the TAP and bit k of the
+differs from the expected one. Done and the fail bits are cleared by the
+next start and by ``rst_n``. Fail bit k is bit k of MBIST_STATUS on the TAP and bit k of the
 MBIST register on APB. Done is bit 10 of MBIST_STATUS and bit 16 of the
 register, and running is bit 11 and bit 17. The fail bits are given in the
 table below, in MBIST order, with the wrapper instance of each macro (the

@@ -1,8 +1,9 @@
 # sailboat-bsd: beam-search decoder slice
 
 `bsd_slice` is the transducer beam-search decoder slice of a speech-recognition
-accelerator, built flat in ASAP7 for 937.5 MHz. In each audio frame it expands
-up to `BEAM_WIDTH` live hypotheses, adds the joint network's 1,024 wordpiece
+accelerator, built flat in ASAP7 for 937.5 MHz and delivered with
+`BEAM_WIDTH` = 6 (the parameter allows 6 to 12). In each audio frame it
+expands up to six live hypotheses, adds the joint network's 1,024 wordpiece
 log-probabilities plus blank to each hypothesis score at 16 per cycle, keeps
 the best candidates, merges equal prefixes by hash, collects blank extensions
 in a finished set and streams the best path as labels. It holds ten SRAM
@@ -56,6 +57,7 @@ described in `runs/`.
 | Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | f06b3c3, release-f06b3c3 | met |
 | Coverage | 90% of lines and branches | 98.7% lines, 97.1% branches with the bench of 7b21a63; 98.2% and 96.6% in release-f06b3c3 | 7b21a63; f06b3c3, release-f06b3c3 | met, in CI |
 | Mutants | 26 of 30 overall, 14 of 20 control | 28 of 30, 19 of 20 with the bench of 7b21a63 (`signoff run --only lock,design,bench,coverage,mutants`); 26 of 30, 19 of 20 in release-f06b3c3 (survivors listed under Status) | 7b21a63; f06b3c3, release-f06b3c3 | met, in CI |
+| Beam width | 6 to 12, the width nearest the planned size | `BEAM_WIDTH` = 6 (ID 0xB5D50106); trial synthesis 63,952 cells at 6, 71,843 at 8, 92,351 at 12 | run record 2026-12-22 beam width | chosen |
 | Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | f06b3c3, release-f06b3c3 | met against the ceiling |
 | Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.41%, aspect 1.2999 | 546f09b (`flow/outline.mk`), f06b3c3, release-f06b3c3 | frozen |
 | Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5%, no net in the three bands | f06b3c3, release-f06b3c3, `make checks` | met |
