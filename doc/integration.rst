@@ -240,9 +240,10 @@ interface document, section 5.
    not word-aligned  unmapped, the access answers ``apb_pslverr`` = 1
    ================= ==========================================================
 
-``apb_pready`` is always 1. The read data and the error response are
-registered in the setup phase and are 0 outside the access phase of a
-transfer to the slice. The chip can therefore combine the ``apb_prdata`` and
+``apb_pready`` is low while the slice's APB logic is in reset and while a
+START waits for the start crossing (interface, section 5), so the chip must
+take it from the selected slice. The read data and the error response are
+registered and are 0 outside the access phase of a transfer to the slice. The chip can therefore combine the ``apb_prdata`` and
 ``apb_pslverr`` of several slices by OR. The ID register of all slices reads
 the same value (0xB5D50106 at ``BEAM_WIDTH`` 6), and software tells the
 slices apart by their windows.

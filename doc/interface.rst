@@ -47,7 +47,7 @@ in every cycle in which both are high at the rising clock edge.
    ``apb_pstrb``          in    4      ``apb_pclk`` byte strobes
    ``apb_pprot``          in    3      ``apb_pclk`` ignored
    ``apb_prdata``         out   32     ``apb_pclk`` read data
-   ``apb_pready``         out   1      ``apb_pclk`` always 1
+   ``apb_pready``         out   1      ``apb_pclk`` ready, wait states in section 5
    ``apb_pslverr``        out   1      ``apb_pclk`` error response
    ``tap_tck``            in    1                   test clock, 50 MHz
    ``tap_tms``            in    1      ``tap_tck``  test mode select
@@ -158,8 +158,16 @@ stalls the decoding at the next frame change.
 5 Registers
 ===========
 
-The APB4 slave has no wait states (``apb_pready`` is always 1). An access to
-an unmapped offset, or a write to a read-only register, gives
+The APB4 slave completes every access without wait states, with two
+exceptions. ``apb_pready`` is low from the assertion of ``apb_presetn`` until
+the third rising ``apb_pclk`` edge after its release, and an access caught in
+that time completes at the fourth edge, reads and writes acting as usual. A
+START written while the start crossing is arming again after a reset of
+either domain is held with wait states until the crossing takes it. The APB
+unit bench measured up to eight wait states after ``apb_presetn`` and three
+after ``rst_n``. An access to an unmapped offset, a write to a read-only
+register, or a START written while the core is in reset (from the assertion
+of ``rst_n`` until the second ``apb_pclk`` edge after its release) gives
 ``apb_pslverr`` = 1 and changes nothing. Writes honour ``apb_pstrb``, and
 ``apb_pprot`` is ignored. The registers are listed in the table below.
 
@@ -172,8 +180,8 @@ an unmapped offset, or a write to a read-only register, gives
    0x000   ID                RO     31:16 = 0xB5D5, 15:8 version = 0x01,
                                     7:0 ``BEAM_WIDTH``
    0x004   CTRL              WO     bit 0 START: writing 1 with ``apb_pstrb[0]``
-                                    sends one start event with the current
-                                    FRAMES value; reads 0
+                                    sends one start event with the FRAMES
+                                    value of the write; reads 0
    0x008   FRAMES            RW     15:0 frames of the next utterance, reset 0
    0x00C   STATUS            RO     bit 0 BUSY, bit 1 DONE, bit 2 LOCKED,
                                     bit 3 START_PENDING, bit 4 CORE_IN_RESET
@@ -197,15 +205,20 @@ or until an MBIST start abandons the utterance.
 DONE is set when the closing beat is accepted and cleared by the next start
 event. LOCKED is set when an MBIST run ends and stays until ``rst_n``. While
 the run goes, running reads 1 in the MBIST register, BUSY and LOCKED read 0,
-and the core ignores a START. The core fields are copied into the APB domain continuously as a held
-word, so a read returns a value at most 64 ``apb_pclk`` cycles old.
+and the core ignores a START. The core fields are copied into the APB domain
+continuously as a held word, so a read returns a value at most 64
+``apb_pclk`` cycles old. CORE_IN_RESET reads 1 from the assertion of
+``rst_n`` until the first word sent by the core after its reset has arrived,
+about 16 ``apb_pclk`` cycles after the release, and the other core fields
+read 0 meanwhile. Once it reads 0, the fields are those of the core after its
+reset. An APB reset alone leaves the copy as it is.
 
 6 TAP
 =====
 
 The TAP follows IEEE 1149.1 without TRST. Its instruction register is 4 bits
-wide, captures 0101 and holds IDCODE in Test-Logic-Reset, which also clears
-the MBIST start toggle. The slice has no pads, so there is no boundary
+wide, captures 0101, is updated on the falling TCK edge in Update-IR and
+holds IDCODE in Test-Logic-Reset, which also clears the MBIST start toggle. The slice has no pads, so there is no boundary
 register and no EXTEST or SAMPLE. The instructions are listed in the table
 below, and every other code selects BYPASS.
 
@@ -216,8 +229,8 @@ below, and every other code selects BYPASS.
    Instruction    Code   Data register
    ============== ====== ====================================================
    IDCODE         0001   32 bits, 0x0B5D5001
-   MBIST_RUN      1000   1 bit; Update-DR with the bit at 1 sends the MBIST
-                         start event
+   MBIST_RUN      1000   1 bit; the falling TCK edge in Update-DR with the
+                         bit at 1 sends the MBIST start event
    MBIST_STATUS   1001   12 bits captured at Capture-DR: 11 running, 10 done,
                          9:0 fail per macro
    BYPASS         1111   1 bit
@@ -241,6 +254,7 @@ length is counted while the named clocks run.
                     results and the lock after MBIST
    ``apb_presetn``  the ``apb_pclk`` domain: FRAMES,          4 ``apb_pclk`` cycles and 8 ``clk``
                     SCRATCH, the APB ends of the crossings    cycles
+                    except the held status copy
    TAP              the ``tap_tck`` domain: the instruction   five ``tap_tck`` cycles with TMS high
                     (IDCODE is selected) and the MBIST start
                     toggle. An MBIST run in progress
@@ -249,9 +263,12 @@ length is counted while the named clocks run.
 
 A reset of one domain alone leaves the other domains running. During a core
 reset the APB registers FRAMES and SCRATCH keep their values, STATUS reads
-CORE_IN_RESET = 1, the other core fields read 0, and a pending start event is
-cancelled. During an APB reset an utterance in progress continues and a start
-event already taken by the core is not repeated. Each domain clears its end of
+CORE_IN_RESET = 1, the other core fields read 0, a START is refused with
+``apb_pslverr`` = 1 (section 5), and a pending start event is cancelled. During an APB
+reset an utterance in progress continues, the status copy keeps the core's
+values, and a start event already taken by the core is not repeated. The
+TAP's MBIST_STATUS reads 0 from a core reset until the first word sent after
+it arrives. Each domain clears its end of
 every crossing from the other domain's synchronized reset.
 
 8 Requests that meet
@@ -274,9 +291,17 @@ in the table below.
    START while BUSY or LOCKED, or while    the core ignores the event
    MBIST runs
    START while START_PENDING               ignored on the APB side
+   START while the core is in reset         refused, ``apb_pslverr`` = 1
+   START while the start crossing arms      held with wait states until the crossing takes it
+   after a reset
    MBIST_RUN during decoding               the slice stops accepting new transfers, finishes those
                                            outstanding, then runs MBIST; the utterance is abandoned;
-                                           LOCKED is set when the run ends and stays until ``rst_n``
+                                           LOCKED is set when the run ends and stays until ``rst_n``.
+                                           A lookup whose state has not begun is dropped (its fill is
+                                           still finished). A state whose first beat has been offered
+                                           is sent to its fourth beat, and ``jnt_lp_ready`` stays
+                                           open until then, so that an engine holding one state can
+                                           take it.
    MBIST_RUN while running                 ignored
    MBIST_RUN while LOCKED                  a new run starts; the functional logic
                                            stays locked until ``rst_n``

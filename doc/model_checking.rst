@@ -130,10 +130,13 @@ control registers and the engine's end of the link. The macros keep their
 contents. The tag array powers up with any contents, and the sweep writes
 every word invalid before the first lookup is accepted.
 
-``quiesce_request`` can rise in any cycle. The cache finishes the lookup in
-progress, accepts no new lookup, and raises ``quiesce_idle`` when it is in
-IDLE, the sweep is done, the fill buffer is empty and every credit has been
-sent back. From that state an MBIST run may leave the tags and data with any
+``quiesce_request`` can rise in any cycle. The cache accepts no new lookup
+and drops a lookup whose state has not begun, after finishing its fill. A
+state whose first beat has been offered is sent to its fourth beat. The
+joint engine holds one whole state and streams it only while the ingress is
+not held, and the hold is lifted while a state is open, as in the RTL. The
+cache raises ``quiesce_idle`` when it is in IDLE, the sweep is done, the
+fill buffer is empty and every credit has been sent back. From that state an MBIST run may leave the tags and data with any
 contents, including valid tags over data that no fill wrote.
 
 4 Checks
@@ -169,7 +172,11 @@ Skid register never overwritten                        pipe        assertion
 At most three beats in the read pipe                   pipe        invariant
 Valid tag always covers a whole state                  pipe        invariant
 Quiesce idle means nothing outstanding                 pipe        invariant
+No state half sent at quiesce idle                     pipe        invariant
+No state cut short                                     pipe        assertion
+No state beat withdrawn before its handshake           pipe        assertion
 Every lookup completes                                 pipe        liveness
+Quiesce completes                                      pipe        liveness
 =====================================================  ==========  ==========
 
 Because reset is allowed in any state, a reset would satisfy every liveness
@@ -183,7 +190,8 @@ another is held and an engine out of credits (link), and a hit, all three
 read registers full, a read returning while the side register sends, a tag
 write, a partial fill, a fill beat arriving in the cycle in which the held
 beat drains, a reset over a partial fill, MBIST while quiesced and the
-refill of a valid slot (pipe).
+refill of a valid slot, a fill finishing under quiesce and a state owed to
+an engine holding one state under quiesce (pipe).
 
 5 Sizes and what is left out
 ============================

@@ -538,7 +538,7 @@ synchronized reset, so a reset of either side alone neither repeats nor
 invents a transfer. No port accepts a transfer while its domain is in reset:
 ``jnt_lp_ready`` is forced low from the asynchronous assertion of ``rst_n``
 on, and the other ready, valid and credit outputs of the domain are low while
-it is in reset. The minimum reset lengths and the state that survives a reset
+it is in reset, ``apb_pready`` until the APB logic has left its reset. The minimum reset lengths and the state that survives a reset
 of the other domain are given in the interface document.
 
 6.3 Modes
@@ -646,15 +646,17 @@ so the functional path gains one 2:1 mux and no cycle. The per-macro fail bits
 are readable on both the TAP and APB.
 
 MBIST destroys the macros' contents and never starts by accident. The engine
-accepts a start only as a new event, a change of a toggle that Update-DR of
-MBIST_RUN makes, and only after a synchronized flag has shown that the TAP
-passed through Test-Logic-Reset since ``rst_n`` was last released.
-Test-Logic-Reset clears the toggle, and the engine ignores any change of the
+accepts a start only as a new event, a change of a toggle that the falling
+TCK edge in Update-DR of MBIST_RUN makes, and only after a synchronized flag
+has shown that the TAP passed through Test-Logic-Reset since ``rst_n`` was
+last released. Test-Logic-Reset clears the toggle on a falling edge, half a
+TCK period after the flag rises, and the engine ignores any change of the
 toggle while the flag shows the TAP in that state, so a TAP reset neither
 starts nor stops a run. Inside the engine the toggle passes one flop more
-than the flag, because their two synchronizers may resolve the same TCK edge
-one ``clk`` cycle apart. A start first drops every ready and waits until no
-transfer or fill is outstanding. After MBIST the functional logic stays idle,
+than the flag, which keeps that order when their two synchronizers resolve a
+``clk`` cycle apart. A start first drops every ready and waits until no
+transfer or fill is outstanding. A joint state whose first beat has been
+offered is sent to its end first, with ``jnt_lp_ready`` open meanwhile. After MBIST the functional logic stays idle,
 with every ready low, until the next ``rst_n``.
 
 8 Floorplan and power

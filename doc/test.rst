@@ -102,10 +102,12 @@ reset neither starts a run nor stops one in progress.
 2.3 Starting MBIST
 ------------------
 
-MBIST is started by Update-DR of MBIST_RUN with the bit at 1. Each such
-update is one start, and a start while a run is in progress is dropped. The
+MBIST is started by the falling TCK edge in Update-DR of MBIST_RUN with the
+bit at 1. Each such update is one start, and a start while a run is in progress is dropped. The
 slice first stops accepting functional transfers, with every ready low, and
-waits until no transfer or prediction fill is outstanding. An utterance in
+waits until no transfer or prediction fill is outstanding. A joint state
+whose first beat has been offered is finished first, and ``jnt_lp_ready``
+stays open until its fourth beat is taken. An utterance in
 progress is abandoned. The engine then runs March C- on the ten macros, one
 after another, in the order of section 2.6, and destroys their contents,
 which it leaves all zero.
@@ -136,7 +138,8 @@ is low.
 4. Optionally, scan 32 bits of DR and compare them with 0x0B5D5001. IDCODE
    is selected from Test-Logic-Reset.
 5. Scan IR with 1000 (MBIST_RUN) and check that it captures 0101.
-6. Scan one bit of DR at 1. The run starts at Update-DR.
+6. Scan one bit of DR at 1. The run starts at the falling TCK edge in
+   Update-DR.
 7. Wait 1,000 TCK cycles in Run-Test/Idle (20 us).
 8. Scan IR with 1001 (MBIST_STATUS), then scan 12 bits of DR. Running
    (bit 11) must read 0 and done (bit 10) must read 1. Bits 9 to 0 are the
@@ -183,7 +186,7 @@ is two synchronizer cycles for the toggle, one more flop, one cycle to accept
 the start and two to quiesce when no transfer is outstanding (the quiesce
 request and the units' halted flags are registers). The drain lets the last
 read pass the collar and the macro into the fail bits. Done therefore rises
-17,610 ``clk`` cycles after the Update-DR edge of MBIST_RUN, which is
+17,610 ``clk`` cycles after the falling TCK edge in Update-DR of MBIST_RUN, which is
 18.78 us at 937.5 MHz. A synchronizer that takes a cycle longer to resolve
 adds one cycle. The gate-level run of section 4.2 measured exactly 6 cycles
 to the collar select, 17,604 cycles with the collars selected and 17,610

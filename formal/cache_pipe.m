@@ -12,6 +12,7 @@ const
   HASHES  : SLOTS * TAGS;
   BEATS   : 4;                 -- beats in a state, credits of the link
   RESETS  : 2;                 -- rst assertions on one path
+  HELD    : 1;                 -- whole states the joint engine holds
   NONE    : HASHES;            -- no lookup offered
 
 -- ----------------------------------------------------------------------------
@@ -26,6 +27,7 @@ type
   BeatNumber : 0..BEATS-1;
   BeatCount  : 0..BEATS;
   ResetCount : 0..RESETS;
+  HeldCount  : 0..HELD;
 
   -- 0 is anything a fill did not write, else 1 + hash * BEATS + beat
   Word : 0..HASHES * BEATS;
@@ -78,6 +80,10 @@ type
     s              : Stage;
     k              : Stage;
     o              : Stage;
+    open           : boolean;       -- first beat offered, fourth not accepted
+
+    -- joint engine: whole states whose log-probabilities it still owes
+    j_held         : HeldCount;
 
     -- prediction engine
     e_credits      : BeatCount;
@@ -126,6 +132,12 @@ begin
   return true;
 end;
 
+-- The ingress hold of the slice: the halt, lifted while a state is owed
+function Hold(quiesce : boolean) : boolean;
+begin
+  return (r.quiesced | quiesce) & !r.open;
+end;
+
 function QuiesceIdle() : boolean;
 begin
   return r.quiesced & r.phase = IDLE & !r.sweeping
@@ -164,6 +176,8 @@ begin
   ClearStage(r.s);
   ClearStage(r.k);
   ClearStage(r.o);
+  r.open           := false;
+  r.j_held         := 0;
   r.e_credits      := 0;
   r.e_busy         := false;
   undefine r.e_hash;
@@ -177,7 +191,8 @@ end;
 -- ----------------------------------------------------------------------------
 
 procedure Cycle(rst : boolean; offer : Offer; st_ready : boolean;
-                req_ready : boolean; send : boolean; quiesce : boolean);
+                req_ready : boolean; send : boolean; quiesce : boolean;
+                stream : boolean);
 var
   c            : Cache;
   lookup_ready : boolean;
@@ -195,6 +210,9 @@ var
   drain        : boolean;
   pulse        : boolean;
   send_beat    : boolean;
+  stopping     : boolean;
+  last         : boolean;
+  abandon      : boolean;
   slot         : Slot;
 begin
   c := r;
@@ -215,6 +233,9 @@ begin
   drain        := c.occupancy > 0;
   pulse        := c.credit_pending > 0 & !c.sweeping;
   send_beat    := send & c.e_busy & c.e_credits > 0;
+  stopping     := c.quiesced | quiesce;
+  last         := accept & c.o.beat = BEATS-1;
+  abandon      := stopping & c.phase = READ & !c.open;
   if !isundefined(c.hash) then
     slot := SlotOf(c.hash);
   end;
@@ -266,7 +287,7 @@ begin
   r.quiesced := c.quiesced | quiesce;
 
   -- lookup control
-  r.lookup_done := accept & c.o.beat = BEATS-1;
+  r.lookup_done := last;
   switch c.phase
   case IDLE:
     if handshake then
@@ -275,7 +296,10 @@ begin
     end;
   case COMPARE:
     hit := c.tag_out.valid & c.tag_out.tag = TagOf(c.hash);
-    if hit then
+    if stopping then
+      r.phase := IDLE;
+      undefine r.hash;
+    elsif hit then
       r.phase := READ;
     else
       r.phase     := REQUEST;
@@ -291,9 +315,15 @@ begin
       r.phase := TAG_WRITE;
     end;
   case TAG_WRITE:
-    r.phase := READ;
+    if stopping then
+      r.phase := IDLE;
+      undefine r.hash;
+    else
+      r.phase := READ;
+    end;
   case READ:
-    if accept & c.o.beat = BEATS-1 then
+    if last | abandon then
+      assert last | (c.accepted = 0 & !c.o.valid) "state cut short";
       r.phase := IDLE;
       undefine r.hash;
     end;
@@ -331,6 +361,12 @@ begin
     r.accepted := 0;
   end;
 
+  if c.phase != READ | last | abandon then
+    r.open := false;
+  elsif s_send then
+    r.open := true;
+  end;
+
   r.m_valid := issue;
   if issue then
     r.m_beat := c.issued;
@@ -361,6 +397,23 @@ begin
     assert !c.k.valid "skid register overwritten";
     r.k := c.s;
   end;
+
+  -- a lookup dropped under quiesce empties the pipe
+  if abandon then
+    r.m_valid := false;
+    undefine r.m_beat;
+    ClearStage(r.s);
+    ClearStage(r.k);
+    ClearStage(r.o);
+  end;
+
+  -- a beat offered stays until it is taken
+  if c.o.valid & !accept then
+    assert r.o.valid & r.o.word = c.o.word & r.o.beat = c.o.beat "state beat withdrawn before its handshake";
+  end;
+
+  -- joint engine
+  r.j_held := c.j_held + (last ? 1 : 0) - (stream ? 1 : 0);
 
   -- prediction engine
   assert c.e_credits + (c.credit_pulse ? 1 : 0) <= BEATS "engine credit counter overflow";
@@ -417,12 +470,15 @@ end;
 
 -- Inputs that cannot change the next state are held at one value to keep
 -- the rule count down.
+-- The joint engine takes a state only while it holds fewer than HELD whole
+-- ones, and it streams one only while the ingress is not held.
 ruleset rst : boolean; offer : Offer; st_ready : boolean; req_ready : boolean;
-        send : boolean; quiesce : boolean do
+        send : boolean; quiesce : boolean; stream : boolean do
   rule "clk"
-    (rst -> (resets_left > 0 & offer = NONE & !st_ready & !req_ready & !send & !quiesce)) &
+    (rst -> (resets_left > 0 & offer = NONE & !st_ready & !req_ready & !send & !quiesce & !stream)) &
     (offer != NONE -> (r.phase = IDLE & !r.sweeping & !r.quiesced)) &
-    (st_ready -> r.o.valid) &
+    (st_ready -> (r.o.valid & r.j_held < HELD)) &
+    (stream -> (r.j_held > 0 & !Hold(quiesce))) &
     (req_ready -> (r.req_valid & !r.e_busy)) &
     (send -> (r.e_busy & r.e_credits > 0)) &
     (quiesce -> !r.quiesced)
@@ -432,7 +488,7 @@ ruleset rst : boolean; offer : Offer; st_ready : boolean; req_ready : boolean;
       resets_left := resets_left - 1;
       scrambled   := false;
     end;
-    Cycle(rst, offer, st_ready, req_ready, send, quiesce);
+    Cycle(rst, offer, st_ready, req_ready, send, quiesce, stream);
   end;
 end;
 
@@ -493,8 +549,15 @@ invariant "quiesce idle means nothing outstanding"
     (!r.req_valid & !r.e_busy & !r.fill_valid & !r.m_valid
      & !r.s.valid & !r.k.valid & !r.o.valid);
 
+invariant "no state half sent at quiesce idle"
+  QuiesceIdle() -> (!r.open & r.accepted = 0);
+
 liveness "every lookup completes"
   r.phase = IDLE;
+
+-- Past the last reset the quiesce can only complete, since rst is spent.
+liveness "quiesce completes"
+  !r.quiesced | QuiesceIdle();
 
 -- ----------------------------------------------------------------------------
 -- Reach
@@ -508,4 +571,6 @@ cover "partial fill"         r.phase = FILL & r.written = 2;
 cover "beat meets a drain"   r.phase = FILL & r.fill_valid & r.occupancy = 1 & r.received < BEATS;
 cover "reset over a fill"    r.sweeping & r.data[0][0] != 0 & r.data[0][BEATS-1] = 0;
 cover "MBIST then idle"      scrambled & r.quiesced;
+cover "state owed in quiesce" r.quiesced & r.open & r.j_held = HELD & r.o.valid & r.o.beat = 0;
+cover "fill under quiesce"   r.quiesced & r.phase = TAG_WRITE;
 cover "refill of a slot"     r.phase = FILL & r.tags[SlotOf(r.hash)].valid;

@@ -22,6 +22,7 @@ module bsd_apb #(
   // core (clk domain)
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        raw_rst_n,      // rst_n pin, unsynchronized
   output logic        start,
   output logic [15:0] frames,
   input  logic        core_busy,
@@ -68,15 +69,16 @@ module bsd_apb #(
   logic       aligned;
   logic       mapped;
   logic       writable;
-  logic       setup_phase;
+  logic       access_ready;
+  logic       respond;
   logic       write_access;
 
   assign word         = apb_paddr[11:2];
   assign aligned      = (apb_paddr[1:0] == 2'b00);
   assign mapped       = aligned && (word <= SCRATCH_WORD);
   assign writable     = (word == CTRL_WORD) || (word == FRAMES_WORD) || (word == SCRATCH_WORD);
-  assign setup_phase  = apb_psel && !apb_penable;
-  assign write_access = apb_psel && apb_penable && apb_pwrite && mapped && writable;
+  assign respond      = apb_psel && (!apb_penable || !access_ready);
+  assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite && mapped && writable;
 
   // --------------------------------------------------------------------------
   // Writable registers
@@ -107,31 +109,54 @@ module bsd_apb #(
     end
   end
 
-  assign start_write = write_access && (word == CTRL_WORD) && apb_pstrb[0] && apb_pwdata[0];
+  // --------------------------------------------------------------------------
+  // Core reset in the APB domain
+  // --------------------------------------------------------------------------
+
+  logic core_active;
+
+  // Taken from the rst_n pin, so it asserts with the core reset, and
+  // independent of apb_rst_n, so an APB reset alone keeps the status copy.
+  bsd_reset_sync u_core_reset_sync (
+    .clk       (apb_pclk),
+    .raw_rst_n (raw_rst_n),
+    .rst_n     (core_active)
+  );
 
   // --------------------------------------------------------------------------
   // Start crossing into the core clock
   // --------------------------------------------------------------------------
 
+  logic start_request;
+  logic start_refused;
+  logic start_wait;
+  logic start_ready;
   logic start_pending;
 
-  // A start is dropped while the last one is pending or while the core is in
-  // reset. The core-side reset flag is not needed here.
+  // A START is refused while the core is in reset, ignored while the last one
+  // is pending, and held with wait states while the crossing arms again
+  // after a reset of either side.
+  assign start_request = apb_pwrite && mapped && (word == CTRL_WORD) && apb_pstrb[0] && apb_pwdata[0];
+  assign start_refused = start_request && !core_active;
+  assign start_wait    = start_request && core_active && !start_pending && !start_ready;
+  assign start_write   = write_access && start_request && !apb_pslverr;
+
   /* verilator lint_off PINCONNECTEMPTY */
   bsd_cdc_word #(
     .WIDTH (16)
   ) u_start_cdc (
-    .source_clk        (apb_pclk),
-    .source_rst_n      (apb_rst_n),
-    .source_send       (start_write),
-    .source_data       (frames_register),
-    .source_ready      (),
-    .source_pending    (start_pending),
-    .destination_clk   (clk),
-    .destination_rst_n (rst_n),
-    .destination_valid (start),
-    .destination_data  (frames),
-    .source_in_reset   ()
+    .source_clk             (apb_pclk),
+    .source_rst_n           (apb_rst_n),
+    .source_send            (start_write),
+    .source_data            (frames_register),
+    .source_ready           (start_ready),
+    .source_pending         (start_pending),
+    .destination_clk        (clk),
+    .destination_rst_n      (rst_n),
+    .destination_data_rst_n (rst_n),
+    .destination_valid      (start),
+    .destination_data       (frames),
+    .source_in_reset        ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -140,6 +165,9 @@ module bsd_apb #(
   // --------------------------------------------------------------------------
 
   logic [STATUS_WIDTH-1:0] status_copy;
+  logic                    status_rst_n;
+  logic                    status_valid;
+  logic                    status_fresh;
   logic                    core_in_reset;
   logic                    status_busy;
   logic                    status_done;
@@ -155,29 +183,47 @@ module bsd_apb #(
   logic                    status_mbist_running;
 
   // The core side resends its status as soon as the last word is acknowledged,
-  // so the copy is refreshed every few APB cycles without any request.
+  // so the copy is refreshed every few APB cycles without any request. The
+  // copy itself is cleared by the core reset alone, so it survives an APB
+  // reset. The handshake end is cleared by either reset, so a request that
+  // the core reset clears is never taken for a new word, even when apb_pclk
+  // did not run during that reset.
+  assign status_rst_n = apb_rst_n && core_active;
+
   /* verilator lint_off PINCONNECTEMPTY */
   bsd_cdc_word #(
     .WIDTH (STATUS_WIDTH)
   ) u_status_cdc (
-    .source_clk        (clk),
-    .source_rst_n      (rst_n),
-    .source_send       (1'b1),
-    .source_data       ({core_busy, core_done, core_locked,
-                         frame_index, forced_commits, fill_drops,
-                         cache_misses, labels_sent, free_nodes,
-                         mbist_fail, mbist_done, mbist_running}),
-    .source_ready      (),
-    .source_pending    (),
-    .destination_clk   (apb_pclk),
-    .destination_rst_n (apb_rst_n),
-    .destination_valid (),
-    .destination_data  (status_copy),
-    .source_in_reset   (core_in_reset)
+    .source_clk             (clk),
+    .source_rst_n           (rst_n),
+    .source_send            (1'b1),
+    .source_data            ({core_busy, core_done, core_locked,
+                              frame_index, forced_commits, fill_drops,
+                              cache_misses, labels_sent, free_nodes,
+                              mbist_fail, mbist_done, mbist_running}),
+    .source_ready           (),
+    .source_pending         (),
+    .destination_clk        (apb_pclk),
+    .destination_rst_n      (status_rst_n),
+    .destination_data_rst_n (core_active),
+    .destination_valid      (status_valid),
+    .destination_data       (status_copy),
+    .source_in_reset        ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Core fields read zero while the core is in reset.
+  // Set by the first word that the core sends after its reset
+  always_ff @(posedge apb_pclk) begin
+    if (!core_active) begin
+      status_fresh <= 1'b0;
+    end else if (status_valid) begin
+      status_fresh <= 1'b1;
+    end
+  end
+
+  // Core fields read zero from the core reset until a fresh word arrives.
+  assign core_in_reset = !core_active || !status_fresh;
+
   assign {status_busy, status_done, status_locked,
           status_frame_index, status_forced_commits, status_fill_drops,
           status_cache_misses, status_labels_sent, status_free_nodes,
@@ -209,22 +255,27 @@ module bsd_apb #(
     endcase
   end
 
-  // Read data and error are registered in the setup phase and presented in the
-  // access phase. A combinational path from paddr would take the input and
-  // output budgets together, which fill the whole APB period.
+  // Read data, error and ready are registered in the setup phase and again
+  // in every wait state, and presented in the access phase. A combinational
+  // path from paddr would take the input and output budgets together, which
+  // fill the whole APB period.
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
-      apb_prdata  <= 32'd0;
-      apb_pslverr <= 1'b0;
-    end else if (setup_phase) begin
-      apb_prdata  <= (!apb_pwrite && mapped) ? read_value : 32'd0;
-      apb_pslverr <= !mapped || (apb_pwrite && !writable);
+      access_ready <= 1'b0;
+      apb_prdata   <= 32'd0;
+      apb_pslverr  <= 1'b0;
+    end else if (respond) begin
+      access_ready <= !start_wait;
+      apb_prdata   <= (!apb_pwrite && mapped) ? read_value : 32'd0;
+      apb_pslverr  <= !mapped || (apb_pwrite && !writable) || start_refused;
     end else begin
-      apb_prdata  <= 32'd0;
-      apb_pslverr <= 1'b0;
+      access_ready <= 1'b1;
+      apb_prdata   <= 32'd0;
+      apb_pslverr  <= 1'b0;
     end
   end
 
-  assign apb_pready = 1'b1;
+  // Low from the assertion of apb_presetn, not only from the next edge
+  assign apb_pready = access_ready && apb_rst_n;
 
 endmodule

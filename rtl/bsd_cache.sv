@@ -34,6 +34,7 @@ module bsd_cache (
   // quiesce for MBIST
   input  logic         quiesce_request,
   output logic         quiesce_idle,
+  output logic         state_open,
 
   // counters
   output logic [31:0]  miss_count,
@@ -71,6 +72,7 @@ module bsd_cache (
   logic         sweeping;
   logic [5:0]   sweep_index;
   logic         quiesced;
+  logic         stopping;
 
   logic [25:0]  hash;
   logic [9:0]   label1;
@@ -117,6 +119,7 @@ module bsd_cache (
   logic         drain;
   logic         last_drain;
   logic         credit_issue;
+  logic         abandon;
 
   // --------------------------------------------------------------------------
   // Cycle terms
@@ -149,6 +152,15 @@ module bsd_cache (
   assign drain        = fill_held;
   assign last_drain   = drain && (fill_written == 3'd3);
   assign credit_issue = (credit_pending != 3'd0) && !sweeping;
+
+  // Quiesce
+  // Under quiesce a lookup is dropped until the first beat of its state is
+  // offered, and from then on the state is sent to its fourth beat, because
+  // a valid once raised is held to its handshake. The engine may take the
+  // state only after streaming the one it holds, so the slice lets
+  // log-probability beats in while state_open is high.
+  assign stopping = quiesce_request || quiesced;
+  assign abandon  = stopping && (phase == READ) && !state_open;
 
   assign quiesce_idle = quiesced && (phase == IDLE) && !sweeping
                         && !fill_held && (credit_pending == 3'd0);
@@ -215,7 +227,9 @@ module bsd_cache (
           end
         end
         COMPARE: begin
-          if (tag_hit) begin
+          if (stopping) begin
+            phase <= IDLE;
+          end else if (tag_hit) begin
             phase <= READ;
           end else begin
             phase         <= REQUEST;
@@ -234,10 +248,10 @@ module bsd_cache (
           end
         end
         TAG_WRITE: begin
-          phase <= READ;
+          phase <= stopping ? IDLE : READ;
         end
         READ: begin
-          if (last_accept) begin
+          if (last_accept || abandon) begin
             phase <= IDLE;
           end
         end
@@ -347,6 +361,7 @@ module bsd_cache (
       side_valid  <= 1'b0;
       skid_valid  <= 1'b0;
       out_valid   <= 1'b0;
+      state_open  <= 1'b0;
     end else begin
       if (read_issue) begin
         read_issued <= read_issued + 3'd1;
@@ -354,19 +369,33 @@ module bsd_cache (
         read_issued <= 3'd0;
       end
 
-      macro_valid <= read_issue;
-
-      if (macro_valid) begin
-        side_valid <= 1'b1;
+      // state_open rises with the first beat at the west edge
+      if ((phase != READ) || last_accept || abandon) begin
+        state_open <= 1'b0;
       end else if (side_send) begin
-        side_valid <= 1'b0;
+        state_open <= 1'b1;
       end
 
-      if (out_free) begin
-        out_valid  <= skid_valid || side_send;
-        skid_valid <= 1'b0;
-      end else if (side_send) begin
-        skid_valid <= 1'b1;
+      if (abandon) begin
+        macro_valid <= 1'b0;
+        side_valid  <= 1'b0;
+        skid_valid  <= 1'b0;
+        out_valid   <= 1'b0;
+      end else begin
+        macro_valid <= read_issue;
+
+        if (macro_valid) begin
+          side_valid <= 1'b1;
+        end else if (side_send) begin
+          side_valid <= 1'b0;
+        end
+
+        if (out_free) begin
+          out_valid  <= skid_valid || side_send;
+          skid_valid <= 1'b0;
+        end else if (side_send) begin
+          skid_valid <= 1'b1;
+        end
       end
     end
   end

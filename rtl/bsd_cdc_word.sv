@@ -16,6 +16,7 @@ module bsd_cdc_word #(
   // destination domain
   input  logic             destination_clk,
   input  logic             destination_rst_n,
+  input  logic             destination_data_rst_n,
   output logic             destination_valid,
   output logic [WIDTH-1:0] destination_data,
   output logic             source_in_reset
@@ -137,10 +138,13 @@ module bsd_cdc_word #(
     end
   end
 
+  // The held copy has its own reset, so that a status copy can outlive a
+  // reset of the handshake alone. A transfer on the edge where that reset
+  // acts raises no valid, so it does not load the copy either.
   always_ff @(posedge destination_clk) begin
-    if (!destination_rst_n) begin
+    if (!destination_data_rst_n) begin
       destination_data <= '0;
-    end else if (transfer) begin
+    end else if (transfer && destination_rst_n) begin
       destination_data <= hold_word;
     end
   end

@@ -123,10 +123,10 @@ module bsd_mbist (
   // seen in Test-Logic-Reset since rst_n, and a start is a change of the
   // toggle after that. A change while busy is dropped.
   //
-  // Test-Logic-Reset clears the toggle on the TCK edge that raises
-  // tap_in_reset, and the two synchronizers may resolve that edge one cycle
-  // apart. The toggle therefore passes one more flop, so that the change it
-  // makes always meets tap_reset_seen high and is never taken as a start.
+  // Test-Logic-Reset clears the toggle on a falling TCK edge, half a period
+  // after tap_in_reset rises. The toggle also passes one more flop than the
+  // flag, so the change it makes meets tap_reset_seen high even when the two
+  // synchronizers resolve a cycle apart, and is never taken as a start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed         <= 1'b0;

@@ -107,6 +107,7 @@ module bsd_slice #(
 
   // MBIST
   logic               quiesce_request;
+  logic               state_open;
   logic               locked;
   logic               halt;
   logic               frame_idle;
@@ -155,6 +156,7 @@ module bsd_slice #(
   logic [3:0]         expect_index;
   logic               expect_full;
   logic               hold;
+  logic               ingress_hold;
   logic               cand_valid;
   logic [15:0][23:0]  cand_score;
   logic [5:0]         cand_beat;
@@ -226,6 +228,13 @@ module bsd_slice #(
   // synchronized reset reaches the ingress.
   assign jnt_lp_ready = ingress_ready && rst_n;
 
+  // During the quiesce the hold is lifted while the cache owes the rest of a
+  // state it has begun to send, so that an engine holding one state can
+  // stream it and then take the new one. The beats go on to the selector,
+  // which uses no macro, and the halted frame controller ignores their
+  // blanks.
+  assign ingress_hold = hold && (locked || !state_open);
+
   bsd_ingress #(
     .BEAM_WIDTH (B)
   ) u_ingress (
@@ -239,7 +248,7 @@ module bsd_slice #(
     .expect_score    (expect_score),
     .expect_index    (expect_index),
     .expect_full     (expect_full),
-    .hold            (hold),
+    .hold            (ingress_hold),
     .cand_valid      (cand_valid),
     .cand_score      (cand_score),
     .cand_beat       (cand_beat),
@@ -422,6 +431,7 @@ module bsd_slice #(
     .prd_fill_credit       (prd_fill_credit),
     .quiesce_request       (quiesce_request),
     .quiesce_idle          (cache_idle),
+    .state_open            (state_open),
     .miss_count            (miss_count),
     .fill_drop_count       (fill_drop_count),
     .tag_ce                (tag_ce),
@@ -647,6 +657,7 @@ module bsd_slice #(
     .mbist_run_toggle (mbist_run_toggle),
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .raw_rst_n        (rst_n),
     .mbist_running    (mbist_running),
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail)
@@ -673,6 +684,7 @@ module bsd_slice #(
     .apb_pslverr    (apb_pslverr),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .raw_rst_n      (rst_n),
     .start          (start),
     .frames         (start_frames),
     .core_busy      (busy),

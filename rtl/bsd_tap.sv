@@ -17,6 +17,7 @@ module bsd_tap (
   // MBIST status, core clock domain
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       raw_rst_n,   // rst_n pin, unsynchronized
   input  logic       mbist_running,
   input  logic       mbist_done,
   input  logic [9:0] mbist_fail
@@ -112,8 +113,9 @@ module bsd_tap (
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (state_following == TEST_LOGIC_RESET) begin
+  // IEEE 1149.1 updates the instruction on the falling edge.
+  always_ff @(negedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
@@ -124,28 +126,50 @@ module bsd_tap (
   // MBIST status from the core clock
   // --------------------------------------------------------------------------
 
+  logic        core_active;
+  logic [11:0] status_copy;
+  logic        status_valid;
+  logic        status_fresh;
   logic [11:0] status_word;
 
-  // The TAP has no reset, so the destination end runs without one and follows
-  // the core's reset alone. Only the held word is used, so the handshake
-  // outputs stay open.
+  // The TAP has no reset, so the destination end follows the core's reset
+  // alone, through its own synchronizer from the rst_n pin. It asserts
+  // without TCK, so a core reset is seen even when TCK stops during it.
+  bsd_reset_sync u_core_reset_sync (
+    .clk       (tck),
+    .raw_rst_n (raw_rst_n),
+    .rst_n     (core_active)
+  );
+
   /* verilator lint_off PINCONNECTEMPTY */
   bsd_cdc_word #(
     .WIDTH (12)
   ) u_status_cdc (
-    .source_clk        (clk),
-    .source_rst_n      (rst_n),
-    .source_send       (1'b1),
-    .source_data       ({mbist_running, mbist_done, mbist_fail}),
-    .source_ready      (),
-    .source_pending    (),
-    .destination_clk   (tck),
-    .destination_rst_n (1'b1),
-    .destination_valid (),
-    .destination_data  (status_word),
-    .source_in_reset   ()
+    .source_clk             (clk),
+    .source_rst_n           (rst_n),
+    .source_send            (1'b1),
+    .source_data            ({mbist_running, mbist_done, mbist_fail}),
+    .source_ready           (),
+    .source_pending         (),
+    .destination_clk        (tck),
+    .destination_rst_n      (core_active),
+    .destination_data_rst_n (core_active),
+    .destination_valid      (status_valid),
+    .destination_data       (status_copy),
+    .source_in_reset        ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Set by the first word that the core sends after its reset
+  always_ff @(posedge tck) begin
+    if (!core_active) begin
+      status_fresh <= 1'b0;
+    end else if (status_valid) begin
+      status_fresh <= 1'b1;
+    end
+  end
+
+  assign status_word = (core_active && status_fresh) ? status_copy : '0;
 
   // --------------------------------------------------------------------------
   // Data registers
@@ -170,11 +194,12 @@ module bsd_tap (
     end
   end
 
-  // Test-Logic-Reset clears the toggle on the edge that enters it, the same
-  // edge that raises tap_in_reset. The engine ignores the change that this
-  // makes, because it comes while the TAP is in reset.
-  always_ff @(posedge tck) begin
-    if (state_following == TEST_LOGIC_RESET) begin
+  // The parallel output changes on the falling edge in Update-DR. In
+  // Test-Logic-Reset the clear comes on the falling edge, half a TCK period
+  // after tap_in_reset rises and half a period before it falls, so the engine
+  // always sees the change inside its Test-Logic-Reset flag and ignores it.
+  always_ff @(negedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
       mbist_run_toggle <= 1'b0;
     end else if ((state == UPDATE_DR) && (instruction == MBIST_RUN) && run_shift) begin
       mbist_run_toggle <= !mbist_run_toggle;

@@ -30,8 +30,8 @@ MACROS = [
     ("u_finished_mem",  32),
 ]
 
-# Run time in clk cycles from the Update-DR edge of MBIST_RUN (test document,
-# section 2.5)
+# Run time in clk cycles from the falling TCK edge in Update-DR of MBIST_RUN
+# (test document, section 2.5)
 MARCH_CYCLES = 10 * sum(words for _, words in MACROS)
 DRAIN_CYCLES = 4
 START_CYCLES = 6
@@ -156,7 +156,8 @@ def write_testbench(ports, path):
   endtask
 
   // From Run-Test/Idle through Shift-DR back to Run-Test/Idle. The clk count
-  // is taken at the edge that leaves Update-DR.
+  // is taken at the falling edge in Update-DR, where the TAP updates the
+  // register's parallel output.
   task automatic tap_data(input integer length, input [31:0] data_in, output [31:0] data_out);
     integer index;
     begin
@@ -169,12 +170,8 @@ def write_testbench(ports, path):
         data_out[index] = tdo_seen;
       end
       tap_move(1'b1);
-      tap_tms = 1'b0;
-      #({half_tck});
-      tap_tck = 1'b1;
       update_cycle = clk_cycles;
-      #({half_tck});
-      tap_tck = 1'b0;
+      tap_move(1'b0);
     end
   endtask
 

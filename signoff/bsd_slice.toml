@@ -135,11 +135,6 @@ reason = "the lockup latch (DLLx1) where scan chain 30 crosses from clk to apb_p
 
 [[allow]]
 what   = "constant_output"
-names  = ["apb_pready"]
-reason = "every APB access completes without wait states"
-
-[[allow]]
-what   = "constant_output"
 names  = ["lbl_data[10]", "lbl_data[11]", "lbl_data[12]", "lbl_data[13]", "lbl_data[14]", "lbl_data[15]"]
 reason = "reserved bits of the label word, sent as zero"
 

@@ -4,7 +4,8 @@
 
 // Needs in the including module: tck, tms, tdi, tdo, tdo_en, and check().
 
-localparam real TCK_HALF = 10.0;
+// Half of the TCK period; a bench may change it between scans.
+realtime tck_half = 10.0;
 
 realtime last_tck_fall = 0.0;
 
@@ -22,11 +23,11 @@ task automatic tap_clock(input logic tms_value, input logic tdi_value,
                          input logic shifting, output logic tdo_value);
   tms = tms_value;
   tdi = tdi_value;
-  #(TCK_HALF);
+  #(tck_half);
   tdo_value = tdo;
   check(tdo_en === shifting, $sformatf("tdo_en %b, expected %b", tdo_en, shifting));
   tck = 1'b1;
-  #(TCK_HALF);
+  #(tck_half);
   tck = 1'b0;
 endtask
 
@@ -34,9 +35,9 @@ task automatic tap_reset();
   logic ignored;
   for (int i = 0; i < 5; i++) begin
     tms = 1'b1;
-    #(TCK_HALF);
+    #(tck_half);
     tck = 1'b1;
-    #(TCK_HALF);
+    #(tck_half);
     tck = 1'b0;
   end
   tap_clock(1'b0, 1'b0, 1'b0, ignored);

@@ -101,6 +101,7 @@ module tb_apb;
     .apb_pslverr    (apb_pslverr),
     .clk            (clk),
     .rst_n          (rst_n),
+    .raw_rst_n      (raw_rst_n),
     .start          (start),
     .frames         (frames),
     .core_busy      (core_busy),
@@ -122,8 +123,12 @@ module tb_apb;
   // --------------------------------------------------------------------------
 
   // With back_to_back set, psel stays high and the next call's setup phase
-  // follows the access phase directly.
-  logic back_to_back = 1'b0;
+  // follows the access phase directly. Wait states are an error unless
+  // allowed_waits permits them, and each call leaves its count in last_waits.
+  logic    back_to_back  = 1'b0;
+  int      allowed_waits = 0;
+  int      last_waits    = 0;
+  realtime last_setup_time;
 
   task automatic apb_transfer(input logic write, input logic [11:0] address,
                               input logic [31:0] data, input logic [3:0] strobe,
@@ -136,10 +141,19 @@ module tb_apb;
     apb_pwdata  = write ? data : $urandom;
     apb_pstrb   = write ? strobe : 4'b0000;
     apb_pprot   = 3'($urandom);
+    @(posedge apb_pclk);
+    last_setup_time = $realtime;
     @(negedge apb_pclk);
     apb_penable = 1'b1;
+    last_waits  = 0;
     @(posedge apb_pclk);
-    check(apb_pready === 1'b1, "pready low");
+    while (apb_pready !== 1'b1 && last_waits < 200) begin
+      check(apb_pready === 1'b0, "pready unknown");
+      last_waits++;
+      @(posedge apb_pclk);
+    end
+    check(apb_pready === 1'b1, "access never completed");
+    check(last_waits <= allowed_waits, $sformatf("%0d wait states at %h", last_waits, address));
     read_data = apb_prdata;
     error     = apb_pslverr;
     if (!back_to_back) begin
@@ -194,7 +208,7 @@ module tb_apb;
   int dropped_pending = 0;
 
   always @(posedge apb_pclk) begin
-    if (apb_rst_n && apb_psel && apb_penable && apb_pwrite && apb_paddr == 12'h004
+    if (apb_rst_n && apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == 12'h004
         && apb_pstrb[0] && apb_pwdata[0]) begin
       if (dut.start_pending) dropped_pending++;
       else if (dut.u_start_cdc.source_ready) accepted_starts++;
@@ -207,6 +221,30 @@ module tb_apb;
   always @(posedge clk) begin
     check(!(start && start_previous), "start wider than one cycle");
     start_previous <= start;
+  end
+
+  // pready is low whenever apb_presetn is low. It is sampled just after each
+  // clock edge, because the bench changes apb_presetn on the edges.
+  always @(posedge apb_pclk or negedge apb_pclk) begin
+    #0.05;
+    if ($realtime > 1.0 && !apb_raw_rst_n) check(apb_pready === 1'b0, "pready high while apb_presetn is low");
+  end
+
+  // SCRATCH changes only on an edge that completes a write to it
+  logic [31:0] scratch_before;
+  logic        scratch_write_edge;
+  logic        scratch_reset_edge;
+
+  always @(posedge apb_pclk) begin
+    scratch_before     <= dut.scratch_register;
+    scratch_write_edge <= apb_psel && apb_penable && apb_pready && apb_pwrite && (apb_paddr == 12'h02C);
+    scratch_reset_edge <= !apb_rst_n;
+  end
+
+  always @(negedge apb_pclk) begin
+    if ($realtime > 50.0 && !scratch_reset_edge && !scratch_write_edge) begin
+      check(dut.scratch_register === scratch_before, "SCRATCH written on an edge that completes no write");
+    end
   end
 
   task automatic set_status(input logic [136:0] value);
@@ -358,11 +396,11 @@ module tb_apb;
     starts_before = starts;
     @(negedge clk);
     raw_rst_n = 1'b0;
-    // a start written as the reset begins is pending for a moment, then cancelled
-    apb_write(12'h004, 32'h1, 4'b0001, 1'b0);
+    // a start written as the reset begins, or during it, is refused
+    apb_write(12'h004, 32'h1, 4'b0001, 1'b1);
     repeat (6) @(posedge apb_pclk);
     check_status_registers(1'b0, 1'b1);
-    apb_write(12'h004, 32'h1, 4'b0001, 1'b0);
+    apb_write(12'h004, 32'h1, 4'b0001, 1'b1);
     repeat (4) @(posedge apb_pclk);
     check_status_registers(1'b0, 1'b1);
     check(frames === 16'd0, "frames not cleared by the core reset");
@@ -395,6 +433,227 @@ module tb_apb;
     apb_write(12'h004, 32'h1, 4'b0001, 1'b0);
     repeat (10) @(posedge apb_pclk);
     check(starts == starts_before + 1 && frames === 16'd56, "start after the APB reset");
+
+    // ------------------------------------------------------------------------
+    // Accesses around the release of apb_presetn
+    // ------------------------------------------------------------------------
+    // The setup edge of the first access is swept from two edges before the
+    // first rising edge after the release (edge 1) to edge 6. apb_rst_n
+    // rises on edge 2, so from edge 3 on no wait state is allowed. Kinds:
+    // 0 read ID, 1 write SCRATCH, 2 read CACHE_MISSES, 3 read STATUS,
+    // 4 START, 5 FRAMES then START back to back.
+    begin
+      logic [136:0] value;
+      logic [31:0]  expected;
+      logic         error;
+      int           first_waits;
+      string        line;
+
+      value = random_status();
+      value[136:134] = 3'b011;
+      set_status(value);
+      repeat (12) @(posedge apb_pclk);
+      for (int kind = 0; kind < 6; kind++) begin
+        line = "";
+        for (int setup_edge = -1; setup_edge <= 6; setup_edge++) begin
+          starts_before = starts;
+          @(negedge apb_pclk);
+          apb_raw_rst_n = 1'b0;
+          repeat (5) @(negedge apb_pclk);
+          fork
+            begin
+              #(20.2 + $urandom_range(0, 2000) / 1000.0);
+              apb_raw_rst_n = 1'b1;
+            end
+            begin
+              repeat (setup_edge + 2) @(negedge apb_pclk);
+              allowed_waits = (setup_edge <= 2) ? 20 : 0;
+              case (kind)
+                0: begin
+                  apb_read(12'h000, data, 1'b0);
+                  check(data === {16'hB5D5, 8'h01, 8'(BEAM_WIDTH)}, $sformatf("ID %h at edge %0d", data, setup_edge));
+                end
+                1: begin
+                  apb_write(12'h02C, 32'hA5A5_0000 | setup_edge, 4'b1111, 1'b0);
+                end
+                2: begin
+                  apb_read(12'h01C, data, 1'b0);
+                  check(data === value[85:54], $sformatf("CACHE_MISSES %h at edge %0d after an APB reset", data, setup_edge));
+                end
+                3: begin
+                  apb_read(12'h00C, data, 1'b0);
+                  check(data === {27'd0, 1'b0, 1'b0, value[134], value[135], value[136]},
+                        $sformatf("STATUS %h at edge %0d after an APB reset", data, setup_edge));
+                end
+                4: begin
+                  allowed_waits = 20;
+                  apb_write(12'h004, 32'h1, 4'b0001, 1'b0);
+                end
+                default: begin
+                  back_to_back = 1'b1;
+                  apb_write(12'h008, 32'd300 + setup_edge, 4'b0011, 1'b0);
+                  first_waits   = last_waits;
+                  back_to_back  = 1'b0;
+                  allowed_waits = 20;
+                  apb_write(12'h004, 32'h1, 4'b0001, 1'b0);
+                end
+              endcase
+            end
+          join
+          allowed_waits = 0;
+          line = {line, $sformatf(" %0d:%0d", setup_edge, last_waits)};
+          if (kind == 5) line = {line, $sformatf("+%0d", first_waits)};
+          repeat (12) @(posedge apb_pclk);
+          if (kind == 1) expect_read(12'h02C, 32'hA5A5_0000 | setup_edge);
+          if (kind >= 4) begin
+            check(starts == starts_before + 1, $sformatf("START at edge %0d after an APB reset: %0d starts",
+                                                         setup_edge, starts - starts_before));
+            expected = (kind == 5) ? 32'd300 + setup_edge : 32'd0;
+            check(started_frames === expected[15:0], $sformatf("START at edge %0d carried FRAMES %0d",
+                                                               setup_edge, started_frames));
+          end else begin
+            check(starts == starts_before, "start invented by the APB reset");
+          end
+        end
+        $display("after apb_presetn, kind %0d, setup edge:wait states%s", kind, line);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // START around the release of rst_n
+    // ------------------------------------------------------------------------
+    // The core-reset flag of the APB domain rises on the second rising edge
+    // after the release, so a START set up on edge 2 or before is refused
+    // and one set up later is held until the crossing takes it.
+    begin
+      logic  error;
+      string line;
+
+      apb_write(12'h008, 32'd777, 4'b0011, 1'b0);
+      line = "";
+      for (int setup_edge = -2; setup_edge <= 10; setup_edge++) begin
+        starts_before = starts;
+        @(negedge apb_pclk);
+        raw_rst_n = 1'b0;
+        repeat (8) @(negedge apb_pclk);
+        fork
+          begin
+            #(20.2 + $urandom_range(0, 2000) / 1000.0);
+            raw_rst_n = 1'b1;
+          end
+          begin
+            repeat (setup_edge + 2) @(negedge apb_pclk);
+            allowed_waits = 20;
+            apb_transfer(1'b1, 12'h004, 32'h1, 4'b0001, data, error);
+            allowed_waits = 0;
+          end
+        join
+        line = {line, $sformatf(" %0d:%0d%s", setup_edge, last_waits, error ? "E" : "")};
+        repeat (16) @(posedge apb_pclk);
+        if (setup_edge <= 2) begin
+          check(error === 1'b1, $sformatf("START at edge %0d after rst_n not refused", setup_edge));
+          check(starts == starts_before, $sformatf("refused START at edge %0d delivered", setup_edge));
+        end else begin
+          check(error === 1'b0, $sformatf("START at edge %0d after rst_n refused", setup_edge));
+          check(starts == starts_before + 1, $sformatf("START at edge %0d after rst_n: %0d starts",
+                                                       setup_edge, starts - starts_before));
+          check(started_frames === 16'd777, "START after rst_n carried the wrong FRAMES");
+        end
+      end
+      $display("after rst_n, setup edge:wait states (E refused)%s", line);
+    end
+
+    // ------------------------------------------------------------------------
+    // Status copy across a core reset
+    // ------------------------------------------------------------------------
+    // The status inputs keep the old word during the reset and take a new
+    // one at the release, so a read of the old word after the reset would be
+    // a word that crossed late. Reads alternate between CACHE_MISSES and
+    // STATUS, and their order must be old, then zero, then new.
+    for (int trial = 0; trial < 12; trial++) begin
+      logic [136:0] old_word;
+      logic [136:0] new_word;
+      realtime      asserted_at;
+      realtime      second_edge;
+      realtime      released_at;
+      realtime      fresh_at;
+      int           stage;
+      int           read_stage;
+      logic         releasing;
+
+      old_word = random_status();
+      new_word  = random_status();
+      old_word[85:54] = old_word[85:54] | 32'h1;
+      new_word[85:54]  = (new_word[85:54] | 32'h1) ^ (old_word[85:54] & 32'hFFFF_0000);
+      if (new_word[85:54] == old_word[85:54]) new_word[85:54] = ~old_word[85:54];
+      set_status(old_word);
+      repeat (12) @(posedge apb_pclk);
+      stage       = 0;
+      second_edge = 1.0e9;
+      released_at = 1.0e9;
+      fresh_at    = 0.0;
+      releasing   = 1'b0;
+
+      fork
+        begin
+          #($urandom_range(0, 4999) / 1000.0);
+          raw_rst_n   = 1'b0;
+          asserted_at = $realtime;
+          fork
+            begin
+              @(posedge apb_pclk);
+              @(posedge apb_pclk);
+              second_edge = $realtime;
+            end
+          join_none
+          repeat (32 + $urandom_range(0, 8)) @(posedge clk);
+          @(negedge clk);
+          {core_busy, core_done, core_locked, frame_index, forced_commits, fill_drops,
+           cache_misses, labels_sent, free_nodes, mbist_fail, mbist_done, mbist_running} = new_word;
+          raw_rst_n   = 1'b1;
+          released_at = $realtime;
+        end
+        begin
+          back_to_back = 1'b1;
+          for (int read_index = 0; read_index < 40; read_index++) begin
+            if (read_index == 39) back_to_back = 1'b0;
+            if (read_index % 2 == 0) begin
+              apb_read(12'h01C, data, 1'b0);
+              if (data === old_word[85:54])     read_stage = 0;
+              else if (data === 32'd0)        read_stage = 1;
+              else if (data === new_word[85:54]) read_stage = 2;
+              else begin
+                read_stage = stage;
+                check(1'b0, $sformatf("CACHE_MISSES %h neither old, zero nor new", data));
+              end
+            end else begin
+              apb_read(12'h00C, data, 1'b0);
+              if ((last_setup_time >= second_edge) && (last_setup_time < released_at)) begin
+                check(data[4] === 1'b1, "CORE_IN_RESET not set two edges after rst_n");
+              end
+              if (data[4]) begin
+                read_stage = 1;
+                check(data[2:0] === 3'b000, "STATUS fields not zero with CORE_IN_RESET");
+              end else if (stage == 0) begin
+                read_stage = 0;
+              end else begin
+                read_stage = 2;
+                check(data[2:0] === {new_word[134], new_word[135], new_word[136]}, "STATUS fields after the core reset");
+                if (fresh_at == 0.0) fresh_at = last_setup_time;
+              end
+            end
+            check(read_stage >= stage, $sformatf("trial %0d read %0d went back from stage %0d to %0d",
+                                                 trial, read_index, stage, read_stage));
+            if (read_stage > stage) stage = read_stage;
+          end
+        end
+      join
+      check(stage == 2, $sformatf("trial %0d: the new status never arrived", trial));
+      if (trial < 3) begin
+        $display("core reset: CORE_IN_RESET cleared %.1f APB cycles after the release",
+                 (fresh_at - released_at) / 5.0);
+      end
+    end
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -75,6 +75,13 @@ module tb_cdc_word;
   logic [15:0] destination_data;
   logic        source_in_reset;
 
+  // The held word has its own reset, which some destination resets leave
+  // high. The word must then survive the reset of the handshake.
+  logic        keep_word = 1'b0;
+  logic        destination_data_rst_n;
+
+  assign destination_data_rst_n = keep_word || destination_rst_n;
+
   bsd_cdc_word #(
     .WIDTH (16)
   ) dut (
@@ -86,6 +93,7 @@ module tb_cdc_word;
     .source_pending    (source_pending),
     .destination_clk   (destination_clk),
     .destination_rst_n (destination_rst_n),
+    .destination_data_rst_n (destination_data_rst_n),
     .destination_valid (destination_valid),
     .destination_data  (destination_data),
     .source_in_reset   (source_in_reset)
@@ -150,6 +158,14 @@ module tb_cdc_word;
     previous_data <= destination_data;
   end
 
+  int kept_resets = 0;
+
+  always @(posedge destination_clk) begin
+    if (keep_word && !destination_rst_n && !destination_valid && destination_data !== previous_data) begin
+      error("held word lost in a reset of the handshake alone");
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
@@ -161,6 +177,10 @@ module tb_cdc_word;
     length = (side == 0) ? source_cycles * source_period / 1000.0
                          : destination_cycles * destination_period / 1000.0;
     reset_start.push_back($realtime);
+    if (side == 1 && $urandom_range(0, 1) == 1) begin
+      keep_word = 1'b1;
+      kept_resets++;
+    end
     if (side != 1) source_raw_rst_n = 1'b0;
     if (side != 0) destination_raw_rst_n = 1'b0;
     if (side == 2) length = 20.0 * slow_period / 1000.0;
@@ -168,6 +188,10 @@ module tb_cdc_word;
     source_raw_rst_n      = 1'b1;
     destination_raw_rst_n = 1'b1;
     reset_end.push_back($realtime);
+    if (keep_word) begin
+      repeat (4) @(posedge destination_clk);
+      keep_word = 1'b0;
+    end
   endtask
 
   initial begin
@@ -233,6 +257,8 @@ module tb_cdc_word;
                sent_count, deliver_count, excused, lost);
       if (lost != 0) error("words lost away from any reset");
       if (deliver_count < 1000) error("too little traffic");
+      $display("destination resets that kept the held word: %0d", kept_resets);
+      if (kept_resets == 0) error("no reset kept the held word");
     end
 
     if (errors == 0) $display("BENCH PASS");

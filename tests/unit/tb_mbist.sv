@@ -71,6 +71,7 @@ module tb_mbist;
     .mbist_run_toggle (mbist_run_toggle),
     .clk              (clk),
     .rst_n            (rst_n),
+    .raw_rst_n        (raw_rst_n),
     .mbist_running    (running),
     .mbist_done       (done),
     .mbist_fail       (fail)

@@ -54,6 +54,7 @@ module tb_tap;
     .mbist_run_toggle (mbist_run_toggle),
     .clk              (clk),
     .rst_n            (rst_n),
+    .raw_rst_n        (raw_rst_n),
     .mbist_running    (mbist_running),
     .mbist_done       (mbist_done),
     .mbist_fail       (mbist_fail)
@@ -100,6 +101,36 @@ module tb_tap;
 
   always @(posedge engine_running) engine_starts++;
 
+  // The instruction and the MBIST start toggle move only on the falling edge.
+  always @(mbist_run_toggle or dut.instruction) begin
+    if ($realtime > 0.0) begin
+      check($realtime == last_tck_fall, "instruction or MBIST toggle changed away from a falling edge of TCK");
+    end
+  end
+
+  // Start latency in clk cycles, from the next change of the toggle to the
+  // engine start that follows
+  real start_latency;
+
+  task automatic measure_start_latency();
+    realtime changed_at;
+    @(mbist_run_toggle);
+    changed_at = $realtime;
+    @(posedge engine_running);
+    start_latency = ($realtime - changed_at) / 1.066;
+  endtask
+
+  // One MBIST_RUN scan with a one, from Run-Test/Idle, that stops TCK low
+  // right after the falling edge in Update-DR
+  task automatic run_to_update_dr();
+    logic ignored;
+    tap_clock(1'b1, 1'b0, 1'b0, ignored);
+    tap_clock(1'b0, 1'b0, 1'b0, ignored);
+    tap_clock(1'b0, 1'b0, 1'b0, ignored);
+    tap_clock(1'b1, 1'b1, 1'b1, ignored);
+    tap_clock(1'b1, 1'b0, 1'b0, ignored);
+  endtask
+
   task automatic await_engine_done(input string message);
     int cycles = 0;
     while (!(engine_done && !engine_running) && cycles < 20000) begin
@@ -130,13 +161,13 @@ module tb_tap;
       for (int i = 0; i < $urandom_range(0, 12); i++) begin
         tms = $urandom_range(0, 1);
         tdi = $urandom_range(0, 1);
-        #(TCK_HALF) tck = 1'b1;
-        #(TCK_HALF) tck = 1'b0;
+        #(tck_half) tck = 1'b1;
+        #(tck_half) tck = 1'b0;
       end
       for (int i = 0; i < 5; i++) begin
         tms = 1'b1;
-        #(TCK_HALF) tck = 1'b1;
-        #(TCK_HALF) tck = 1'b0;
+        #(tck_half) tck = 1'b1;
+        #(tck_half) tck = 1'b0;
       end
       check(tap_in_reset === 1'b1, "not in Test-Logic-Reset after five TMS-high edges");
       check(mbist_run_toggle === 1'b0, "MBIST_RUN toggle not cleared in Test-Logic-Reset");
@@ -179,6 +210,47 @@ module tb_tap;
     repeat (6) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
     shift_dr(32'h0, 12, 5, dr_out);
     check(dr_out[11:0] === {1'b0, 1'b1, 10'h05A}, $sformatf("status %h", dr_out[11:0]));
+
+    // A core reset with TCK stopped, while the status inputs keep their old
+    // word, and a new word from the release. Captures after the reset must
+    // read zero until the new word arrives and never the old word.
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [11:0] old_word;
+      logic [11:0] new_word;
+      logic        seen_new;
+      old_word = {2'b01, 10'($urandom) | 10'h001};
+      new_word = {2'b10, 10'($urandom) ^ old_word[9:0]};
+      if (new_word[9:0] == old_word[9:0]) new_word[9:0] = ~old_word[9:0];
+      {mbist_running, mbist_done, mbist_fail} = old_word;
+      repeat (6) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+      shift_dr(32'h0, 12, 0, dr_out);
+      check(dr_out[11:0] === old_word, $sformatf("status %h before the core reset", dr_out[11:0]));
+      @(negedge clk);
+      raw_rst_n = 1'b0;
+      // TCK runs during the reset in odd trials only
+      if (trial % 2 == 1) begin
+        repeat (2) tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+      end else begin
+        repeat (40) @(negedge clk);
+      end
+      {mbist_running, mbist_done, mbist_fail} = new_word;
+      raw_rst_n = 1'b1;
+      seen_new  = 1'b0;
+      for (int scan = 0; scan < 6; scan++) begin
+        shift_dr(32'h0, 12, 0, dr_out);
+        if (dr_out[11:0] === new_word) begin
+          seen_new = 1'b1;
+        end else begin
+          check(dr_out[11:0] === 12'h000, $sformatf("trial %0d scan %0d: status %h after the core reset",
+                                                    trial, scan, dr_out[11:0]));
+          check(!seen_new, "status went back to zero after the new word");
+        end
+      end
+      check(seen_new, $sformatf("trial %0d: new status never arrived", trial));
+    end
+    mbist_running = 1'b0;
+    mbist_done    = 1'b1;
+    mbist_fail    = 10'h05A;
 
     // a core reset clears the engine's status at its source
     raw_rst_n     = 1'b0;
@@ -260,6 +332,48 @@ module tb_tap;
     await_engine_done("run across a Test-Logic-Reset did not finish");
     repeat (40) @(posedge clk);
     check(engine_starts == 9, $sformatf("%0d engine starts after nine MBIST_RUN", engine_starts));
+
+    // ------------------------------------------------------------------------
+    // Start latency from the falling edge in Update-DR
+    // ------------------------------------------------------------------------
+    // The engine is in FINISH here. Every start must come a fixed number of
+    // clk cycles after the toggle moves, at any TCK period and phase, also
+    // when TCK stops low right after that edge.
+    begin
+      real   tck_periods [3] = '{20.0, 40.0, 100.0};
+      real   shortest = 100.0;
+      real   longest  = 0.0;
+      string line;
+      shift_ir(4'b1000, ir_out);
+      foreach (tck_periods[p]) begin
+        tck_half = tck_periods[p] / 2.0;
+        line = "";
+        for (int phase = 0; phase < 4; phase++) begin
+          #(0.29 * phase);
+          start_latency = -1.0;
+          fork
+            measure_start_latency();
+          join_none
+          if (phase == 3) begin
+            run_to_update_dr();
+            repeat (60) @(posedge clk);
+            check(engine_running === 1'b1, "no start with TCK stopped after Update-DR");
+            tap_clock(1'b0, 1'b0, 1'b0, dr_out[0]);
+          end else begin
+            shift_dr(32'h1, 1, 0, dr_out);
+          end
+          await_engine_done("run for the latency did not finish");
+          check(start_latency > 0.0, "no start for the latency");
+          if (start_latency < shortest) shortest = start_latency;
+          if (start_latency > longest)  longest  = start_latency;
+          line = {line, $sformatf(" %.2f", start_latency)};
+        end
+        $display("TCK %.0f ns: start %s clk cycles after the falling edge in Update-DR", tck_periods[p], line);
+      end
+      tck_half = 10.0;
+      check(shortest > 3.0 && longest <= 4.01, $sformatf("start latency %.2f to %.2f clk cycles", shortest, longest));
+    end
+    check(engine_starts == 21, $sformatf("%0d engine starts after the latency runs", engine_starts));
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -45,6 +45,7 @@ module cache_tb;
   logic         prd_fill_credit;
   logic         quiesce_request = 1'b0;
   logic         quiesce_idle;
+  logic         state_open;
   logic [31:0]  miss_count;
   logic [15:0]  fill_drop_count;
   logic         tag_ce;
@@ -82,6 +83,7 @@ module cache_tb;
     .prd_fill_credit       (prd_fill_credit),
     .quiesce_request       (quiesce_request),
     .quiesce_idle          (quiesce_idle),
+    .state_open            (state_open),
     .miss_count            (miss_count),
     .fill_drop_count       (fill_drop_count),
     .tag_ce                (tag_ce),
@@ -247,6 +249,7 @@ module cache_tb;
   int          first_valid_edge = -1;
   int          first_request_edge = -1;
   int          lookups_done = 0;
+  int          valid_edges = 0;
   int          credit_pulses = 0;
   int          credit_edges [$];
   bit          stall_seen = 1'b0;
@@ -300,6 +303,9 @@ module cache_tb;
     held_data  <= jnt_st_data;
     held_hdr   <= jnt_st_hdr;
 
+    if (jnt_st_valid) begin
+      valid_edges++;
+    end
     if (jnt_st_valid && (first_valid_edge < 0)) begin
       first_valid_edge = cycle;
     end
@@ -462,21 +468,9 @@ module cache_tb;
     check(lookup_ready, "lookup_ready did not rise");
   endtask
 
-  // Offers one lookup and waits for its last beat. Returns the handshake
-  // edge.
-  task automatic lookup(input logic [25:0] hash, output int handshake_edge);
-    bit expect_hit;
-    int misses;
-    int requests;
-    int done_before;
-    int resets_before;
-
-    expect_hit    = reference_hit(hash);
-    resets_before = resets_applied;
-    misses      = miss_count;
-    requests    = requests_seen;
-    done_before = lookups_done;
-
+  // Offers one lookup and returns at the falling edge after the handshake
+  // edge, which it returns.
+  task automatic offer(input logic [25:0] hash, output int handshake_edge);
     @(negedge clk);
     expected_hash         = hash;
     beats_accepted        = 0;
@@ -497,6 +491,24 @@ module cache_tb;
     @(negedge clk);
     lookup_valid = 1'b0;
     lookup_hash  = 26'h3ffffff;
+  endtask
+
+  // Offers one lookup and waits for its last beat. Returns the handshake
+  // edge.
+  task automatic lookup(input logic [25:0] hash, output int handshake_edge);
+    bit expect_hit;
+    int misses;
+    int requests;
+    int done_before;
+    int resets_before;
+
+    expect_hit    = reference_hit(hash);
+    resets_before = resets_applied;
+    misses      = miss_count;
+    requests    = requests_seen;
+    done_before = lookups_done;
+
+    offer(hash, handshake_edge);
 
     fork
       begin
@@ -951,27 +963,45 @@ module cache_tb;
     settle();
   endtask
 
-  // Quiesce in the middle of a miss, MBIST leaving valid-looking tags, and
-  // quiesce_request dropped again before rst.
+  // Under quiesce a lookup is dropped until its first beat is offered. A
+  // miss still finishes its fill and tag write, and a state that has begun
+  // is sent to its fourth beat however long the engine refuses it.
+  task automatic quiet_lookup_check(input string name, input int valid_before, input int done_before);
+    wait_cycles(20);
+    check(quiesce_idle, $sformatf("%s: quiesce_idle did not rise", name));
+    check(!state_open, $sformatf("%s: state_open high with nothing sent", name));
+    check(valid_edges == valid_before, $sformatf("%s: jnt_st_valid raised under quiesce", name));
+    check(lookups_done == done_before, $sformatf("%s: lookup_done under quiesce", name));
+  endtask
+
   task automatic case_quiesce();
     int handshake_edge;
+    int valid_before;
+    int done_before;
+    int misses;
     logic [25:0] hash = 26'h3c3c3c5;
+    logic [25:0] other;
 
     $display("case: quiesce and MBIST");
+
+    // miss: the fill ends under quiesce and the state is not sent
     request_forced_low = 1'b1;
-    fork
-      lookup(hash, handshake_edge);
-      begin
-        wait_cycles(5);
-        quiesce_request = 1'b1;
-        wait_cycles(3);
-        check(!quiesce_idle, "quiesce_idle with a miss outstanding");
-        request_forced_low = 1'b0;
-      end
-    join
+    valid_before = valid_edges;
+    done_before  = lookups_done;
+    misses       = miss_count;
+    expected_request = {2'(hash[1:0] % 3), hash[9:0], hash[19:10], hash};
+    offer(hash, handshake_edge);
+    wait_cycles(4);
+    quiesce_request = 1'b1;
+    wait_cycles(3);
+    check(!quiesce_idle, "quiesce_idle with a miss outstanding");
+    request_forced_low = 1'b0;
+    quiet_lookup_check("fill under quiesce", valid_before, done_before);
+    check(miss_count == misses + 1, "miss under quiesce not counted");
+    check_stored_state(hash);
+    check(u_tag_mem.memory[hash[5:0]] == {1'b1, hash[25:6]}, "tag not written after a fill under quiesce");
+    check(engine_credits == 4, $sformatf("engine holds %0d credits after the quiesce", engine_credits));
     check(!lookup_ready, "lookup_ready while quiesced");
-    wait_cycles(10);
-    check(quiesce_idle, "quiesce_idle did not rise");
 
     // MBIST stand-in
     for (int slot = 0; slot < 64; slot++) begin
@@ -991,6 +1021,60 @@ module cache_tb;
     lookup(hash, handshake_edge);
     check(miss_count == 1, "lookup after MBIST and reset did not miss");
     settle();
+
+    // hit dropped in the compare and at each read cycle before beat 0 is offered
+    for (int delay = 0; delay < 4; delay++) begin
+      valid_before = valid_edges;
+      done_before  = lookups_done;
+      offer(hash, handshake_edge);
+      wait_cycles(delay);
+      check((delay == 0) ? (dut.phase == 3'd1) : (dut.phase == 3'd5 && !jnt_st_valid),
+            $sformatf("hit, quiesce %0d cycles after the handshake: not before beat 0", delay));
+      quiesce_request = 1'b1;
+      quiet_lookup_check($sformatf("hit, quiesce %0d cycles after the handshake", delay),
+                         valid_before, done_before);
+      quiesce_request = 1'b0;
+      apply_reset(2);
+      wait_ready(100);
+      lookup(hash, handshake_edge);
+      settle();
+    end
+
+    // a started state held at each beat position, beat 0 with the pipe full
+    for (int position = 0; position < 4; position++) begin
+      other = {20'h2e000 + 20'(position), 6'(40 + position)};
+      lookup(other, handshake_edge);
+      settle();
+      release_edge   = -1;
+      stall_position = position;
+      stall_cycles   = 60;
+      fork
+        lookup(other, handshake_edge);
+        begin
+          while (!stall_active) begin
+            @(negedge clk);
+          end
+          wait_cycles(4);
+          if (position == 0) begin
+            check(dut.read_issued == 3'd3 && dut.side_valid && dut.skid_valid,
+                  "stall on beat 0 did not fill the pipe");
+          end
+          quiesce_request = 1'b1;
+          wait_cycles(40);
+          check(stall_active, $sformatf("beat %0d: stall ended early", position));
+          check(state_open, $sformatf("beat %0d: state_open low while the state is owed", position));
+          check(!quiesce_idle, $sformatf("beat %0d: quiesce_idle before the state was sent", position));
+        end
+      join
+      check(release_edge > handshake_edge, $sformatf("beat %0d: stall not released", position));
+      wait_cycles(2);
+      check(!state_open, $sformatf("beat %0d: state_open high after the fourth beat", position));
+      check(quiesce_idle, $sformatf("beat %0d: quiesce_idle did not rise after the fourth beat", position));
+      quiesce_request = 1'b0;
+      apply_reset(2);
+      wait_ready(100);
+      settle();
+    end
 
     // quiesce with nothing outstanding
     @(negedge clk);
