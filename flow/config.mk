@@ -12,7 +12,9 @@ PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
 export DESIGN_NAME            = bsd_slice
 export PLATFORM               = asap7
 
-override export NUM_CORES     = 8
+# Fixed, so that a run repeats exactly. Twelve threads leave three cores of
+# the 15-core build machine for simulation beside detailed routing.
+override export NUM_CORES     = 12
 
 # The SDC path under a name that survives into the later stages, where ORFS
 # has unset SDC_FILE (hooks that read the constraints again use this one).
