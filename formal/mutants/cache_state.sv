@@ -30,20 +30,21 @@ module cache_state (
   input  logic [511:0]  skid_data,
   input  logic [15:0]   skid_hdr,
   input  logic          out_valid,
+  input  logic          state_open,
   input  logic [511:0]  out_data,
   input  logic [15:0]   out_hdr,
   input  logic          prd_req_valid,
   input  logic          lookup_done,
   input  logic [31:0]   miss_count,
   input  logic [15:0]   fill_drop_count,
-  output logic [2228:0] state
+  output logic [2229:0] state
 );
 
   assign state = {phase, sweeping, sweep_index, quiesced, hash, label1, label2, context_length,
                   header, fill_beat, fill_latch, fill_held, fill_received, fill_written,
                   credit_pending, credit_out, prd_fill_credit, read_issued, macro_valid,
                   macro_beat, side_valid, side_beat, side_data, skid_valid, skid_data, skid_hdr,
-                  out_valid, out_data, out_hdr, prd_req_valid, lookup_done, miss_count,
+                  out_valid, state_open, out_data, out_hdr, prd_req_valid, lookup_done, miss_count,
                   fill_drop_count};
 
 endmodule

@@ -127,8 +127,8 @@ module mutant29 (
   // --------------------------------------------------------------------------
 
   // Driven from inside the copies by the script of mutant29.sby
-  wire [2228:0] original_state;
-  wire [2228:0] mutant_state;
+  wire [2229:0] original_state;
+  wire [2229:0] mutant_state;
   wire [2:0]    phase;
   wire          sweeping;
   wire [5:0]    sweep_index;
