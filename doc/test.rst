@@ -685,9 +685,9 @@ also tried. Its counterexample needs the 64-cycle sweep, a miss and a fill,
 147 steps in all, and the solver did not finish the check at step 150 in
 18 minutes, so the sweep control is the one in the target.
 
-The results of ``make mutant-proofs`` on the RTL of release 1.0 are given
-in the table below. Steps count both edges of ``clk``, as the harnesses run
-with multiclock on.
+The results of ``make mutant-proofs`` on the RTL of 6eccfce, which holds
+the reset and quiesce changes, are given in the table below. Steps count
+both edges of ``clk``, as the harnesses run with multiclock on.
 
 .. table:: Proof results
    :widths: 24 30 22 24
@@ -695,12 +695,12 @@ with multiclock on.
    ==================== ============================== ============== ================
    Run                  Engine                         Result         Time
    ==================== ============================== ============== ================
-   mutant 29 proof      k-induction, depth 4, yices    PASS           207 s
-   mutant 29 control    BMC, depth 8, yices            FAIL, step 3   116 s
-   mutant 101 proof     k-induction, depth 6, yices    PASS           6 s
-   mutant 101 control   BMC, steps 140 to 160, yices   FAIL, step 143 269 s
+   mutant 29 proof      k-induction, depth 4, yices    PASS           115 s
+   mutant 29 control    BMC, depth 8, yices            FAIL, step 3   45 s
+   mutant 101 proof     k-induction, depth 6, yices    PASS           2 s
+   mutant 101 control   BMC, steps 140 to 160, yices   FAIL, step 143 121 s
    ==================== ============================== ============== ================
 
-The whole target took 10 minutes of wall-clock time on a shared machine
-(load average about 9). Over three runs the proof of mutant 29 took 142 to
-207 s and the control of mutant 101 203 to 269 s.
+The whole target took about 5 minutes of wall-clock time beside a flow run.
+On the RTL of release 1.0 the proof of mutant 29 took 142 to 207 s and the
+control of mutant 101 203 to 269 s over three runs.
