@@ -8,13 +8,13 @@ CONFIG      := signoff/bsd_slice.toml
 BEAM_WIDTH  ?= 6
 CORES       ?= 8
 
-.PHONY: all help views lint model mutant-proofs cases model-test review-cases bench ci-signoff early check-floorplan \
+.PHONY: all help views lint model mutant-proofs cases model-test review-cases reset-rules bench ci-signoff early check-floorplan \
         ci signoff bump-sweep bump-sources clean
 
 all: place
 
 help:
-	@echo "targets: lint model cases model-test bench synth floorplan place_gp place"
+	@echo "targets: lint model cases model-test reset-rules bench synth floorplan place_gp place"
 	@echo "         cts grt route final check-floorplan early bump-sweep bump-sources checks ci signoff"
 
 # ----------------------------------------------------------------------------
@@ -41,7 +41,23 @@ REVIEW_CASES := review_frame_end_release:node_pressure review_cut_label_stall:ba
 review-cases:
 	@status=0; \
 	for entry in $(REVIEW_CASES); do \
-	  tests/run_case.sh $${entry%%:*} $${entry##*:} | tail -n 1 || status=1; \
+	  result=$$(tests/run_case.sh $${entry%%:*} $${entry##*:} | tail -n 1); \
+	  echo "$$result"; \
+	  case "$$result" in "CASE PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
+# The reset and MBIST rules alone at BEAM_WIDTH (make reset-rules
+# BEAM_WIDTH=12). The bench runs them after the cases of reset_apb,
+# reset_core, apb_tap and mbist, at the width of the RTL.
+RESET_RULES := apb_ready start_arming status_copy tap_update mbist_drain
+
+reset-rules:
+	@status=0; \
+	for procedure in $(RESET_RULES); do \
+	  result=$$(BEAM_WIDTH=$(BEAM_WIDTH) tests/run_case.sh - $$procedure | tail -n 1); \
+	  echo "$$result"; \
+	  case "$$result" in "CASE PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
 

@@ -398,7 +398,7 @@ def verdict(label, figures, notes, seconds, expected_fail):
         print(f"{label}: {macro:<16}{index:>4}  {results[0]:<6}{results[1]:<6}")
     for problem in problems[:12]:
         print(f"{label}: {problem}")
-    print(f"{label}: done {done} clk cycles after Update-DR (start {start}, collar select {select}), "
+    print(f"{label}: done {done} clk cycles after the falling edge in Update-DR (start {start}, collar select {select}), "
           f"IDCODE {figures.get('IDCODE', 'not read')} ({seconds:.1f} s)")
     return not problems
 

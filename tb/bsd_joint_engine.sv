@@ -26,6 +26,8 @@ module bsd_joint_engine (
   input  logic [7:0]    pressure,
   input  logic [31:0]   random_seed,
   input  logic          ready_rule_on,
+  input  logic          hold_one,
+  input  logic          lp_hold,
   output logic          state_partial
 );
 
@@ -112,6 +114,7 @@ module bsd_joint_engine (
     end else begin
       int           count;
       int           next_beat;
+      logic         held_full;
       logic [47:0]  entry_request  [2];
       logic [15:0]  entry_header   [2];
       int           entry_beats    [2];
@@ -198,7 +201,7 @@ module bsd_joint_engine (
       // Next log-probability beat
       if (!(lp_valid && !lp_ready)) begin
         complete = count > 0 && entry_beats[0] == 4;
-        if (complete && !draw(pressure, state)) begin
+        if (complete && !lp_hold && !draw(pressure, state)) begin
           lp_valid <= 1'b1;
           lp_data  <= lp_beat_data(entry_request[0], entry_header[0], next_beat, state);
         end else begin
@@ -206,8 +209,10 @@ module bsd_joint_engine (
         end
       end
 
-      // State link readiness, one state held ahead
-      st_ready <= !(count == 2 && entry_beats[1] == 4) && !draw(pressure, state);
+      // State link readiness, one state held ahead, or with hold_one none:
+      // a new state is taken only once the last one has streamed.
+      held_full = hold_one ? (count == 1 && entry_beats[0] == 4) : (count == 2 && entry_beats[1] == 4);
+      st_ready <= !held_full && !draw(pressure, state);
       st_hold      <= st_valid && !st_ready;
       st_data_last <= st_data;
       st_hdr_last  <= st_hdr;

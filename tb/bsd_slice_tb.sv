@@ -172,6 +172,8 @@ module bsd_slice_tb;
   logic        stray_request        = 1'b0;
   logic        request_hold         = 1'b0;
   logic        label_stall          = 1'b0;
+  logic        joint_hold_one       = 1'b0;
+  logic        joint_lp_hold        = 1'b0;
   logic        stray_done;
   int          engine_credits;
   logic        state_partial;
@@ -196,6 +198,8 @@ module bsd_slice_tb;
     .pressure      (engine_pressure),
     .random_seed   (engine_random_seed),
     .ready_rule_on (ready_rule_on),
+    .hold_one      (joint_hold_one),
+    .lp_hold       (joint_lp_hold),
     .state_partial (state_partial)
   );
 
@@ -394,6 +398,8 @@ module bsd_slice_tb;
   logic        first_state_seen;
 
   logic        empty_mode       = 1'b0;
+  logic        free_decode      = 1'b0;
+  int          free_frames;
   logic        traffic_refused  = 1'b0;
   logic        reset_seen       = 1'b0;
   int          reset_edges;
@@ -519,6 +525,19 @@ module bsd_slice_tb;
     if (empty_mode) begin
       bench_fail($sformatf("state hdr %h R %h sent in an empty utterance", header, request));
     end
+
+    // States of an utterance with no case file are counted, not compared.
+    if (free_decode) begin
+      if (int'(header[7:0]) >= free_frames) begin
+        bench_fail($sformatf("state hdr %h in frame %0d of an utterance of %0d frames",
+                             header, header[7:0], free_frames));
+      end
+      if (!first_state_seen) begin
+        first_state_seen = 1'b1;
+        first_state_time = $realtime;
+      end
+      return;
+    end
     if (state_pointer >= state_limit) begin
       bench_fail($sformatf("state hdr %h R %h beyond the %0d expected states of the utterance",
                            header, request, state_limit));
@@ -539,6 +558,9 @@ module bsd_slice_tb;
     if (empty_mode) begin
       bench_fail($sformatf("miss request %h in an empty utterance", request));
     end
+    if (free_decode) begin
+      return;
+    end
     if (miss_pointer >= miss_total) begin
       bench_fail($sformatf("miss request %h beyond the %0d expected misses", request, miss_total));
     end
@@ -554,7 +576,7 @@ module bsd_slice_tb;
       if (word != EMPTY_CLOSING) begin
         bench_fail($sformatf("label word %h in an empty utterance, expected %h", word, EMPTY_CLOSING));
       end
-    end else begin
+    end else if (!free_decode) begin
       if (label_pointer >= label_limit) begin
         bench_fail($sformatf("label word %h beyond the expected words of the utterance", word));
       end
@@ -707,23 +729,47 @@ module bsd_slice_tb;
   // ==========================================================================
 
   realtime apb_sample_time;
+  realtime apb_setup_time;
   int      apb_sample_closings;
-  realtime apb_reset_ended = 0;
+  int      apb_waits;
+  logic    apb_sample_rst_n;
+  realtime apb_reset_ended  = 0;
+  realtime core_reset_ended = 0;
 
   // The inputs change one nanosecond after the rising edge, like those of a
   // clocked master. Changed at the edge itself, they race the slave's flops
   // in some Verilator builds (line coverage), and every read returns zero.
-  localparam real APB_HOLD = 1.0;
+  localparam real APB_HOLD       = 1.0;
+  localparam int  APB_WAIT_LIMIT = 64;
+  localparam int  ARMING_WINDOW  = 40;     // apb_pclk cycles after a release
 
-  task automatic apb_access(input  logic        write,
-                            input  logic [11:0] address,
-                            input  logic [31:0] data,
-                            input  logic [3:0]  strobe,
-                            output logic [31:0] read_data,
-                            output logic        error);
+  // Wait states are allowed while the APB logic leaves its reset, which ends
+  // two edges after apb_presetn rises, and for a start write while the start
+  // crossing arms after a reset of either domain.
+  function automatic logic apb_wait_allowed(input logic start_write, input realtime setup);
+    if (!apb_presetn || setup <= apb_reset_ended + 2.0 * APB_PERIOD) begin
+      return 1'b1;
+    end
+    return start_write && (!rst_n || setup <= core_reset_ended + ARMING_WINDOW * APB_PERIOD ||
+                           setup <= apb_reset_ended + ARMING_WINDOW * APB_PERIOD);
+  endfunction
+
+  // One access. With at_once the setup is driven at once, so that it is
+  // sampled at the next edge, otherwise one nanosecond after that edge.
+  task automatic apb_transfer(input  logic        write,
+                              input  logic [11:0] address,
+                              input  logic [31:0] data,
+                              input  logic [3:0]  strobe,
+                              input  logic        at_once,
+                              output logic [31:0] read_data,
+                              output logic        error);
     logic [31:0] noise;
-    @(posedge apb_pclk);
-    #(APB_HOLD);
+    logic        start_write;
+    logic        allowed;
+    if (!at_once) begin
+      @(posedge apb_pclk);
+      #(APB_HOLD);
+    end
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -732,17 +778,36 @@ module bsd_slice_tb;
     apb_pstrb   = write ? strobe : 4'h0;
     noise       = random_word();
     apb_pprot   = noise[2:0];
+    start_write = write && address == REG_CTRL && strobe[0] && data[0];
     @(posedge apb_pclk);
+    apb_setup_time = $realtime;
+    allowed        = apb_wait_allowed(start_write, apb_setup_time);
     #(APB_HOLD);
     apb_penable = 1'b1;
-    @(negedge apb_pclk);
+
+    // Access phase, with wait states
+    apb_waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      allowed = allowed || !apb_presetn || (start_write && !rst_n);
+      if (!allowed) begin
+        bench_fail($sformatf("apb_pready low in the access phase at %h", address));
+      end
+      apb_waits = apb_waits + 1;
+      if (apb_waits > APB_WAIT_LIMIT) begin
+        bench_fail($sformatf("access at %h held for more than %0d wait states", address, APB_WAIT_LIMIT));
+      end
+      @(posedge apb_pclk);
+    end
     read_data           = apb_prdata;
     error               = apb_pslverr;
     apb_sample_time     = $realtime;
     apb_sample_closings = closings_seen;
-    if (apb_pready !== 1'b1) begin
-      bench_fail($sformatf("apb_pready low in the access phase at %h", address));
-    end
+    apb_sample_rst_n    = rst_n;
+
     // The task returns at the edge that completes the access, which is
     // where a start write is timed from.
     @(posedge apb_pclk);
@@ -753,6 +818,15 @@ module bsd_slice_tb;
         apb_penable = 1'b0;
       end
     join_none
+  endtask
+
+  task automatic apb_access(input  logic        write,
+                            input  logic [11:0] address,
+                            input  logic [31:0] data,
+                            input  logic [3:0]  strobe,
+                            output logic [31:0] read_data,
+                            output logic        error);
+    apb_transfer(write, address, data, strobe, 1'b0, read_data, error);
   endtask
 
   task automatic apb_write(input logic [11:0] address,
@@ -806,6 +880,12 @@ module bsd_slice_tb;
 
   tap_state_t tap_state = TLR;
   logic       tap_known = 1'b0;
+  real        tck_period = TCK_PERIOD;
+
+  // Falling TCK edge in Update-DR, with what the engines held at that time
+  realtime    update_dr_time = 0;
+  logic       update_dr_fill_pending;
+  int         update_dr_held_states;
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
     case (state)
@@ -834,7 +914,7 @@ module bsd_slice_tb;
     logic shifting;
     tap_tms = tms;
     tap_tdi = tdi;
-    #(TCK_PERIOD / 2.0);
+    #(tck_period / 2.0);
     tdo      = tap_tdo;
     shifting = (tap_state == SHIFT_DR || tap_state == SHIFT_IR);
     if (tap_known && tap_tdo_en !== shifting) begin
@@ -842,8 +922,13 @@ module bsd_slice_tb;
     end
     tap_tck   = 1'b1;
     tap_state = tap_next(tap_state, tms);
-    #(TCK_PERIOD / 2.0);
+    #(tck_period / 2.0);
     tap_tck   = 1'b0;
+    if (tap_state == UPDATE_DR) begin
+      update_dr_time         = $realtime;
+      update_dr_fill_pending = fill_pending;
+      update_dr_held_states  = u_joint.held_count;
+    end
   endtask
 
   task automatic tap_move(input logic tms);
@@ -1015,7 +1100,8 @@ module bsd_slice_tb;
     reset_seen = 1'b1;
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.5);
-    rst_n = 1'b1;
+    rst_n            = 1'b1;
+    core_reset_ended = $realtime;
     cache_clear();
   endtask
 
@@ -1126,8 +1212,20 @@ module bsd_slice_tb;
   endtask
 
   task automatic send_start();
+    logic [31:0] unused;
+    logic        error;
     mark_start();
-    apb_write(REG_CTRL, 32'h1, 4'h1);
+    apb_access(1'b1, REG_CTRL, 32'h1, 4'h1, unused, error);
+
+    // A start set up within two apb_pclk edges of the release of rst_n may
+    // still meet the core in reset, and is then refused and written again.
+    if (error === 1'b1 && apb_setup_time <= core_reset_ended + 2.0 * APB_PERIOD) begin
+      $display("start at %0t refused, %0t after the release of rst_n, written again",
+               $realtime, apb_setup_time - core_reset_ended);
+      apb_write(REG_CTRL, 32'h1, 4'h1);
+    end else if (error !== 1'b0) begin
+      bench_fail($sformatf("start write: pslverr %b, expected 0", error));
+    end
     start_time  = $realtime;
     start_cycle = longint'(cycle);
   endtask
@@ -1702,6 +1800,12 @@ module bsd_slice_tb;
     end
     check_totals();
     apb_expect(REG_SCRATCH, 32'hFFFFFFFF, scratch, "SCRATCH after decoding");
+
+    // TAP update edge
+    rules_time(200us);
+    rule_tap_update();
+    rule_tap_stopped();
+    rules_end();
   endtask
 
   // ==========================================================================
@@ -2035,6 +2139,11 @@ module bsd_slice_tb;
     ready_rule_on = 1'b1;
     replay_first();
     apb_expect(REG_CACHE_MISSES, 32'hFFFFFFFF, utterance_misses[0], "CACHE_MISSES after the replay");
+
+    // MBIST during decoding with a one-state joint engine
+    rules_time(500us);
+    rule_mbist_drain();
+    rules_end();
   endtask
 
   // ==========================================================================
@@ -2063,6 +2172,8 @@ module bsd_slice_tb;
     int          aborts;
     logic        started;
     logic [31:0] scratch;
+    logic [31:0] scratch_read;
+    logic        error;
 
     aborts  = 0;
     started = 1'b0;
@@ -2156,11 +2267,21 @@ module bsd_slice_tb;
     apb_expect(REG_SCRATCH, 32'hFFFFFFFF, scratch, "SCRATCH during rst_n");
     apb_expect(REG_FRAMES, 32'hFFFF, 32'h1234, "FRAMES during rst_n");
     mark_start();
-    apb_write(REG_CTRL, 32'h1, 4'h1);
+    apb_access(1'b1, REG_CTRL, 32'h1, 4'h1, scratch_read, error);
+    if (error !== 1'b1) begin
+      bench_fail($sformatf("START written during rst_n completed with pslverr %b, expected 1", error));
+    end
     wait (rst_n);
     expect_quiet(300, "after a start written during rst_n");
     apb_expect(REG_STATUS, STATUS_FIELDS, 32'h0, "STATUS after a start written during rst_n");
     apb_expect(REG_SCRATCH, 32'hFFFFFFFF, scratch, "SCRATCH after rst_n");
+
+    // Core reset rules
+    rules_time(300us);
+    rule_start_after_core_reset();
+    rule_status_core_reset();
+    rule_status_tap();
+    rules_end();
   endtask
 
   // ==========================================================================
@@ -2267,6 +2388,745 @@ module bsd_slice_tb;
     await_closing(0);
     check_closed(0);
     apb_expect(REG_CACHE_MISSES, 32'hFFFFFFFF, utterance_misses[0], "CACHE_MISSES after the replay");
+
+    // APB reset rules
+    rules_time(300us);
+    rule_apb_ready();
+    rule_start_after_apb_reset();
+    rule_status_apb_reset();
+    rules_end();
+  endtask
+
+  // ==========================================================================
+  // Reset and MBIST rules
+  // ==========================================================================
+
+  // These hold at any BEAM_WIDTH, so their utterances come from fixed engine
+  // settings, and states and labels are counted but not compared. They follow
+  // the utterances of reset_apb, reset_core, apb_tap and mbist, and run alone
+  // as the procedures apb_ready, start_arming, status_copy, tap_update and
+  // mbist_drain, where +part=NAME keeps a single part.
+  string part_name = "";
+
+  function automatic logic part_on(input string name);
+    return part_name == "" || part_name == name;
+  endfunction
+
+  function automatic logic case_free(input string name);
+    return name == "apb_ready" || name == "start_arming" || name == "status_copy" ||
+           name == "tap_update" || name == "mbist_drain";
+  endfunction
+
+  // Back to an idle slice after rst_n, as the case found it
+  task automatic rules_end();
+    tck_period     = TCK_PERIOD;
+    joint_hold_one = 1'b0;
+    joint_lp_hold  = 1'b0;
+    core_reset(core_reset_cycles());
+    apb_idle(4);
+    ready_rule_on  = 1'b1;
+    free_decode    = 1'b0;
+    empty_mode     = 1'b0;
+  endtask
+
+  task automatic free_configure();
+    engine_seed         = 32'h9500;
+    engine_context_mask = 22'h3FFFFF;
+    engine_floor        = 16'h0;
+    engine_shift        = 8'd15;
+    engine_blank_bias   = 8'd8;
+    engine_pressure     = 8'd0;
+    engine_rule         = 2'(RULE_FORMULA);
+    free_decode         = 1'b1;
+    empty_mode          = 1'b0;
+  endtask
+
+  task automatic free_closing(input longint limit, input string context_name);
+    longint deadline;
+    deadline = longint'(cycle) + limit;
+    while (closings_seen == closings_before) begin
+      @(posedge clk);
+      if (longint'(cycle) > deadline) begin
+        bench_fail($sformatf("%s: no closing beat within %0d clk cycles (%0d states sent)",
+                             context_name, limit, states_seen - states_before));
+      end
+    end
+  endtask
+
+  // A whole utterance of the given frames from FRAMES to its closing beat
+  task automatic free_utterance(input int frames);
+    free_configure();
+    free_frames = frames;
+    apb_write(REG_FRAMES, frames);
+    send_start();
+    free_closing(40000 + 20000 * frames, $sformatf("utterance of %0d frames", frames));
+    wait_copy_after(closing_time);
+    apb_expect(REG_FRAME_INDEX, 32'hFFFF, frames, "FRAME_INDEX after an utterance");
+  endtask
+
+  function automatic logic [11:0] core_register(input int index);
+    case (index)
+      0:       return REG_STATUS;
+      1:       return REG_CACHE_MISSES;
+      2:       return REG_LABELS_SENT;
+      3:       return REG_FRAME_INDEX;
+      4:       return REG_FORCED_COMMITS;
+      5:       return REG_FILL_DROPS;
+      6:       return REG_FREE_NODES;
+      default: return REG_MBIST;
+    endcase
+  endfunction
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      REG_STATUS:         return "STATUS";
+      REG_CACHE_MISSES:   return "CACHE_MISSES";
+      REG_LABELS_SENT:    return "LABELS_SENT";
+      REG_FRAME_INDEX:    return "FRAME_INDEX";
+      REG_FORCED_COMMITS: return "FORCED_COMMITS";
+      REG_FILL_DROPS:     return "FILL_DROPS";
+      REG_FREE_NODES:     return "FREE_NODES";
+      REG_MBIST:          return "MBIST";
+      default:            return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  // apb_presetn is asserted after an edge, held for the minimum length and
+  // released half a cycle after edge e0. One access is made with its setup
+  // sampled at edge e<setup_edge>, e0 being the last edge of the reset.
+  task automatic apb_reset_access(input  int          setup_edge,
+                                  input  logic        write,
+                                  input  logic [11:0] address,
+                                  input  logic [31:0] data,
+                                  output logic [31:0] read_data,
+                                  output logic        error,
+                                  output int          waits);
+    int cycles;
+    cycles = apb_reset_cycles();
+    @(posedge apb_pclk);
+    #(APB_HOLD);
+    apb_presetn = 1'b0;
+    fork
+      begin
+        repeat (cycles) @(posedge apb_pclk);
+        #(APB_PERIOD * 0.5);
+        apb_presetn     = 1'b1;
+        apb_reset_ended = $realtime;
+      end
+      begin
+        repeat (cycles + setup_edge - 1) @(posedge apb_pclk);
+        #(APB_HOLD);
+        apb_transfer(write, address, data, 4'hF, 1'b1, read_data, error);
+        waits = apb_waits;
+      end
+    join
+  endtask
+
+  // apb_pready is low while apb_presetn is low, checked from the first
+  // apb_pclk edge of the reset, so a registered apb_pready may take that edge.
+  logic ready_watch = 1'b0;
+  int   reset_apb_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    reset_apb_edges = apb_presetn ? 0 : reset_apb_edges + 1;
+  end
+
+  always @(negedge apb_pclk) begin
+    if (ready_watch && !apb_presetn && reset_apb_edges > 0 && apb_pready !== 1'b0) begin
+      bench_fail($sformatf("apb_pready is %b while apb_presetn is low (%0d apb_pclk edges into the reset)",
+                           apb_pready, reset_apb_edges));
+    end
+  end
+
+  realtime ready_fall_time = 0;
+
+  always @(negedge jnt_lp_ready) begin
+    ready_fall_time = $realtime;
+  end
+
+  // A state is open from the offer of its first beat to the handshake of its
+  // last. While one is open, a quiesce keeps jnt_lp_ready high.
+  logic    state_open   = 1'b0;
+  logic    timing_watch = 1'b0;
+  string   timing_upset = "";
+
+  always @(posedge clk) begin
+    if (!rst_n || (jnt_st_valid && jnt_st_ready && jnt_st_hdr[9:8] == 2'd3)) begin
+      state_open <= 1'b0;
+    end else if (jnt_st_valid) begin
+      state_open <= 1'b1;
+    end
+    if (timing_watch && timing_upset == "" && (jnt_st_valid || state_open || prd_req_valid || fill_pending)) begin
+      timing_upset = $sformatf("at %0t st_valid %b, state open %b, req_valid %b, fill outstanding %b",
+                               $realtime, jnt_st_valid, state_open, prd_req_valid, fill_pending);
+    end
+  end
+
+  // Polls the MBIST register until done, from the given time on.
+  task automatic await_mbist_register(input realtime moment, input longint limit, input string context_name,
+                                      output logic [31:0] register, output longint cycles);
+    longint deadline;
+    deadline = longint'(cycle) + limit;
+    forever begin
+      apb_read(REG_MBIST, register);
+      cycles = longint'(($realtime - moment) / period_ns);
+      if (register & MBIST_DONE) begin
+        break;
+      end
+      if (longint'(cycle) > deadline) begin
+        bench_fail($sformatf("%s: MBIST register %h %0d clk cycles after the falling TCK edge in Update-DR, MBIST not done",
+                             context_name, register, cycles));
+      end
+      apb_idle(20);
+    end
+  endtask
+
+  // ==========================================================================
+  // APB ready
+  // ==========================================================================
+
+  task automatic rule_apb_ready();
+    logic [31:0] id_value;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic        error;
+    int          waits;
+
+    id_value    = {16'hB5D5, 8'h01, 8'(beam_width)};
+    ready_watch = part_on("ready");
+    apb_expect(REG_ID, 32'hFFFFFFFF, id_value, "ID");
+    if (ready_watch) begin
+      apb_reset_now(apb_reset_cycles());
+      apb_idle(4);
+    end
+
+    // ID read with its setup at each edge around the release
+    for (int setup_edge = 0; setup_edge <= 3 && part_on("read"); setup_edge++) begin
+      apb_reset_access(setup_edge, 1'b0, REG_ID, 32'h0, data, error, waits);
+      $display("ID read with setup at e%0d of an APB reset: %h, pslverr %b, %0d wait states",
+               setup_edge, data, error, waits);
+      if (data !== id_value || error !== 1'b0) begin
+        bench_fail($sformatf("ID read with setup at e%0d of an APB reset returned %h with pslverr %b, expected %h with 0",
+                             setup_edge, data, error, id_value));
+      end
+      if (setup_edge <= 1 && waits == 0) begin
+        bench_fail($sformatf("ID read with setup at e%0d of an APB reset completed with apb_pready high while the APB logic was in reset",
+                             setup_edge));
+      end
+    end
+
+    // SCRATCH written with its setup at each edge around the release
+    for (int setup_edge = 0; setup_edge <= 3 && part_on("write"); setup_edge++) begin
+      written = 32'h5A5A0001 + (setup_edge << 8);
+      apb_write(REG_SCRATCH, ~written);
+      apb_reset_access(setup_edge, 1'b1, REG_SCRATCH, written, data, error, waits);
+      $display("SCRATCH write with setup at e%0d of an APB reset: pslverr %b, %0d wait states",
+               setup_edge, error, waits);
+      if (error !== 1'b0) begin
+        bench_fail($sformatf("SCRATCH write with setup at e%0d of an APB reset: pslverr %b", setup_edge, error));
+      end
+      apb_read(REG_SCRATCH, data);
+      if (data !== written) begin
+        bench_fail($sformatf("SCRATCH reads %h after a write of %h with setup at e%0d of an APB reset",
+                             data, written, setup_edge));
+      end
+    end
+    ready_watch = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // START around resets
+  // ==========================================================================
+
+  // START while the core is in reset is refused.
+  task automatic rule_start_refused();
+    logic [31:0] unused;
+    logic        error;
+    empty_mode = 1'b1;
+    apb_write(REG_FRAMES, 32'h0);
+    fork
+      core_reset_now(100 * int'(APB_PERIOD / period_ns));
+    join_none
+    apb_idle(8);
+    mark_start();
+    apb_access(1'b1, REG_CTRL, 32'h1, 4'hF, unused, error);
+    if (error !== 1'b1) begin
+      bench_fail($sformatf("START written during rst_n completed with pslverr %b, expected 1", error));
+    end
+    wait (rst_n);
+    expect_quiet(300, "after a START refused during rst_n");
+    apb_expect(REG_STATUS, STATUS_FIELDS, 32'h0, "STATUS after a START refused during rst_n");
+    empty_mode = 1'b0;
+  endtask
+
+  // START after an APB reset alone, the core idle
+  task automatic rule_start_after_apb_reset();
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic        error;
+    int          waits;
+    longint      deadline;
+    for (int setup_edge = 1; setup_edge <= 8; setup_edge++) begin
+      empty_mode = 1'b1;
+      mark_start();
+      apb_reset_access(setup_edge, 1'b1, REG_CTRL, 32'h1, unused, error, waits);
+      $display("START with setup at e%0d after an APB reset: pslverr %b, %0d wait states",
+               setup_edge, error, waits);
+      if (error !== 1'b0) begin
+        bench_fail($sformatf("START with setup at e%0d after an APB reset: pslverr %b with the core running",
+                             setup_edge, error));
+      end
+      deadline = longint'(cycle) + 2000;
+      while (closings_seen == closings_before) begin
+        @(posedge clk);
+        if (longint'(cycle) > deadline) begin
+          apb_read(REG_STATUS, status);
+          bench_fail($sformatf("START with setup at e%0d after an APB reset completed with pslverr 0 and was lost: no closing beat within 2,000 clk cycles (STATUS %h)",
+                               setup_edge, status));
+        end
+      end
+      empty_finish();
+    end
+  endtask
+
+  // START around the release of rst_n alone, FRAMES 1
+  task automatic rule_start_after_core_reset();
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic        error;
+    realtime     release_time;
+    realtime     done_time;
+    longint      deadline;
+
+    free_configure();
+    free_frames = 1;
+    apb_write(REG_FRAMES, 32'h1);
+    for (int trial = 0; trial < 16; trial++) begin
+      @(posedge clk);
+      #(period_ns * 0.4);
+      core_reset_now(32);
+      release_time = $realtime;
+      #(APB_PERIOD * 0.37 * real'(trial));
+      mark_start();
+      apb_access(1'b1, REG_CTRL, 32'h1, 4'hF, unused, error);
+      done_time = $realtime;
+      $display("START set up %.2f and completed %.2f apb_pclk cycles after the release of rst_n: pslverr %b, %0d wait states",
+               (apb_setup_time - release_time) / APB_PERIOD, ($realtime - release_time) / APB_PERIOD,
+               error, apb_waits);
+      if (error === 1'b1) begin
+        if (apb_setup_time > release_time + 2.0 * APB_PERIOD) begin
+          bench_fail($sformatf("START set up %.2f apb_pclk cycles after the release of rst_n was refused",
+                               (apb_setup_time - release_time) / APB_PERIOD));
+        end
+        repeat (3000) @(posedge clk);
+        if (state_beats_seen != state_beats_before || closings_seen != closings_before) begin
+          bench_fail("a START refused with pslverr 1 started an utterance");
+        end
+        wait_copy_after($realtime);
+        apb_expect(REG_STATUS, STATUS_FIELDS, 32'h0, "STATUS after a refused START");
+        continue;
+      end
+      if (error !== 1'b0) begin
+        bench_fail($sformatf("START after the release of rst_n: pslverr %b", error));
+      end
+      deadline = longint'(cycle) + 3000;
+      while (state_beats_seen == state_beats_before) begin
+        @(posedge clk);
+        if (longint'(cycle) > deadline) begin
+          apb_read(REG_STATUS, status);
+          bench_fail($sformatf("START completed with pslverr 0 %.2f apb_pclk cycles after the release of rst_n was lost: no state beat within 3,000 clk cycles (STATUS %h)",
+                               (done_time - release_time) / APB_PERIOD, status));
+        end
+      end
+      free_closing(40000, "START after the release of rst_n");
+      wait_copy_after(closing_time);
+      apb_expect(REG_STATUS, STATUS_FIELDS, STATUS_DONE, "STATUS after the utterance started after rst_n");
+      apb_expect(REG_FRAME_INDEX, 32'hFFFF, 32'h1, "FRAME_INDEX after the utterance started after rst_n");
+    end
+    free_decode = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Status copy
+  // ==========================================================================
+
+  // Registers read back to back from setup edge e<setup_edge> of an APB
+  // reset, each of which must hold the value read before the reset.
+  task automatic status_after_apb_reset(input int setup_edge, input logic [31:0] values [8],
+                                        input string context_name);
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          index;
+    int          reads;
+    reads = 2 * COPY_AGE / 3;
+    for (int read = 0; read < reads; read++) begin
+      index = (read < 6) ? read % 3 : read % 8;
+      if (read == 0) begin
+        apb_reset_access(setup_edge, 1'b0, core_register(index), 32'h0, data, error, waits);
+      end else begin
+        #(APB_HOLD + 0.1);
+        apb_transfer(1'b0, core_register(index), 32'h0, 4'h0, 1'b1, data, error);
+      end
+      if (error !== 1'b0 || data !== values[index]) begin
+        bench_fail($sformatf("%s, read %0d from setup at e%0d of an APB reset: %s reads %h (pslverr %b), expected %h as before the reset",
+                             context_name, read, setup_edge, register_name(core_register(index)),
+                             data, error, values[index]));
+      end
+    end
+  endtask
+
+  task automatic snapshot_core(output logic [31:0] values [8]);
+    wait_copy_after($realtime);
+    for (int index = 0; index < 8; index++) begin
+      apb_read(core_register(index), values[index]);
+    end
+  endtask
+
+  // Registers read back to back from the assertion of rst_n for 32 clk
+  // cycles. From the third apb_pclk edge after the assertion no core field
+  // may show its old value, and CORE_IN_RESET, once read 0, stays 0.
+  task automatic status_after_core_reset(input string context_name);
+    realtime     assert_time;
+    logic [31:0] data;
+    logic        error;
+    logic        out_of_reset;
+    int          index;
+
+    @(posedge clk);
+    #(period_ns * 0.4);
+    assert_time  = $realtime;
+    out_of_reset = 1'b0;
+    fork
+      core_reset_now(32);
+    join_none
+    for (int read = 0; read < 3 * COPY_AGE; read++) begin
+      index = (read < 30) ? read % 3 : read % 8;
+      apb_transfer(1'b0, core_register(index), 32'h0, 4'h0, read != 0, data, error);
+      if (apb_setup_time > assert_time + 2.0 * APB_PERIOD) begin
+        if (index == 0) begin
+          if (data[4] && out_of_reset) begin
+            bench_fail($sformatf("%s, read %0d: STATUS %h shows CORE_IN_RESET again after it had read 0",
+                                 context_name, read, data));
+          end
+          if (!data[4] && !apb_sample_rst_n) begin
+            bench_fail($sformatf("%s, read %0d: STATUS %h shows CORE_IN_RESET 0 while rst_n is low",
+                                 context_name, read, data));
+          end
+          out_of_reset = out_of_reset || !data[4];
+          if ((data & (STATUS_BUSY | STATUS_DONE | STATUS_LOCKED | STATUS_START_PENDING)) != 0) begin
+            bench_fail($sformatf("%s, read %0d, %.1f apb_pclk cycles after the assertion of rst_n: STATUS %h, expected BUSY, DONE, LOCKED and START_PENDING 0",
+                                 context_name, read, (apb_setup_time - assert_time) / APB_PERIOD, data));
+          end
+        end else if (index != 6 && data != 32'h0) begin
+          bench_fail($sformatf("%s, read %0d, %.1f apb_pclk cycles after the assertion of rst_n (CORE_IN_RESET read 0: %b): %s reads %h, expected 0",
+                               context_name, read, (apb_setup_time - assert_time) / APB_PERIOD, out_of_reset,
+                               register_name(core_register(index)), data));
+        end
+      end
+      #(APB_HOLD + 0.1);
+    end
+    if (!out_of_reset) begin
+      bench_fail($sformatf("%s: CORE_IN_RESET still 1 %.1f apb_pclk cycles after the release of rst_n",
+                           context_name, ($realtime - core_reset_ended) / APB_PERIOD));
+    end
+  endtask
+
+  // MBIST from idle after rst_n and Test-Logic-Reset, up to LOCKED
+  task automatic mbist_from_idle();
+    realtime     update_time;
+    realtime     done_time;
+    core_reset(core_reset_cycles());
+    apb_idle(4);
+    ready_rule_on = 1'b0;
+    tap_reset();
+    tap_mbist_run(update_time);
+    await_mbist_done(done_time);
+    check_mbist_result(STATUS_LOCKED, "after MBIST from idle");
+  endtask
+
+  // APB reset alone after an utterance, then after MBIST
+  task automatic rule_status_apb_reset();
+    logic [31:0] values [8];
+    free_utterance(3);
+    snapshot_core(values);
+    if (values[0][4:0] != STATUS_DONE || values[1] == 0 || values[2] == 0) begin
+      bench_fail($sformatf("after the utterance STATUS %h, CACHE_MISSES %0d, LABELS_SENT %0d: the check needs DONE and counts",
+                           values[0], values[1], values[2]));
+    end
+    status_after_apb_reset(3, values, "APB reset after an utterance");
+    status_after_apb_reset(1, values, "APB reset after an utterance");
+    mbist_from_idle();
+    snapshot_core(values);
+    if (values[0][4:0] != STATUS_LOCKED || (values[7] & MBIST_FIELDS) != MBIST_DONE) begin
+      bench_fail($sformatf("after MBIST STATUS %h and MBIST %h, expected LOCKED and done", values[0], values[7]));
+    end
+    status_after_apb_reset(3, values, "APB reset after MBIST");
+    status_after_apb_reset(1, values, "APB reset after MBIST");
+  endtask
+
+  // rst_n alone after an utterance, then after MBIST
+  task automatic rule_status_core_reset();
+    logic [31:0] values [8];
+    core_reset(core_reset_cycles());
+    apb_idle(4);
+    ready_rule_on = 1'b1;
+    free_utterance(3);
+    snapshot_core(values);
+    if (values[0][4:0] != STATUS_DONE || values[1] == 0 || values[2] == 0) begin
+      bench_fail($sformatf("after the utterance STATUS %h, CACHE_MISSES %0d, LABELS_SENT %0d: the check needs DONE and counts",
+                           values[0], values[1], values[2]));
+    end
+    status_after_core_reset("rst_n after an utterance");
+    mbist_from_idle();
+    status_after_core_reset("rst_n after MBIST");
+  endtask
+
+  // MBIST_STATUS on the TAP, first captured at the fourth TCK edge after the
+  // assertion of rst_n and then again, must never show the old run.
+  task automatic rule_status_tap();
+    logic [63:0] data;
+    mbist_from_idle();
+    tap_instruction(IR_MBIST_STATUS);
+    fork
+      core_reset_now(32);
+    join_none
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    data = '0;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      logic tdo;
+      tap_step(bit_index == 11, 1'b0, tdo);
+      data[bit_index] = tdo;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (data[11:0] != 12'h0) begin
+      bench_fail($sformatf("MBIST_STATUS captured at the fourth TCK edge after the assertion of rst_n reads %h, expected 0",
+                           data[11:0]));
+    end
+    for (int scan = 0; scan < 12; scan++) begin
+      tap_data(12, 64'h0, data);
+      if (data[11:0] != 12'h0) begin
+        bench_fail($sformatf("MBIST_STATUS scan %0d after rst_n reads %h, expected 0", scan + 1, data[11:0]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // TAP update edge
+  // ==========================================================================
+
+  // MBIST_RUN while the single state of the first step waits for its
+  // log-probability beats, which the joint engine holds back. No state is
+  // open and no miss outstanding, so the quiesce drops jnt_lp_ready one or two
+  // cycles after MBIST starts, and the fall times the start.
+  task automatic rule_tap_update();
+    real         periods [3];
+    real         delays  [3];
+    real         low;
+    real         high;
+    realtime     watch_time;
+    logic [63:0] unused;
+    int          guard;
+
+    periods = '{20.0, 40.0, 100.0};
+    for (int index = 0; index < 3; index++) begin
+      tck_period = periods[index];
+      core_reset(core_reset_cycles());
+      apb_idle(4);
+      ready_rule_on = 1'b1;
+      tap_reset();
+      free_configure();
+      free_frames   = 4;
+      joint_lp_hold = 1'b1;
+      apb_write(REG_FRAMES, 32'd4);
+      send_start();
+      guard = 0;
+      while (!jnt_lp_ready) begin
+        @(posedge clk);
+        guard = guard + 1;
+        if (guard > 5000) begin
+          bench_fail("jnt_lp_ready never rose with a state sent");
+        end
+      end
+      repeat (20) @(posedge clk);
+      ready_rule_on = 1'b0;
+      watch_time    = $realtime;
+      timing_upset  = "";
+      timing_watch  = 1'b1;
+      tap_instruction(IR_MBIST_RUN);
+      tap_data(1, 64'h1, unused);
+      if (ready_fall_time > watch_time && ready_fall_time < update_dr_time) begin
+        bench_fail($sformatf("TCK %.0f ns: jnt_lp_ready fell %0t before the falling TCK edge in Update-DR",
+                             tck_period, update_dr_time - ready_fall_time));
+      end
+      guard = 0;
+      while (!(ready_fall_time > update_dr_time)) begin
+        @(posedge clk);
+        guard = guard + 1;
+        if (guard > 2000) begin
+          bench_fail($sformatf("TCK %.0f ns: jnt_lp_ready still high 2,000 clk cycles after Update-DR of MBIST_RUN with no state open, so MBIST did not start (%s)",
+                               tck_period, timing_upset == "" ? "no state offered, no miss outstanding" : timing_upset));
+        end
+      end
+      timing_watch = 1'b0;
+      if (timing_upset != "") begin
+        bench_fail($sformatf("TCK %.0f ns: the link was not idle between the rise of jnt_lp_ready and its fall after Update-DR (%s), so the fall does not time the MBIST start",
+                             tck_period, timing_upset));
+      end
+      delays[index] = (ready_fall_time - update_dr_time) / period_ns;
+      $display("TCK %.0f ns: jnt_lp_ready fell %.1f clk cycles after the falling TCK edge in Update-DR",
+               tck_period, delays[index]);
+      joint_lp_hold = 1'b0;
+    end
+    low  = delays[0];
+    high = delays[0];
+    for (int index = 1; index < 3; index++) begin
+      low  = (delays[index] < low) ? delays[index] : low;
+      high = (delays[index] > high) ? delays[index] : high;
+    end
+    if (high - low > 2.0) begin
+      bench_fail($sformatf("jnt_lp_ready falls %.1f, %.1f and %.1f clk cycles after the falling TCK edge in Update-DR at TCK periods of 20, 40 and 100 ns, so MBIST does not start from that edge",
+                           delays[0], delays[1], delays[2]));
+    end
+    tck_period = TCK_PERIOD;
+  endtask
+
+  // TCK stopped low after the falling edge in Update-DR
+  task automatic rule_tap_stopped();
+    logic [31:0] register;
+    longint      cycles;
+    logic        unused;
+    tck_period = TCK_PERIOD;
+    core_reset(core_reset_cycles());
+    apb_idle(4);
+    ready_rule_on = 1'b0;
+    tap_reset();
+    tap_instruction(IR_MBIST_RUN);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b1, 1'b1, unused);
+    tap_move(1'b1);
+    if (tap_state != UPDATE_DR) begin
+      bench_fail($sformatf("TAP in %s, expected Update-DR", tap_state.name()));
+    end
+    await_mbist_register(update_dr_time, 17610 + 3000, "TCK stopped low in Update-DR", register, cycles);
+    $display("TCK stopped low in Update-DR: MBIST done %0d clk cycles after the falling edge", cycles);
+    if ((register & MBIST_FIELDS) != MBIST_DONE) begin
+      bench_fail($sformatf("MBIST register %h after the run with TCK stopped, expected done with no fail", register));
+    end
+    tap_move(1'b0);
+  endtask
+
+  // ==========================================================================
+  // MBIST during decoding
+  // ==========================================================================
+
+  // MBIST_RUN while a fill is outstanding and a joint engine that holds a
+  // single state streams it
+  task automatic rule_mbist_drain();
+    logic        found;
+    logic [31:0] register;
+    longint      cycles;
+    longint      deadline;
+    int          delay_min;
+    int          delay_max;
+
+    delay_min      = fill_delay_min;
+    delay_max      = fill_delay_max;
+    free_configure();
+    joint_hold_one = 1'b1;
+    fill_delay_min = 60;
+    fill_delay_max = 250;
+    found          = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      core_reset(core_reset_cycles());
+      apb_idle(4);
+      ready_rule_on = 1'b1;
+      tap_reset();
+      tap_arm_mbist_run();
+      free_frames = 20;
+      apb_write(REG_FRAMES, 32'd20);
+      send_start();
+      deadline = longint'(cycle) + 400000;
+      while (closings_seen == closings_before && longint'(cycle) < deadline) begin
+        @(posedge clk);
+        if (prd_req_valid && prd_req_ready && u_joint.held_count == 1 &&
+            u_joint.held_beats[0] == 4 && u_joint.lp_beat < 20) begin
+          found = 1'b1;
+          break;
+        end
+      end
+    end
+    if (!found) begin
+      bench_fail("no miss request taken while the joint engine streamed a state, so MBIST_RUN could not meet a fill");
+    end
+
+    ready_rule_on = 1'b0;
+    tap_mbist_update();
+    $display("MBIST_RUN updated after %0d states, fill outstanding %b, joint engine holding %0d states",
+             states_seen - states_before, update_dr_fill_pending, update_dr_held_states);
+    if (!update_dr_fill_pending || update_dr_held_states == 0) begin
+      bench_fail("MBIST_RUN did not meet an outstanding fill and a streaming state");
+    end
+    await_mbist_register(update_dr_time, 17610 + 250 + 2000, "MBIST_RUN during a fill", register, cycles);
+    $display("MBIST_RUN during a fill: MBIST done %0d clk cycles after the falling TCK edge in Update-DR", cycles);
+    if ((register & MBIST_FIELDS) != MBIST_DONE) begin
+      bench_fail($sformatf("MBIST register %h after MBIST_RUN during a fill, expected done with no fail", register));
+    end
+    if (cycles < 17400) begin
+      bench_fail($sformatf("MBIST done %0d clk cycles after Update-DR, a run takes about 17,610", cycles));
+    end
+    if (state_partial) begin
+      bench_fail("a state was cut off by MBIST");
+    end
+    if (fill_pending) begin
+      bench_fail("a fill was left outstanding by MBIST");
+    end
+    if (engine_credits != 4) begin
+      bench_fail($sformatf("prediction engine holds %0d credits after MBIST, expected 4", engine_credits));
+    end
+    wait_copy_after($realtime);
+    apb_expect(REG_STATUS, STATUS_FIELDS, STATUS_LOCKED, "STATUS after MBIST_RUN during a fill");
+    traffic_refused = 1'b1;
+    expect_quiet(300, "after MBIST_RUN during a fill");
+    traffic_refused = 1'b0;
+
+    joint_hold_one = 1'b0;
+    fill_delay_min = delay_min;
+    fill_delay_max = delay_max;
+  endtask
+
+  // ==========================================================================
+  // Rules alone
+  // ==========================================================================
+
+  task automatic case_rules();
+    case (test_name)
+      "apb_ready":
+        rule_apb_ready();
+      "start_arming": begin
+        if (part_on("refused")) rule_start_refused();
+        if (part_on("apb"))     rule_start_after_apb_reset();
+        if (part_on("core"))    rule_start_after_core_reset();
+      end
+      "status_copy": begin
+        if (part_on("apb"))  rule_status_apb_reset();
+        if (part_on("core")) rule_status_core_reset();
+        if (part_on("tap"))  rule_status_tap();
+      end
+      "tap_update": begin
+        if (part_on("period"))  rule_tap_update();
+        if (part_on("stopped")) rule_tap_stopped();
+      end
+      default:
+        rule_mbist_drain();
+    endcase
+    rules_end();
   endtask
 
   // ==========================================================================
@@ -2291,6 +3151,13 @@ module bsd_slice_tb;
     end
     return limit;
   endfunction
+
+  // Rules that follow a case add their own time to it.
+  task automatic rules_time(input realtime limit);
+    if (watchdog_deadline < $realtime + limit) begin
+      watchdog_deadline = $realtime + limit;
+    end
+  endtask
 
   task automatic watchdog();
     while ($realtime < watchdog_deadline) begin
@@ -2370,8 +3237,20 @@ module bsd_slice_tb;
     void'($value$plusargs("fill_delay_min=%d", fill_delay_min));
     void'($value$plusargs("fill_delay_max=%d", fill_delay_max));
 
-    load_case();
-    watchdog_deadline = case_limit();
+    void'($value$plusargs("part=%s", part_name));
+    if (case_free(test_name)) begin
+      utterances        = 0;
+      if (!$value$plusargs("beam_width=%d", beam_width)) begin
+        beam_width = 6;
+      end
+      state_total       = 0;
+      miss_total        = 0;
+      label_total       = 0;
+      watchdog_deadline = 400us;
+    end else begin
+      load_case();
+      watchdog_deadline = case_limit();
+    end
     fork
       watchdog();
     join_none
@@ -2405,6 +3284,8 @@ module bsd_slice_tb;
       "reset_core": case_reset_core();
       "reset_apb":  case_reset_apb();
       "ties":       case_ties();
+      "apb_ready", "start_arming", "status_copy", "tap_update", "mbist_drain":
+        case_rules();
       "node_pressure", "forced_commit":
         case_step_overhead();
       "backpressure", "long_utterance", "stop_rule":
