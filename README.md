@@ -76,13 +76,17 @@ The RTL is frozen at 546f09b. The outline that 47% utilization and a 1.3:1
 core give on the synthesized 7,582.3 um2 of standard cells and 6,966.0 um2
 of macros is a die of 156.492 x 204.120 um, 31,943 um2, held in
 `flow/outline.mk`. Later RTL changes need a reason from a report, a review
-or a failing test. Four have been made: the TAP's Test-Logic-Reset clears
+or a failing test. Five have been made: the TAP's Test-Logic-Reset clears
 the MBIST start toggle (34427ac, the four-state checks had forced it), the
 forced commit no longer stalls the step (9d0d1ec, design review finding 18),
 the TAP state keeps its encoding in synthesis (d2cf4f4, sign-off's
 register comparison), and frame-end releases wait behind the commit pass
 (c811320, on the main line since 458982b; design review finding 22, a step
-overhead of 139 cycles in `review_frame_end_release`).
+overhead of 139 cycles in `review_frame_end_release`), and the APB ready
+after reset, the START and status crossings around resets, the TAP's
+update on the falling TCK edge and the MBIST quiesce with a joint engine
+that holds one state (a377fd2, failing testbench checks at the ports;
+record `runs/2026-12-25-reset-quiesce.rst`).
 The RTL of 458982b synthesizes to 62,573 cells and 7,248.7 um2 of cells,
 45.9% of the frozen core with the macros.
 
@@ -118,6 +122,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 | `make model` | Murphi model checks (outside CI) |
 | `make mutant-proofs` | equivalence proofs of mutants 29 and 101 with their negative controls, SymbiYosys (outside CI, about 8 minutes) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
+| `make reset-rules BEAM_WIDTH=12` | the reset, crossing, TAP-edge and MBIST-quiesce checks of the bench alone, at a beam width other than the RTL's (the bench runs them at 6 inside `reset_apb`, `reset_core`, `apb_tap` and `mbist`) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make place`, `make final` | the flow to placement, or on to GDS (stages synth, floorplan, place_gp, place, cts, grt, route, eco, final) |
 | `make checks` | scan shift, MBIST, reset X, layout figures, the clock tree targets (`make clock-report`: register spread, macro pins against the mean register arrival, insertion delay and register clock-pin slew at SS, TT and FF) and `scan_en` in shift mode (`make scan-enable`) on the final database; `make checks-selftest`, `make clock-report-selftest` and `make mbist-sim-selftest` show them failing on bad inputs |
