@@ -184,17 +184,28 @@ proc eco_failed_nets { block message } {
   return $nets
 }
 
+# The caught error holds only the message code, so the router's output is
+# copied to a file and the pins are read from its DRT-1231 lines.
+proc eco_detailed_route {} {
+  global route_args
+  detailed_route {*}$route_args
+}
+
+set route_log $::env(LOG_DIR)/[file rootname [file tail $eco_spef]]_route.log
 set routed 0
 for { set try 1 } { $try <= 3 } { incr try } {
-  if { ![catch { detailed_route {*}$route_args } message] } {
+  if { ![catch { tee -file $route_log eco_detailed_route } message] } {
     set routed 1
     break
   }
   if { ![string match *1231* $message] } {
     utl::error FLW 991 "ECO detailed route failed: $message"
   }
-  set nets [eco_failed_nets $block $message]
-  utl::warn FLW 992 "ECO detailed route stopped in pin access (try $try), [llength $nets] nets named: $message"
+  set stream [open $route_log]
+  set failures [lsearch -all -inline [split [read $stream] "\n"] *DRT-1231*]
+  close $stream
+  set nets [eco_failed_nets $block [join $failures "\n"]]
+  utl::warn FLW 992 "ECO detailed route stopped in pin access (try $try), [llength $nets] nets named: [join $failures {; }]"
   if { $try == 3 } {
     break
   }
