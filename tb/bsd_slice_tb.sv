@@ -1803,8 +1803,7 @@ module bsd_slice_tb;
 
     // TAP update edge
     rules_time(200us);
-    rule_tap_update();
-    rule_tap_stopped();
+    run_rules("apb_tap");
     rules_end();
   endtask
 
@@ -2142,7 +2141,7 @@ module bsd_slice_tb;
 
     // MBIST during decoding with a one-state joint engine
     rules_time(500us);
-    rule_mbist_drain();
+    run_rules("mbist");
     rules_end();
   endtask
 
@@ -2278,9 +2277,7 @@ module bsd_slice_tb;
 
     // Core reset rules
     rules_time(300us);
-    rule_start_after_core_reset();
-    rule_status_core_reset();
-    rule_status_tap();
+    run_rules("reset_core");
     rules_end();
   endtask
 
@@ -2391,9 +2388,7 @@ module bsd_slice_tb;
 
     // APB reset rules
     rules_time(300us);
-    rule_apb_ready();
-    rule_start_after_apb_reset();
-    rule_status_apb_reset();
+    run_rules("reset_apb");
     rules_end();
   endtask
 
@@ -3106,27 +3101,137 @@ module bsd_slice_tb;
   // ==========================================================================
 
   task automatic case_rules();
-    case (test_name)
-      "apb_ready":
-        rule_apb_ready();
-      "start_arming": begin
-        if (part_on("refused")) rule_start_refused();
-        if (part_on("apb"))     rule_start_after_apb_reset();
-        if (part_on("core"))    rule_start_after_core_reset();
-      end
-      "status_copy": begin
-        if (part_on("apb"))  rule_status_apb_reset();
-        if (part_on("core")) rule_status_core_reset();
-        if (part_on("tap"))  rule_status_tap();
-      end
-      "tap_update": begin
-        if (part_on("period"))  rule_tap_update();
-        if (part_on("stopped")) rule_tap_stopped();
-      end
-      default:
-        rule_mbist_drain();
-    endcase
+    run_rules(test_name);
     rules_end();
+  endtask
+
+  // ==========================================================================
+  // Procedure blocks
+  // ==========================================================================
+
+  // Each group of procedures runs in an initial block of its own, started by
+  // an event. Verilator inlines every task into the block that calls it, and
+  // with all of them in the main block its coroutine held more lambdas than
+  // GCC 12 names apart under line coverage ("symbol already defined").
+  event  cases_start;
+  event  cases_finish;
+  event  resets_start;
+  event  resets_finish;
+  event  steps_start;
+  event  steps_finish;
+  event  rules_start;
+  event  rules_finish;
+  string procedure_name;
+  logic  follow_on = 1'b0;
+  string rules_group;
+
+  task automatic run_rules(input string group);
+    rules_group = group;
+    -> rules_start;
+    @(rules_finish);
+  endtask
+
+  initial begin
+    forever begin
+      @(cases_start);
+      case (procedure_name)
+        "workload": case_workload();
+        "misses":   case_misses();
+        "apb_tap":  case_apb_tap();
+        "mbist":    case_mbist();
+        default:    case_ties();
+      endcase
+      -> cases_finish;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(resets_start);
+      if (procedure_name == "reset_core") begin
+        case_reset_core();
+      end else begin
+        case_reset_apb();
+      end
+      -> resets_finish;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(steps_start);
+      if (follow_on) begin
+        run_follow_on(procedure_name);
+      end else begin
+        case (procedure_name)
+          "node_pressure", "forced_commit": case_step_overhead();
+          "rules":                          case_rules();
+          default:                          run_all();
+        endcase
+      end
+      -> steps_finish;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(rules_start);
+      case (rules_group)
+        "apb_tap": begin
+          rule_tap_update();
+          rule_tap_stopped();
+        end
+        "mbist":
+          rule_mbist_drain();
+        "reset_core": begin
+          rule_start_after_core_reset();
+          rule_status_core_reset();
+          rule_status_tap();
+        end
+        "reset_apb": begin
+          rule_apb_ready();
+          rule_start_after_apb_reset();
+          rule_status_apb_reset();
+        end
+        "apb_ready":
+          rule_apb_ready();
+        "start_arming": begin
+          if (part_on("refused")) rule_start_refused();
+          if (part_on("apb"))     rule_start_after_apb_reset();
+          if (part_on("core"))    rule_start_after_core_reset();
+        end
+        "status_copy": begin
+          if (part_on("apb"))  rule_status_apb_reset();
+          if (part_on("core")) rule_status_core_reset();
+          if (part_on("tap"))  rule_status_tap();
+        end
+        "tap_update": begin
+          if (part_on("period"))  rule_tap_update();
+          if (part_on("stopped")) rule_tap_stopped();
+        end
+        default:
+          rule_mbist_drain();
+      endcase
+      -> rules_finish;
+    end
+  end
+
+  task automatic run_procedure(input string name);
+    procedure_name = name;
+    case (name)
+      "workload", "misses", "apb_tap", "mbist", "ties": begin
+        -> cases_start;
+        @(cases_finish);
+      end
+      "reset_core", "reset_apb": begin
+        -> resets_start;
+        @(resets_finish);
+      end
+      default: begin
+        -> steps_start;
+        @(steps_finish);
+      end
+    endcase
   endtask
 
   // ==========================================================================
@@ -3277,23 +3382,21 @@ module bsd_slice_tb;
     apb_idle(4);
 
     case (test_name)
-      "workload":   case_workload();
-      "misses":     case_misses();
-      "apb_tap":    case_apb_tap();
-      "mbist":      case_mbist();
-      "reset_core": case_reset_core();
-      "reset_apb":  case_reset_apb();
-      "ties":       case_ties();
-      "apb_ready", "start_arming", "status_copy", "tap_update", "mbist_drain":
-        case_rules();
+      "workload", "misses", "apb_tap", "mbist", "reset_core", "reset_apb", "ties",
       "node_pressure", "forced_commit":
-        case_step_overhead();
+        run_procedure(test_name);
+      "apb_ready", "start_arming", "status_copy", "tap_update", "mbist_drain":
+        run_procedure("rules");
       "backpressure", "long_utterance", "stop_rule":
-        run_all();
-      default:      bench_fail($sformatf("unknown case %s", test_name));
+        run_procedure("run_all");
+      default:
+        bench_fail($sformatf("unknown case %s", test_name));
     endcase
     if ($value$plusargs("then=%s", follow_name)) begin
-      run_follow_on(follow_name);
+      follow_on      = 1'b1;
+      procedure_name = follow_name;
+      -> steps_start;
+      @(steps_finish);
     end
 
     apb_expect(REG_FILL_DROPS, 32'hFFFF, test_name == "misses" ? 32'h1 : 32'h0, "FILL_DROPS at the end");
