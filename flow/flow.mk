@@ -119,16 +119,32 @@ route: grt
 # estimate can leave a miss on the ECO's own extraction (hold -0.36 ps at
 # u_data_mem0 in release-bf97883), so a second pass then starts from the
 # first one's database and extraction.
+#
+# eco_pass LOG: the repair (eco.tcl), then detailed routing (eco_route.tcl)
+# in a process of its own for each try. A try that stops in pin access
+# writes 5_eco_retry.txt and its database, and the next try goes on from
+# there.
+eco_pass = rm -f $(FLOW_RESULTS)/5_eco_placed.odb $(FLOW_RESULTS)/5_eco_after.txt && \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) && \
+  if [ -f $(FLOW_RESULTS)/5_eco_placed.odb ]; then \
+    for try in 1 2 3 4; do \
+      rm -f $(FLOW_RESULTS)/5_eco_retry.txt && \
+      export ECO_ROUTE_TRY=$$try && \
+      $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route$$try || exit 1; \
+      [ -f $(FLOW_RESULTS)/5_eco_retry.txt ] || break; \
+    done; \
+  fi && \
+  test -f $(FLOW_RESULTS)/5_eco_after.txt
+
 eco: route
-	$(call flow_stage,eco,route,flow/config_backend.mk flow/eco_extract.tcl flow/eco.tcl flow/fastroute.tcl flow/decap.tcl,5_route.odb, \
+	$(call flow_stage,eco,route,flow/config_backend.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/fastroute.tcl flow/decap.tcl,5_route.odb, \
 	  rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco_before.spef $(FLOW_RESULTS)/5_eco_after.txt && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  test -f $(FLOW_RESULTS)/5_eco_before.spef && \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
-	  test -f $(FLOW_RESULTS)/5_route.odb && \
+	  $(call eco_pass,5_5_eco) && \
 	  if awk '{ exit !($$2 < 0 || $$4 < 0) }' $(FLOW_RESULTS)/5_eco_after.txt; then \
 	    export ECO_INPUT=5_route ECO_SPEF=5_eco_after.spef && \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_again; \
+	    $(call eco_pass,5_6_eco_again); \
 	  fi && \
 	  test -f $(FLOW_RESULTS)/5_eco_after.txt)
 
