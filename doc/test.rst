@@ -561,46 +561,43 @@ The runs are given in the table below.
 Sign-off measures the testbench by mutation. It draws mutants of the RTL,
 each a single change to one signal (a bit stuck at 0 or 1, or inverted), 30
 from the whole design and 20 from its control logic, and runs the testbench
-on every mutant. A mutant that passes every run survives. Release 1.0 left
-mutants 6, 27, 29 and 30 of the first draw and mutant 101 of the control
-draw.
+on every mutant. A mutant that passes every run survives. The draw depends
+on the RTL, and the numbers below are those of the RTL since a377fd2.
 
-The five survivors are given in the table below, with the reason that no run
-of release 1.0 saw them and what accounts for each now. The RTL has not
-changed since release 1.0 (f06b3c3), so the line numbers hold for both.
+With the bench of eaf6c16 the check caught 27 of 30 and 19 of 20 (CI of
+eaf6c16). Mutant 6 was then answered by a new check in the ``mbist`` run,
+and the survivors left are 7, 30 and 101. Mutants 28 and 31 are caught only
+by the directed cases ``deep_scores`` and ``node_reserve``. The four are
+given in the table below, with the reason that no run saw them and what
+accounts for each now.
 
-.. table:: Survivors of release 1.0
+.. table:: Survivors of the draw of the current RTL
    :widths: 6 24 24 28 26
 
    ====== ======================== ======================== ============================ ==========================
    Mutant Place                    Change                   Why no run saw it            Accounted for by
    ====== ======================== ======================== ============================ ==========================
-   6      ``bsd_cdc_word.sv``      bit 0 of the count is    the word can cross one TCK   nothing, so it stays a
-          line 115,                read as 1 in its         cycle sooner after a reset,  listed survivor
+   6      ``bsd_slice.sv``         the term that lifts the  the runs met MBIST_RUN only  the ``mbist`` run's check
+          line 236,                hold (``locked`` or not  while a fill was outstanding of MBIST_RUN with beat 0
+          ``u_ingress.hold``       ``state_open``) stuck at and no state had begun,      of a state offered to a
+                                   1, so the ingress hold   where the hold does not      joint engine that holds
+                                   is never lifted during   matter                       one state; it hangs on the
+                                   the MBIST quiesce                                     mutant (MBIST running
+                                                                                         19,653 ``clk`` after the
+                                                                                         edge)
+   7      ``bsd_cdc_word.sv``      bit 0 of the count is    the word can cross one TCK   nothing, so it stays a
+          line 116,                read as 1 in its         cycle sooner after a reset,  listed survivor
           ``settle_count`` of      increment, so the TAP's  within the 16 TCK cycles
           ``u_tap.u_status_cdc``   status word arms after   that section 2.4 gives a
                                    two TCK cycles instead   host before it reads
                                    of three
-   27     ``bsd_select.sv``        equality bit 20 of the   it decides only between      the directed case
-          line 41,                 compare of an upper with scores on both sides of an   ``deep_scores``, run after
-          ``u_select.cross_above`` a lower lane stuck at 1, odd multiple of 2^20, the    ``stop_rule``, where state
-                                   so two scores with equal nearest being -2^20, about   392 goes out with the
-                                   bits 23 to 21 are        2^20 below the best          wrong request word
-                                   ordered by bits 19 to 0  hypothesis, which the cases
-                                                            of release 1.0 did not reach
-   29     ``bsd_cache.sv``         bit 4 of the tag address every tag word is written    a proof of equivalence,
-          line 164,                inverted outside the     and read at the same moved   ``make mutant-proofs``
-          ``u_cache.tag_addr``     sweep, for the tag write address, and the sweep after (section 5.1)
-                                   (``hash[5:0]``) and the  reset clears all 64 words
+   30     ``bsd_cache.sv``         bit 4 of the tag address every tag word is written    a proof of equivalence,
+          line 176,                inverted outside the     and read at the same moved   ``make mutant-proofs``
+          ``u_cache.tag_addr``     sweep, for the tag write address, and the sweep after (section 5.1, harness
+                                   (``hash[5:0]``) and the  reset clears all 64 words    ``mutant29``)
                                    lookup
                                    (``lookup_hash[5:0]``)
                                    alike
-   30     ``bsd_trie.sv``          bit 1 of                 the trie keeps the pool      the directed case
-          line 547,                ``u_trie.pool_count``    topped up, so it falls to    ``node_reserve``, run
-          ``pool_valid`` of        stuck at 0 in            two nodes only when the trie after ``backpressure``, in
-          ``u_frame``              ``pool_count != '0``, so is nearly out of free nodes, which no utterance closes
-                                   a pool of exactly two    which the cases of release   (826 of 829 states after
-                                   nodes reads as empty     1.0 did not reach            205,696 cycles)
    101    ``bsd_frame.sv``         ``blank_accept``         a blank is never accepted in a proof of equivalence,
           line 639,                inverted as the load     two cycles running, and in   ``make mutant-proofs``
           ``u_frame.stage_hash``   condition of             the cycle before one         (section 5.1)
@@ -614,15 +611,16 @@ changed since release 1.0 (f06b3c3), so the line numbers hold for both.
 Both directed cases are described in the Testbench cases notes, section
 Directed cases. ``deep_scores`` lets five hypotheses fall 16,383 further
 behind the best one in every frame, so that in frame 64 their candidates lie
-on both sides of -2^20. In ``node_reserve`` a step continues after a forced
-commit with exactly B or B + 1 free nodes and allocates B, so an allocation
-waits while the pool holds two nodes. With the bench of 7b21a63 the mutation
-check catches 28 of 30 and 19 of 20, and the survivors left are 6, 29 and 101.
+on both sides of -2^20, which mutant 28 (equality bit 20 of
+``u_select.cross_above`` stuck at 1) orders wrongly. In ``node_reserve`` a
+step continues after a forced commit with exactly B or B + 1 free nodes and
+allocates B, so an allocation waits while the pool holds two nodes, which
+mutant 31 (bit 1 of ``u_trie.pool_count`` stuck at 0) reads as empty.
 
 5.1 Equivalence proofs
 ----------------------
 
-``make mutant-proofs`` (``formal/mutants.mk``) proves mutants 29 and 101
+``make mutant-proofs`` (``formal/mutants.mk``) proves mutants 30 and 101
 equivalent with SymbiYosys, in functional mode (``scan_en`` low) and with
 ``BEAM_WIDTH`` = 6. ``formal/mutants/mutate.py`` writes each mutated copy
 from the committed RTL by the text changes of ``formal/mutants/mutations.txt``
@@ -634,7 +632,8 @@ target. The results are written to ``build/formal/mutants``, and the runs go
 one after another with at most two solver processes at a time. The target is
 not part of CI.
 
-Mutant 29 is checked in ``formal/mutants/mutant29.sv``, which holds the
+Mutant 30 is checked in ``formal/mutants/mutant29.sv`` (the draw before
+a377fd2 numbered it 29), which holds the
 original cache and the mutant with the same inputs. Each copy has its own tag
 macro with plain writes, as in the testbench's kit model, and a free word on
 a read without enable. The copies power up with the same register state,
@@ -680,7 +679,7 @@ The controls are given in the table below.
                                                                   reset
    ============ ================================================= =================================
 
-A control for mutant 29 that inverts bit 4 of the lookup address alone was
+A control for mutant 30 that inverts bit 4 of the lookup address alone was
 also tried. Its counterexample needs the 64-cycle sweep, a miss and a fill,
 147 steps in all, and the solver did not finish the check at step 150 in
 18 minutes, so the sweep control is the one in the target.
@@ -695,12 +694,12 @@ both edges of ``clk``, as the harnesses run with multiclock on.
    ==================== ============================== ============== ================
    Run                  Engine                         Result         Time
    ==================== ============================== ============== ================
-   mutant 29 proof      k-induction, depth 4, yices    PASS           115 s
-   mutant 29 control    BMC, depth 8, yices            FAIL, step 3   45 s
+   mutant 30 proof      k-induction, depth 4, yices    PASS           115 s
+   mutant 30 control    BMC, depth 8, yices            FAIL, step 3   45 s
    mutant 101 proof     k-induction, depth 6, yices    PASS           2 s
    mutant 101 control   BMC, steps 140 to 160, yices   FAIL, step 143 121 s
    ==================== ============================== ============== ================
 
 The whole target took about 5 minutes of wall-clock time beside a flow run.
-On the RTL of release 1.0 the proof of mutant 29 took 142 to 207 s and the
+On the RTL of release 1.0 the proof of this mutant took 142 to 207 s and the
 control of mutant 101 203 to 269 s over three runs.

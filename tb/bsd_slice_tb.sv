@@ -3096,6 +3096,100 @@ module bsd_slice_tb;
     fill_delay_max = delay_max;
   endtask
 
+  // MBIST_RUN while beat 0 of a state waits for a one-state joint engine that
+  // still streams the state it holds. The TAP is parked in Exit1-DR, so
+  // Update-DR falls one TCK period (about 19 clk) after the offer is seen,
+  // and the offer is taken only with at least 34 log-probability beats owed.
+  task automatic rule_mbist_state_offered();
+    logic        found;
+    logic        offered;
+    logic [15:0] offered_header;
+    int          held_states;
+    int          held_beats;
+    int          beats_owed;
+    logic [31:0] register;
+    longint      cycles;
+    longint      deadline;
+    logic        unused;
+
+    rules_time(400us);
+    free_configure();
+    joint_hold_one = 1'b1;
+    found          = 1'b0;
+    for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+      core_reset(core_reset_cycles());
+      apb_idle(4);
+      ready_rule_on = 1'b1;
+      tap_reset();
+      tap_arm_mbist_run();
+      tap_step(1'b1, 1'b1, unused);
+      free_frames = 20;
+      apb_write(REG_FRAMES, 32'd20);
+      send_start();
+      deadline = longint'(cycle) + 400000;
+      while (closings_seen == closings_before && longint'(cycle) < deadline) begin
+        @(posedge clk);
+        if (jnt_st_valid && !jnt_st_ready && jnt_st_hdr[9:8] == 2'd0 &&
+            u_joint.held_count == 1 && u_joint.held_beats[0] == 4 && u_joint.lp_beat < 32) begin
+          found = 1'b1;
+          break;
+        end
+      end
+    end
+    if (!found) begin
+      bench_fail("no state offered while the one-state joint engine streamed another, so MBIST_RUN could not meet one");
+    end
+
+    // Update-DR, with the link as it stands at the falling TCK edge
+    ready_rule_on = 1'b0;
+    tap_move(1'b1);
+    if (tap_state != UPDATE_DR || update_dr_time != $realtime) begin
+      bench_fail($sformatf("TAP in %s after Exit1-DR, expected Update-DR", tap_state.name()));
+    end
+    offered        = jnt_st_valid && !jnt_st_ready && jnt_st_hdr[9:8] == 2'd0;
+    offered_header = jnt_st_hdr;
+    held_states    = u_joint.held_count;
+    held_beats     = u_joint.held_beats[0];
+    beats_owed     = 65 - u_joint.lp_beat;
+    tap_move(1'b0);
+    $display("MBIST_RUN updated with state hdr %h offered (st_valid %b, st_ready %b), joint engine holding %0d states and owing %0d log-probability beats",
+             offered_header, jnt_st_valid, jnt_st_ready, held_states, beats_owed);
+    if (!offered || held_states != 1 || held_beats != 4) begin
+      bench_fail("MBIST_RUN did not meet beat 0 of a state offered to a joint engine that owed log-probability beats of the state it held");
+    end
+
+    await_mbist_register(update_dr_time, 17610 + 2000, "MBIST_RUN with a state offered", register, cycles);
+    $display("MBIST_RUN with a state offered: MBIST done %0d clk cycles after the falling TCK edge in Update-DR", cycles);
+    if ((register & MBIST_FIELDS) != MBIST_DONE) begin
+      bench_fail($sformatf("MBIST register %h after MBIST_RUN with a state offered, expected done with no fail", register));
+    end
+    if (cycles < 17400) begin
+      bench_fail($sformatf("MBIST done %0d clk cycles after Update-DR, a run takes about 17,610", cycles));
+    end
+
+    // The offered state was sent whole and the held one streamed first.
+    if (state_partial) begin
+      bench_fail("a state was cut off by MBIST");
+    end
+    if (u_joint.held_count != 1 || u_joint.held_beats[0] != 4 || u_joint.held_header[0] != offered_header) begin
+      bench_fail($sformatf("joint engine holds %0d states (first hdr %h, %0d beats) after MBIST, expected the offered state hdr %h whole",
+                           u_joint.held_count, u_joint.held_header[0], u_joint.held_beats[0], offered_header));
+    end
+    if (fill_pending) begin
+      bench_fail("a fill was left outstanding by MBIST");
+    end
+    if (engine_credits != 4) begin
+      bench_fail($sformatf("prediction engine holds %0d credits after MBIST, expected 4", engine_credits));
+    end
+    wait_copy_after($realtime);
+    apb_expect(REG_STATUS, STATUS_FIELDS, STATUS_LOCKED, "STATUS after MBIST_RUN with a state offered");
+    traffic_refused = 1'b1;
+    expect_quiet(300, "after MBIST_RUN with a state offered");
+    traffic_refused = 1'b0;
+
+    joint_hold_one = 1'b0;
+  endtask
+
   // ==========================================================================
   // Rules alone
   // ==========================================================================
@@ -3181,8 +3275,10 @@ module bsd_slice_tb;
           rule_tap_update();
           rule_tap_stopped();
         end
-        "mbist":
+        "mbist": begin
           rule_mbist_drain();
+          rule_mbist_state_offered();
+        end
         "reset_core": begin
           rule_start_after_core_reset();
           rule_status_core_reset();
@@ -3209,8 +3305,10 @@ module bsd_slice_tb;
           if (part_on("period"))  rule_tap_update();
           if (part_on("stopped")) rule_tap_stopped();
         end
-        default:
-          rule_mbist_drain();
+        default: begin
+          if (part_on("fill"))  rule_mbist_drain();
+          if (part_on("state")) rule_mbist_state_offered();
+        end
       endcase
       -> rules_finish;
     end
