@@ -57,6 +57,11 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    dev2-bf97883 (release-1.1)      bf97883+   grt       +1.9         0            +10.0      0          --         8,504
    dev3-bf97883 (release-1.1)      bf97883+   cts       +0.8         0            +6.5       --         --         8,279
    dev3-bf97883 (release-1.1)      bf97883+   grt       +1.7         0            +10.0      0          --         8,517
+   release-ade7d35 (release-ade)   968f5f0    place     +12.4        0            +0.1       --         --         8,114
+   release-ade7d35 (release-ade)   968f5f0    cts       +2.8         0            +6.4       --         --         not read
+   release-ade7d35 (release-ade)   968f5f0    grt       +9.8         0            +9.8       0          --         8,499
+   release-ade7d35 (release-ade)   968f5f0    route     +42.0        0            -8.2       0          0 / --     not read
+   release-ade7d35 (release-ade)   ade7d35    GDS       +38.0        0            +9.9       0          0 / 0      8,407
    =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -129,3 +134,10 @@ is sign-off's. The dev2-bf97883 and dev3-bf97883 rows take its placement,
 with the constraints read last in the tree step (dev2) and with the macro
 clock pins' hold margin as well (dev3); both stopped after global routing.
 
+The release-ade7d35 rows are one ``make signoff`` from an empty build at
+968f5f0 in a fresh clone, brought forward to ade7d35 before its ECO stage
+ran for the third time (record release-ade7d35, section 2); the earlier
+stages kept their content stamps. Its route row is the extraction of the
+routed database before the ECO, on the flow's constraints, and its GDS row
+is sign-off's. Its tree-step row is the flow's figure after the tree's
+repair.

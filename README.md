@@ -11,13 +11,23 @@ macros (prefix trie, prediction-state cache, working heap, finished set) and
 has 32 scan chains, March C- MBIST started from an IEEE 1149.1 TAP, and APB4
 control. The server part carries eight slices and the on-device part one.
 
-![placement of the slice with its ten macros, the three M7 bands and the pins by side, final layout of release-f06b3c3](runs/layout.png)
+![placement of the slice with its ten macros, the three M7 bands and the pins by side, final layout of release-ade7d35](runs/layout.png)
 
-**The design on main is not signed off under its current constraints.**
+**The design is signed off: SIGNOFF PASS, release 1.1.** The release run,
+release-ade7d35 (record `runs/2026-12-25-release-ade7d35.rst`), is one
+`make signoff` from an empty `build/` in a fresh clone of 968f5f0, brought
+forward to ade7d35 before its ECO stage ran for the third time; the stages
+before it kept their content stamps, so the build equals one of ade7d35.
+`signoff run --release` on that build gave SIGNOFF PASS, and the own checks
+(scan shift, MBIST, reset X, layout figures, clock targets, `scan_en`)
+passed on its final database. The plain sign-off run of `make signoff` had
+failed `slack` on one item only: the pending row of the earlier hold miss,
+under which nothing failed any more. That row was removed, and
+`signoff/pending` is empty.
+
 Release 1.0 (f06b3c3, run release-f06b3c3, record
-`runs/2026-12-24-release.rst`) gave SIGNOFF PASS with 28 checks, and SIGNOFF
-PASS with `--release`, under constraints that the repository has since made
-stricter in two places:
+`runs/2026-12-24-release.rst`) gave SIGNOFF PASS under constraints that the
+repository has since made stricter in two places:
 
 - Its macros' arcs were derated by 0.90 and 1.10, but their setup and hold
   checks were timed at the typical values. The 1.10 check derate came in
@@ -30,44 +40,37 @@ stricter in two places:
   Its hand-off views for shift still hold it constant. Since eb43969 the
   shift mode leaves `scan_en` free and times it against the shift clocks.
 
-The last full run of main, release-bf97883 (record
-`runs/2026-12-24-release-1.1.rst`), is one `make signoff` from an empty
-`build/` at bf97883 in a fresh clone. It gave SIGNOFF FAIL on one hold path
-of -0.36 ps at FF, into `u_data_mem0`, and every other check passed. Each
-miss of that run and of the own checks stands in `signoff/pending` with its
-figure.
-
-The table gives each target against its measured figure, with the commit and run that produced it. Runs are
-described in `runs/`.
+The table gives each target against its measured figure, with the commit
+and run that produced it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +29.5 ps at SS in `func`, `capture` and `mbist`; +148.4 ps at TT | f06b3c3, release-f06b3c3 (sign-off) | met |
-| Hold, 8 ps uncertainty | no violation at any corner | +4.9 ps at FF, +11.2 ps at SS after the ECO repair (the routed database read -11.56 ps at `u_data_mem0`, repaired with 351 hold buffers); release-bf97883: -0.36 ps at FF into `u_data_mem0.u_macro/wd_in[118]` after its ECO (the routed database read -8.47 ps, 127 hold buffers, 2,321 nets rerouted, 3,445 s) | f06b3c3, release-f06b3c3; bf97883, release-bf97883 | met in 1.0 under its older constraints, missed in release-bf97883 (pending) |
-| Clock pin slew | at most 60 ps at TT | 40.5 ps at TT | f06b3c3, release-f06b3c3 | met |
-| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | release-bf97883, `make clock-report` on its extracted final database: registers alone over 60.6, 57.2 and 57.0 ps at SS, TT and FF, every macro clock pin within 27 ps of their mean (largest -26.9 ps at SS, `u_heap_mem0`); sign-off's clock skew figure 56.7 ps. Release 1.0: sign-off's clock skew figure 52.9 ps (its check passes, clocks 44 of 44); `clk` sinks with the macro clock pins over 64.5 ps at SS (243.9 to 308.4 ps, mean 271.6 ps, `make checks` layout figures); `make clock-report` on the release database: `clk` over 74.9 ps at SS, 60.6 ps at TT and 55.1 ps at FF from the earliest early to the latest late arrival of its 7,610 sinks with the 12 macro pins (233.5 to 308.4 ps at SS); registers alone not measured on this database (58.4 ps on clean-9024483) | bf97883, release-bf97883; f06b3c3, release-f06b3c3 | macro pins met, registers open (4 to 8 ps over) |
-| Port skew | registers on port paths within 5% of the period | 25.7 ps (sign-off); 41.6 ps on the own wider set of 2,012 port registers against 53.3 ps | f06b3c3, release-f06b3c3 | met |
-| Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | f06b3c3, release-f06b3c3 | met |
-| APB 200 MHz, TCK 50 MHz | met, asynchronous | met (slack 84 of 84) | f06b3c3, release-f06b3c3 | met |
-| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 12 of 12 | f06b3c3, release-f06b3c3 | met |
-| Register comparison with the RTL | every register of the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | f06b3c3, release-f06b3c3 | met |
-| Netlist structure | no latch, loop or unlisted constant | structure 7 of 7, with the chain-30 lockup latch listed | f06b3c3, release-f06b3c3 | met |
-| Step overhead | at most 40 cycles on every step | 18 cycles in the workload; at most 15 on every all-hit step of `node_pressure` and `forced_commit`; 15 in the review case `review_frame_end_release` | bench of f06b3c3, release-f06b3c3; `make review-cases` at 458982b | met in simulation |
-| Turnaround | at most 10 cycles | 10 cycles | f06b3c3, release-f06b3c3 | met in simulation |
-| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | f06b3c3, release-f06b3c3 | met |
-| Coverage | 90% of lines and branches | 98.7% lines, 97.1% branches with the bench of 7b21a63; 98.2% and 96.6% in release-f06b3c3 | 7b21a63; f06b3c3, release-f06b3c3 | met, in CI |
-| Mutants | 26 of 30 overall, 14 of 20 control | 28 of 30, 19 of 20 with the bench of 7b21a63 (`signoff run --only lock,design,bench,coverage,mutants`); 26 of 30, 19 of 20 in release-f06b3c3 (survivors listed under Status) | 7b21a63; f06b3c3, release-f06b3c3 | met, in CI |
+| Core clock, setup | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | +38.0 ps at SS in `func`, `capture` and `mbist`; +155.6 ps at TT | ade7d35, release-ade7d35 (sign-off) | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +9.9 ps at FF in every mode, +17.3 ps at SS, after the ECO repair (the routed database read -8.16 ps on the flow's constraints; 325 hold buffers, 1,275 nets rerouted) | ade7d35, release-ade7d35 | met |
+| Clock pin slew | at most 60 ps at TT | 38.4 ps at TT | ade7d35, release-ade7d35 | met |
+| Clock skew | 53 ps between registers, macros within 27 ps of the mean (specification, section 6.4) | `make clock-report` on the extracted final database: registers over 43.8, 44.5 and 48.9 ps at SS, TT and FF; every macro clock pin within 27 ps of the mean register arrival (largest -17.1 ps at SS, `u_heap_mem0` rclk); sign-off's clock skew figure 44.4 ps | ade7d35, release-ade7d35 | met |
+| Port skew | registers on port paths within 5% of the period | 32.2 ps (sign-off); 36.4 ps on the own wider set of port registers against 53.3 ps | ade7d35, release-ade7d35 | met |
+| Slew, capacitance | Liberty and SDC limits | no violation (electrical 25 of 25) | ade7d35, release-ade7d35 | met |
+| APB 200 MHz, TCK 50 MHz | met, asynchronous | met (slack 84 of 84, clocks 44 of 44) | ade7d35, release-ade7d35 | met |
+| Modes and constraints | func, shift, capture, mbist, budgets 427/480/587/2,500/8,000 ps | sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, crossings 14 of 14; `scan_en` timed in shift: setup slack 3,269 ps and hold slack 44.6 ps at the worst corners (`make checks`) | ade7d35, release-ade7d35 | met |
+| Register comparison with the RTL | every register of the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | ade7d35, release-ade7d35 | met |
+| Netlist structure | no latch, loop or unlisted constant | structure 7 of 7, with the chain-30 lockup latch listed | ade7d35, release-ade7d35 | met |
+| Step overhead | at most 40 cycles on every step | 18 cycles in the workload, and no run above 18; 15 in the review case `review_frame_end_release` | bench of ade7d35, release-ade7d35; `make review-cases` at 458982b | met in simulation |
+| Turnaround | at most 10 cycles | 10 cycles | ade7d35, release-ade7d35 | met in simulation |
+| Testbench | at most 12 runs on RTL and netlists | bench 17 of 17 in 12 runs; gatesim 24 of 24 on the synthesized and final netlists | ade7d35, release-ade7d35 | met |
+| Coverage | 90% of lines and branches | 98.3% lines, 96.9% branches | ade7d35, release-ade7d35; CI of 4537747 | met, in CI |
+| Mutants | 26 of 30 overall, 14 of 20 control | 27 of 30, 19 of 20 in release-ade7d35; 28 of 30, 19 of 20 with the bench of 4537747, which added the check that catches mutant 6 (survivors listed under Status) | ade7d35, release-ade7d35; CI of 4537747 | met, in CI |
 | Beam width | 6 to 12, the width nearest the planned size | `BEAM_WIDTH` = 6 (ID 0xB5D50106); trial synthesis 63,952 cells at 6, 71,843 at 8, 92,351 at 12 | run record 2026-12-22 beam width | chosen |
-| Size | about 49,000 instances planned, ceiling 98,000 | 57,222 cells without buffers and ties (sign-off), 8,419.8 um2 of cells after routing | f06b3c3, release-f06b3c3 | met against the ceiling |
-| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.41%, aspect 1.2999 | 546f09b (`flow/outline.mk`), f06b3c3, release-f06b3c3 | frozen |
-| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5%, no net in the three bands | f06b3c3, release-f06b3c3, `make checks` | met |
-| SLVT share | at most 28% of instances | 7.5% | f06b3c3, release-f06b3c3, `make checks` | met |
-| Static IR drop | 2.4% per rail at the workload's power | 0.86% (6.05 mV) on VDD, 0.74% (5.20 mV) on VSS, at 33.59 mW | f06b3c3, release-f06b3c3 | met |
-| Routing, DRC, LVS | clean | routing 6 of 6 (0 rule violations), DRC 3 of 3 (0 judged deck markers, 0 GDS shapes missing), LVS 7 of 7 | f06b3c3, release-f06b3c3 | met |
-| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 245 to 246 with 7,844 flops, one lockup latch (chain 30); shift passes through all 32 on the final netlist (`make checks`) | f06b3c3, release-f06b3c3 | met |
-| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, and a stuck cell on `u_data_mem2` shows on its bit, on the TAP and on APB (`make checks`) | f06b3c3, release-f06b3c3 | met |
-| Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist (`make checks`) | f06b3c3, release-f06b3c3 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built by `make signoff` from the release database (manifest: commit f06b3c3, sign-off PASS); abstract and models 6 of 6 port checks; Liberty models within tolerance of the flat block at SS, FF and TT for setup, hold, clock-to-output, the one combinational arc and insertion (worst 0.81 ps, clock to output of `prd_req_data[26]` at SS, against 3.86 ps); the twelve SDCs (four modes, three corners) stand alone and give the flow's figures to 0.01 ps; chain definition 32 chains, 7,845 elements | f06b3c3, release-f06b3c3, `make handoff` | met |
+| Size | about 49,000 instances planned, ceiling 98,000 | 61,600 synthesized cells; 56,225 cells without buffers and ties (sign-off), 8,407.2 um2 of cells after routing | ade7d35, release-ade7d35 | met against the ceiling |
+| Outline | 1.3:1, 47% utilization, frozen at RTL freeze | die 156.492 x 204.120 um (31,943 um2); utilization 46.32%, aspect 1.2999 | 546f09b (`flow/outline.mk`), ade7d35, release-ade7d35 | frozen |
+| Pin sides, macro placement, M2 to M7, a third of M7 free | as planned | floorplan checks 85 of 85; 1,549 ports on their sides; 10 of 10 macro orientations; M7 free tracks 33.5%, no net in the three bands | ade7d35, release-ade7d35, `make checks` | met |
+| SLVT share | at most 28% of instances | 6.3% | ade7d35, release-ade7d35, `make checks` | met |
+| Static IR drop | 2.4% per rail at the workload's power | 0.87% (6.06 mV) on VDD, 0.74% (5.20 mV) on VSS, at 33.41 mW | ade7d35, release-ade7d35 | met |
+| Routing, DRC, LVS | clean | routing 6 of 6 (0 rule violations), DRC 3 of 3 (0 judged deck markers), LVS 7 of 7 | ade7d35, release-ade7d35 | met |
+| Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 245 to 246 with 7,848 flops, one lockup latch (chain 30); shift passes through all 32 on the final netlist (`make checks`) | ade7d35, release-ade7d35 | met |
+| MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, done 17,610 `clk` cycles after the falling TCK edge in Update-DR, and a stuck cell on `u_data_mem2` shows on its bit, on the TAP and on APB (`make checks`) | ade7d35, release-ade7d35 | met |
+| Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist (`make checks`) | ade7d35, release-ade7d35 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built by `make signoff` from the release database (manifest: commit ade7d35 with the tagged pending list and `runs/signoff.csv`); abstract and models 6 of 6 port checks; Liberty models within tolerance of the flat block at SS, FF and TT (worst 0.80 ps, clock to output of `prd_req_data[32]` at SS, against 3.71 ps); the twelve SDCs (four modes, three corners) stand alone and give the flow's figures to 0.01 ps; chain definition 32 chains, 7,848 scan flops and one lockup latch | ade7d35, release-ade7d35, `make handoff` | met |
 | Reproducibility | two builds of one commit alike | two builds with the same flow inputs (the release build and the fresh clone clean-af6cc40) gave the same databases, hash for hash, from synthesis through detailed routing (routed database SHA-1 4c6e9cbd...); the ECO, final and sign-off stages of the second build were not run | clean-af6cc40 | shown through detailed routing |
 
 ## RTL freeze
@@ -118,9 +121,9 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 20 min (1,196 s) for fb4fb4a beside a detailed-routing run, 20 min for cf60224 beside a global-routing run, 19 min for f9b1a3a on an otherwise idle machine, 46 min for f06b3c3 beside the release run's sign-off, checks and hand-off views): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 13 min (792 s) for 4537747 beside a sign-off run, 20 min (1,196 s) for fb4fb4a beside a detailed-routing run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
-| `make mutant-proofs` | equivalence proofs of mutants 29 and 101 with their negative controls, SymbiYosys (outside CI, about 8 minutes) |
+| `make mutant-proofs` | equivalence proofs of mutants 30 and 101 (harnesses `mutant29` and `mutant101`) with their negative controls, SymbiYosys (outside CI, about 5 minutes) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
 | `make reset-rules BEAM_WIDTH=12` | the reset, crossing, TAP-edge and MBIST-quiesce checks of the bench alone, at a beam width other than the RTL's (the bench runs them at 6 inside `reset_apb`, `reset_core`, `apb_tap` and `mbist`) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
@@ -133,89 +136,89 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 | `make pictures` | `runs/layout.png` and `runs/ir_drop.png` from the final database and the sign-off IR output |
 | `make handoff` | the hand-off views in `build/handoff/`, checked (ports, Liberty models against the flat block, stand-alone SDCs, chain definition) |
 | `make bump-sources` | write `signoff/bsd_slice_power.toml` for the worst offset of `make bump-sweep` |
-| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (clean-50e379a took 3 h 40 min here to the end of sign-off, of which detailed routing 81 minutes, the ECO repair 49 and sign-off 31; on the release run the own checks took 21 minutes and the hand-off views, built with `-j3` beside other jobs, 38 minutes more; detailed routing needs about 27 GB of memory, so nothing large should run beside it) |
+| `make signoff` | every stage, the whole sign-off run, the own checks and the hand-off views (release-ade7d35 took 1 h 40 min of stages at twelve threads, of which detailed routing 31 minutes and the ECO 32, and 24 minutes of sign-off; the own checks took about 12 minutes; detailed routing needs about 31 GB of memory, so nothing large should run beside it) |
 
 `build/` holds every result and is not committed. A stage runs again only
 when the content of its inputs changes.
 
 ## Status
 
-The design on main is not signed off. `signoff/pending` lists the misses
-of the last full run and of the own checks: hold -0.36 ps at FF
-(`bsd_slice:slack`), the register clock spread (`clock_spread_registers`)
-and the register skew on `clk` port paths (`port_path_register_skew`).
-Release 1.0's SIGNOFF PASS was obtained under the older constraints given
-at the top of this file.
+The design is signed off at release 1.1, run release-ade7d35: SIGNOFF PASS
+from `signoff run --release`, the own checks on its final database, and
+the hand-off views built from it and checked. `signoff/pending` is empty.
 
-Release 1.1 is not made. Its run, release-bf97883, gave SIGNOFF FAIL with 26
-checks passed and `slack` failed: hold -0.36 ps at FF in `func`, `capture`
-and `shift`, from `u_cache.data_wdata[118]` to
-`u_data_mem0.u_macro/wd_in[118]`. The release bars were therefore not run,
-and the own checks and hand-off views of that build are not a release.
-`make hold-compare` on its routed database found the causes (record,
-sections 3 and 4):
+The RTL of release 1.1 mends five defects that were seen at the ports
+(a377fd2, record `runs/2026-12-25-reset-quiesce.rst`): `apb_pready` now
+holds an access that falls in the APB reset, a START after either reset is
+taken or refused with `apb_pslverr`, the status copy keeps its values over
+an APB reset and shows no pre-reset word after a core reset, the TAP
+updates on the falling TCK edge, and the MBIST quiesce ends with a joint
+engine that holds one state. The testbench checks each at a beam width of
+6 inside four of its runs, and `make reset-rules BEAM_WIDTH=12` runs the
+same checks at 12; both pass, and each check failed on the RTL before the
+change.
 
-- The extraction makes the clock tree 12 to 16 ps faster at FF than the
-  global-route estimate. Register paths move together (-1.3 ps on average),
-  but macro inputs lose 14.3 ps (median, up to 19.5 ps), because the macro
-  tap wires do not get faster, and input-port paths lose 11.5 ps, because
-  their budgets count from one reference register. The 10 ps hold margin of
-  the tree and global-route repairs covers the registers only. The data
-  wires read alike, so the estimate's layer RC is not the cause.
-- The reference register of the port budgets was chosen before the tree
-  step sized its leaf drivers and lay 19.6 ps late on the global routes, so
-  the flow repaired port hold that much too optimistically; the routed
-  database read -8.47 ps at an input port path.
-- The ECO timed its changed nets on placement estimates and met +12 ps
-  there, while its own extraction after the reroute read -0.36 ps on the
-  `u_data_mem0` path.
-
-On the main line after release-bf97883, not yet through a full run:
-
-- The tree step reads the constraints after the leaf sizing and macro taps
-  (e6b8ef4). On this build's placement (dev2-bf97883) global routing
-  then read the port paths within 5 ps of a fresh reading, with no hold
-  endpoint below 0 where release-bf97883 had 89.
-- The tree and global-route repairs give the macro clock pins 10 ps more
-  hold uncertainty, taken out again for the ECO (e6b8ef4). Through
-  global routing on the same placement (dev3-bf97883) it cost 897 hold
-  buffers at the tree step and 103 at global routing, with no setup
-  violation.
-- The ECO runs a second pass from its own database and extraction when
-  that extraction still misses setup or hold (6724de9). A hand run of the
-  second pass on a copy of the ECO database of release-bf97883 repaired 27
-  hold endpoints with 25 buffers, and its own extraction after routing
-  read setup +23.22 ps and hold +8.59 ps (3,583 s; not taken through
-  sign-off).
+The flow changes since release 1.0 that this run took are the constraints
+read last in the tree step and 10 ps more hold uncertainty at the macro
+clock pins during the tree and global-route repairs (e6b8ef4), the ECO's
+second pass when its own extraction misses (6724de9, not needed here),
+twelve threads (968f5f0), and the ECO's detailed routing in a process of
+its own for each try after a DRT-1231 stop (ade7d35). That stop came in
+this run on an untouched `scan_en` branch, and the second try routed clean.
+There are no scripts or patches of earlier ECOs outside the flow: the ECO
+stage is part of `make signoff`.
 
 Open:
 
-- Register clock spread against the specification's own 53 ps (section
-  6.4), which sign-off does not judge: 60.6, 57.2 and 57.0 ps at SS, TT and
-  FF on the extracted final database of release-bf97883, after three
-  attempts (record, section 5). The macro clock pins meet their 27 ps at
-  every corner there. `make checks` judges both targets, so it fails on the
-  register spread until the tree meets it.
-- The own layout figures of release-bf97883 read 56.9 ps of register skew
-  on `clk` port paths against 53.3 ps (41.6 ps in release 1.0), while
-  sign-off's port skew check passed at 42.2 ps.
+- The routed database before the ECO still misses hold (-8.16 ps on the
+  flow's constraints), which the ECO repairs with 325 buffers.
 - Under the kit flop's corner ratios, on the extracted final database of
-  release-bf97883, the trie paths fail setup at SS by up to 78.4 ps
-  (u_trie_mem1 to u_trie_mem0 through bit 21 of the read word); no macro
-  hold path fails at FF (integration notes, section 10). A register at the
-  trie outputs, an RTL change, would cover them.
-- The ECO's handling of the router's DRT-1231 error is written but has not
-  been needed in a run.
-- Mutant 6 of 30 survives (the TAP status word is armed one TCK earlier,
-  within the 16 TCK that the test document allows). Mutants 29 and 101 are
-  proven equivalent by `make mutant-proofs` (test document, section 5).
-- `make doc-tables` reads a build whose sign-off passed, so the power and
-  drop tables of the power and IR report, the integration notes' clock tables, the hand-off document's
-  error table and the test document's gate-level table still name the runs
-  of release 1.0 and before.
+  release-bf97883, the trie paths failed setup at SS by up to 78.4 ps
+  (integration notes, section 10). `make macro-whatif` was not run on
+  release-ade7d35. A register at the trie outputs, an RTL change, would
+  cover them.
+- Mutant 7 of 30 survives (the TAP status word arms one TCK earlier, within
+  the 16 TCK that the test document allows). Mutants 30 and 101 are proven
+  equivalent by `make mutant-proofs` (test document, section 5).
+- The plain sign-off report of the release build reads FAIL, because of the
+  removed pending row, and `make doc-tables` reads only a passing one, so it
+  was not run. The power and drop tables of the power and IR report, the
+  integration notes' clock tables, the hand-off document's error table and
+  the test document's gate-level table still name the runs of release 1.0
+  and before.
+- A second build of ade7d35 was not made, so release-ade7d35 is not shown
+  to repeat; reproducibility stands as shown for release 1.0.
 - Antenna is not judged (not applicable in sign-off), and every figure that
   passes through a macro rests on the kit's typical-only SRAM models
   (integration notes, section 10).
+
+## Release 1.1
+
+Release 1.1 is the annotated tag `v1.1`, from run release-ade7d35 of
+2026-12-25. The build and its sign-off ran at ade7d35, with the pending list
+and `runs/signoff.csv` of the tagged commit; the commits after ade7d35
+change the testbench (the check that catches mutant 6), documents and
+records, and no flow input.
+
+- Verdict: SIGNOFF PASS from `signoff run --release` on the release build
+  (28 checks passed, the record within 2% of `runs/signoff.csv`; lock,
+  frozen, antenna, rebuilt, levels and faults not applicable, lock because
+  the release clone has no lock folder beside it).
+- Changes since 1.0: the RTL mends of a377fd2 with their testbench checks;
+  the macro setup and hold check derate and `scan_en` timed in shift
+  (eb43969); the tree-step and ECO changes listed under Status; the
+  documents' statements on LOCKED during MBIST, the MBIST done bit, fill
+  beats at the handshake edge, the beam width, the scan port clocks and the
+  bump offset of sign-off.
+- Delivered, built by `make handoff` from the release run's final database:
+  GDS, abstract LEF with the M7 bands open, Liberty models at SS, FF and
+  TT, netlist, SPEF, the constraints of `func`, `capture`, `shift` and
+  `mbist` for each of the three corners, the scan chain definition, and
+  `manifest.txt` with the SHA-256 sums.
+- Figures: setup +38.0 ps at SS, hold +9.9 ps at FF, clock pin slew
+  38.4 ps at TT, register clock spread 43.8 to 48.9 ps, port skew 32.2 ps,
+  IR drop 0.87% at 33.41 mW, 8,407.2 um2 of cells on a 31,943 um2 die.
+- Open items: as listed under Status.
 
 ## Release 1.0
 
