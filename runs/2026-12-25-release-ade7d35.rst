@@ -111,8 +111,12 @@ build/signoff/release`` on the same build, with the row removed, gave
 SIGNOFF PASS with 28 checks passed (lock, frozen, antenna, rebuilt, levels
 and faults not applicable; the clone has no lock folder beside it), and
 ``record`` compared 20 figures with ``runs/signoff.csv`` as the run's
-``--record`` had written it. A second ``--release`` run with an empty
-pending list, the list of the tagged commit, was started beside it.
+``--record`` had written it. That run still listed the two own rows of the
+pending list, which sign-off does not judge. A second ``--release`` run
+with the list empty, as in the tagged commit, also gave SIGNOFF PASS with
+28 checks passed. A plain sign-off run started beside them, to give the
+hand-off manifest a passing verdict, was stopped before its end to leave
+the cores to CI, so the manifest keeps the plain run's FAIL.
 
 5 Own checks and hand-off views
 ===============================
@@ -153,7 +157,7 @@ and TT (worst clock-to-output 0.80 ps at ``prd_req_data[32]`` against
 SDCs stand alone and give the flow's slacks (``func`` SS setup 37.98 ps,
 FF hold 9.87 ps), and the chain definition holds 32 chains with 7,848 scan
 flops and one lockup latch. The manifest records the sign-off verdict that
-stood when it was written, the plain run's FAIL.
+stood when it was written, the plain run's FAIL (section 4).
 
 6 Not checked
 =============
