@@ -70,7 +70,7 @@ and run that produced it. Runs are described in `runs/`.
 | Scan | 32 chains within 4 flops, placement order, lockups at domain changes | 32 chains of 245 to 246 with 7,848 flops, one lockup latch (chain 30); shift passes through all 32 on the final netlist (`make checks`) | ade7d35, release-ade7d35 | met |
 | MBIST | March C- on all ten macros, TAP and APB, following the test document | passes on the final netlist, done 17,610 `clk` cycles after the falling TCK edge in Update-DR, and a stuck cell on `u_data_mem2` shows on its bit, on the TAP and on APB (`make checks`) | ade7d35, release-ade7d35 | met |
 | Reset | no control output unknown after reset | 8 control outputs known 200 `clk` cycles after reset on the final netlist (`make checks`) | ade7d35, release-ade7d35 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built by `make signoff` from the release database (manifest: commit ade7d35 with the tagged pending list and `runs/signoff.csv`); abstract and models 6 of 6 port checks; Liberty models within tolerance of the flat block at SS, FF and TT (worst 0.80 ps, clock to output of `prd_req_data[32]` at SS, against 3.71 ps); the twelve SDCs (four modes, three corners) stand alone and give the flow's figures to 0.01 ps; chain definition 32 chains, 7,848 scan flops and one lockup latch | ade7d35, release-ade7d35, `make handoff` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains, checked | built by `make signoff` from the release database (manifest: commit ade7d35 with changes to tracked files, sign-off FAIL, the plain run before the stale pending row was removed); abstract and models 6 of 6 port checks; Liberty models within tolerance of the flat block at SS, FF and TT (worst 0.80 ps, clock to output of `prd_req_data[32]` at SS, against 3.71 ps); the twelve SDCs (four modes, three corners) stand alone and give the flow's figures to 0.01 ps; chain definition 32 chains, 7,848 scan flops and one lockup latch | ade7d35, release-ade7d35, `make handoff` | met |
 | Reproducibility | two builds of one commit alike | two builds with the same flow inputs (the release build and the fresh clone clean-af6cc40) gave the same databases, hash for hash, from synthesis through detailed routing (routed database SHA-1 4c6e9cbd...); the ECO, final and sign-off stages of the second build were not run | clean-af6cc40 | shown through detailed routing |
 
 ## RTL freeze
