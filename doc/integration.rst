@@ -342,8 +342,7 @@ check harder. The ratios are given in the table below.
 
 The figures in parentheses are those of ``fakeram_256x128`` (218 ps read
 delay, 50 ps setup and hold at TT). On the extracted final database of run
-release-bf97883 (run record of release 1.1, which missed sign-off by one
-hold path), the what-if leaves 29 paths from the trie macros' read words failing setup
+release-bf97883, the what-if leaves 29 paths from the trie macros' read words failing setup
 at SS, 24 of them into the other trie macro's inputs. The worst run behind
 bit 21 of the read word, which is bit 2 of the node count.
 The worst paths are given in the table below, in ps.

@@ -163,9 +163,17 @@ exceptions. ``apb_pready`` is low from the assertion of ``apb_presetn`` until
 the third rising ``apb_pclk`` edge after its release, and an access caught in
 that time completes at the fourth edge, reads and writes acting as usual. A
 START written while the start crossing is arming again after a reset of
-either domain is held with wait states until the crossing takes it. The APB
-unit bench measured up to eight wait states after ``apb_presetn`` and three
-after ``rst_n``. An access to an unmapped offset, a write to a read-only
+either domain is held with wait states until the crossing takes it. With
+``apb_pclk`` at 200 MHz and ``clk`` at 937.5 MHz, the crossing arms at most
+six ``clk`` cycles after its APB side leaves reset, and its synchronizer
+brings that back in at most four ``apb_pclk`` edges. A START whose setup
+phase ends at the first rising ``apb_pclk`` edge after the release of
+``apb_presetn`` or later is therefore held for at most six wait states, and
+one set up earlier completes at the eighth edge after the release at the
+latest. A START after the release of ``rst_n`` is held for at most three
+wait states. Edges are counted from the first edge that takes a release;
+a release inside a synchronizer's recovery window can be taken one edge
+late. An access to an unmapped offset, a write to a read-only
 register, or a START written while the core is in reset (from the assertion
 of ``rst_n`` until the second ``apb_pclk`` edge after its release) gives
 ``apb_pslverr`` = 1 and changes nothing. Writes honour ``apb_pstrb``, and
@@ -204,8 +212,8 @@ BUSY is 1 from the start event until the closing beat has been accepted,
 or until an MBIST start abandons the utterance.
 DONE is set when the closing beat is accepted and cleared by the next start
 event. LOCKED is set when an MBIST run ends and stays until ``rst_n``. While
-the run goes, running reads 1 in the MBIST register, BUSY and LOCKED read 0,
-and the core ignores a START. The core fields are copied into the APB domain
+the run goes, running reads 1 in the MBIST register, BUSY reads 0, LOCKED
+keeps the value it had at the start, and the core ignores a START. The core fields are copied into the APB domain
 continuously as a held word, so a read returns a value at most 64
 ``apb_pclk`` cycles old. CORE_IN_RESET reads 1 from the assertion of
 ``rst_n`` until the first word sent by the core after its reset has arrived,

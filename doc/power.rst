@@ -101,12 +101,15 @@ per rail (16.8 mV) at the workload's own power of section 2.2.
 
 The bump model is an array on a 50 um pitch with 16 um pads, ``VDD`` and
 ``VSS`` alternating in a checkerboard. A bump counts when its centre lies on
-the die. Because the block's position under the chip's array is not known,
-``make bump-sources`` evaluates eight offsets (x and y of 0 or 25 um, each
-with both colourings of the checkerboard) with the flow's grid analysis and
-keeps the worst. That analysis runs at OpenROAD's default activity
-(section 6), so its drops below rank the offsets and are not sign-off
-figures. They come from the placed database of run place-a8c5647.
+the die. The feed points that sign-off reads are those of the offset
+(25, 25) um, parity 0. ``scripts/bump_sources.tcl`` chose it from eight
+offsets (x and y of 0 or 25 um, each with both colourings of the
+checkerboard) as the one of highest drop in the flow's grid analysis, on the
+placed database of run place-a8c5647. That analysis runs at OpenROAD's
+default activity (section 6), so its drops below rank the offsets and are
+not sign-off figures. The finer sweep that follows finds worse offsets;
+``make bump-sources`` writes the feed points of the sweep's worst offset,
+and it has not been run for sign-off.
 
 .. table:: Offsets evaluated, flow's grid analysis
    :widths: 12 14 14 16 16 28
@@ -130,9 +133,8 @@ together cover all of the pitch but 4.556 um. ``make bump-sweep`` therefore
 evaluates both rails at every offset of a 5 um grid over one pitch in x and
 y, with both parities, and just past the points where the east bump column
 (x = 6.492 um) or the north row (y = 4.12 um) leaves the die. Its table
-below comes from the final database of run release-bf97883 (run record of
-release 1.1, which missed sign-off by one hold path), at the analysis'
-default activity (92.2 mW), so it ranks the offsets.
+below comes from the final database of run release-bf97883, at the
+analysis' default activity (92.2 mW), so it ranks the offsets.
 
 .. include:: tables/ir_offsets.rst
 
@@ -144,9 +146,9 @@ flow's figure; applied to the worst offset this factor gives about 1.03%,
 below the 2.4% limit. Sign-off has been run at the kept offset only.
 Because the slices cover nearly every x offset, the chip can choose only
 y: a bump row within 4.12 um of the block's north edge lowers the worst of
-the flow's figures over every x from 4.36% to 3.68%. The feed points of
-sign-off stay at the kept offset until the next release, whose ``make
-bump-sources`` keeps the sweep's worst.
+the flow's figures over every x from 4.36% to 3.68%. Sign-off's feed points
+are those of the kept offset (25, 25) um, which is not the worst offset of
+the sweep.
 
 The kept offset places the bumps below, in um from the die's lower left
 corner.

@@ -4,9 +4,10 @@
 
 # Environment: BUMP_ODB (placed or routed database), BUMP_WORK (scratch
 # folder), BUMP_OUT (TOML file with the feed points), and either BUMP_KEPT
-# ("x y parity", the worst offset of make bump-sweep) or BUMP_STEPS and
-# BUMP_PARITIES to evaluate a few offsets here and keep the worst, listed in
-# BUMP_REPORT if it is set.
+# ("x y parity", the offset to keep; make bump-sources gives the worst offset
+# of make bump-sweep) or BUMP_STEPS and BUMP_PARITIES to evaluate a few
+# offsets here and keep the one of highest drop, listed in BUMP_REPORT if it
+# is set.
 
 source [file join [file dirname [info script]] bump_session.tcl]
 
@@ -48,14 +49,15 @@ foreach parity $parities {
   }
 }
 
-# The kept offset is the worst one, so that the block meets its limit
-# wherever the chip's array falls on it.
+# Without BUMP_KEPT the offset of highest drop among those evaluated here is
+# kept.
 if { [info exists ::env(BUMP_KEPT)] } {
-  set kept_note "the worst of the bump offset sweep"
+  set kept_note "the kept offset, given by BUMP_KEPT"
 } else {
   set kept [lindex [lsort -real -decreasing -index 4 $results] 0]
   lassign $kept kept_parity kept_x kept_y kept_counts kept_worst
-  set kept_note [format "the worst of %d evaluated: %.3f%% drop" [llength $results] $kept_worst]
+  set kept_note [format "the kept offset (%d offsets evaluated here; %.3f%% drop at this one in the flow's analysis)" \
+                     [llength $results] $kept_worst]
 }
 
 if { [info exists ::env(BUMP_REPORT)] } {
