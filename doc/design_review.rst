@@ -60,7 +60,7 @@ covers it. Bench runs are named by their ``+test`` value.
                                                                   (8.4). Sign-off feeds the offset    which is not the worst
                                                                   (25, 25) um. The worst offset of    offset; the worst only by
                                                                   the 5 um sweep, (6.5, 4.2) um, is   the power report's scaled
-                                                                  not signed off.                     estimate (about 1.03%)
+                                                                  not signed off.                     estimate (about 1.02%)
    12   Macro power counted twice, 44 mW against a       medium   Sign-off reads macro views with     ``strip_macro_power.py``
         budget of 12.8 mW.                                        their power groups removed.         self test; sign-off
                                                                                                       ``power`` (macros 12.84 mW)

@@ -111,7 +111,7 @@ checkerboard, with 20 feed points per supply on the M9 straps under the
 pads, at the offset (25, 25) um. That offset is not the worst. The 5 um
 sweep in section 4 of the Beam-search decoder slice power and static IR drop
 document found (6.5, 4.2) um worse, and that offset is covered only by the
-document's scaled estimate of about 1.03%, not by sign-off. The same section
+document's scaled estimate of about 1.02%, not by sign-off. The same section
 gives the feed points. A chip whose bumps are sparser is not covered by a
 measurement.
 

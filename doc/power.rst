@@ -133,20 +133,20 @@ together cover all of the pitch but 4.556 um. ``make bump-sweep`` therefore
 evaluates both rails at every offset of a 5 um grid over one pitch in x and
 y, with both parities, and just past the points where the east bump column
 (x = 6.492 um) or the north row (y = 4.12 um) leaves the die. Its table
-below comes from the final database of run release-bf97883, at the
-analysis' default activity (92.2 mW), so it ranks the offsets.
+below comes from the final database of run release-ade7d35, at the
+analysis' default activity (86.9 mW), so it ranks the offsets.
 
 .. include:: tables/ir_offsets.rst
 
 The worst node is a supply pin of a heap or finished-set macro at the east
-edge at every offset. The worst offset, (6.5, 4.2) um, reads 4.363% on
-``VDD`` against 3.667% at the kept (25, 25) on the same database. At the
-kept offset sign-off of that run read 0.865% on ``VDD``, 0.236 times the
-flow's figure; applied to the worst offset this factor gives about 1.03%,
+edge at every offset. The worst offset, (6.5, 4.2) um, reads 4.310% on
+``VDD`` against 3.643% at the kept (25, 25) on the same database. At the
+kept offset sign-off of that run read 0.866% on ``VDD``, 0.238 times the
+flow's figure; applied to the worst offset this factor gives about 1.02%,
 below the 2.4% limit. Sign-off has been run at the kept offset only.
 Because the slices cover nearly every x offset, the chip can choose only
 y: a bump row within 4.12 um of the block's north edge lowers the worst of
-the flow's figures over every x from 4.36% to 3.68%. Sign-off's feed points
+the flow's figures over every x from 4.31% to 3.65%. Sign-off's feed points
 are those of the kept offset (25, 25) um, which is not the worst offset of
 the sweep.
 
