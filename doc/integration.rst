@@ -309,10 +309,7 @@ macro at SS or FF therefore rests on typical macro timing and pin
 capacitance, which the constraints widen by 10% each way. Such figures are
 estimates, as listed below:
 
-- the setup and hold slack on paths to and from the macros at SS and FF,
-  among them the hold that the ECO repaired at ``u_data_mem0`` (-11.56 ps at
-  FF on the routed database of the release run) and the -0.36 ps that
-  release-bf97883 left there
+- the setup and hold slack on paths to and from the macros at SS and FF
 - the arcs to and from macro pins in the slow and fast timing models
 - the ``clk`` max, skew and worst transition at SS and FF in section 5, which
   are those of a macro clock pin
@@ -342,34 +339,33 @@ check harder. The ratios are given in the table below.
 
 The figures in parentheses are those of ``fakeram_256x128`` (218 ps read
 delay, 50 ps setup and hold at TT). On the extracted final database of run
-release-bf97883, the what-if leaves 29 paths from the trie macros' read words failing setup
-at SS, 24 of them into the other trie macro's inputs. The worst run behind
-bit 21 of the read word, which is bit 2 of the node count.
-The worst paths are given in the table below, in ps.
+release-ade7d35, the what-if leaves two paths failing setup at SS, both from
+bit 21 of ``u_trie_mem1``'s read word, which is bit 2 of the node count,
+into ``u_trie_mem0``. No hold path fails at FF. The worst paths are given in
+the table below, in ps.
 
-.. table:: Worst macro paths under the what-if, release-bf97883, extracted
+.. table:: Worst macro paths under the what-if, release-ade7d35, extracted
    :widths: 10 34 34 8 8 6
 
    ========== ==================================== ==================================== ======= ======= ======
-   Check      Start                                End                                  Own     What-if Cover
+   Check      Start                                End                                  Own     What-if Fails
    ========== ==================================== ==================================== ======= ======= ======
-   SS setup   ``u_trie_mem1.u_macro/rd_out[21]``   ``u_trie_mem0.u_macro/addr_in[7]``   22.8    -78.4   text
-   SS setup   ``u_trie_mem0.u_macro/rd_out[21]``   ``u_trie_mem1.u_macro/addr_in[7]``   31.6    -69.6   text
-   FF hold    ``u_tag_mem.u_macro/rd_out[16]``     ``u_tag_mem.u_collar.mbist_``        151.6   117.9   none
-                                                   ``mismatch``
-   FF hold    ``u_cache.data_wdata[118]``          ``u_data_mem0.u_macro/wd_in[118]``   -0.4    6.2     none
+   SS setup   ``u_trie_mem1.u_macro/rd_out[21]``   ``u_trie_mem0.u_macro/ce_in``        81.9    -19.3   yes
+   SS setup   ``u_trie_mem1.u_macro/rd_out[21]``   ``u_trie_mem0.u_macro/addr_in[7]``   86.7    -14.5   yes
+   SS setup   ``u_trie_mem0.u_macro/rd_out[22]``   ``u_trie_mem1.u_macro/addr_in[7]``   102.9   1.7     no
+   FF hold    ``u_finished_mem.u_macro/``          ``u_heap_mem1.u_macro/raddr_in[3]``  169.7   142.5   no
+              ``rd_out[27]``
+   FF hold    ``u_data_mem0.u_collar.g_one_port.`` ``u_data_mem0.u_macro/ce_in``        12.3    18.8    no
+              ``test_enable``
    ========== ==================================== ==================================== ======= ======= ======
 
 No hold path fails at FF under the what-if, because the kit flop's FF hold
-ratio (0.969) is below the constraints' 1.10. The -0.4 ps of the project's
-own derates at ``u_data_mem0`` is the hold miss of that run. The failing
-trie paths run from one trie macro's read data through the node count to
-the other's address in one cycle. On the global routes of base-eb43969 the
-last buffer and its wire took 77.9 ps of the worst path, less than the
-88.9 ps missing there, so a floorplan move alone does not cover it. A
-register at the trie macro outputs would, at one more cycle per trie step,
-which is an RTL change. These figures estimate the exposure and do not
-replace the sign-off figures.
+ratio (0.969) is below the constraints' 1.10. The failing trie paths run
+from one trie macro's read data through the node count to the other's chip
+enable and address in one cycle. A register at the trie macro outputs would
+remove them, at one more cycle per trie step, which is an RTL change; no
+layout change was tried for them. These figures estimate the exposure and
+do not replace the sign-off figures.
 
 Sign-off reads the macros without their power groups and counts each at its
 budget (specification, section 8.4). The macro power, the 33.59 mW of the
