@@ -125,36 +125,22 @@ own net as the output pin capacitance. Each of these tables is moved onto
 the load outside the pin, so that its point at a load C holds the tool's
 figure for C plus the port net, and the output pin capacitance is set to
 zero. The port net is then counted once, whether or not the reading tool
-adds output pin capacitance to the net. In OpenSTA the moved model gives the
-same delay as the tool's own (454.90 ps on ``scan_out[6]`` at SS and 5 fF).
+adds output pin capacitance to the net. The model check of section 8.2
+compares the moved tables with the flat block.
 The input pin capacitance is that of the port net and the pins on it.
 
 Away from its characterized point, which has no load outside the pin, a
 table follows the load table of the driving cell, with the port net taken
 as a lumped capacitance. The resistance of the port net is left out, so an
-output whose buffer is placed far from its pin is early in the model by
-roughly the delay of that resistance into the outside load. The error
-follows the port net resistance (correlation 0.97 to 0.98 over the 674
-outputs) and is listed below for the 5 fF port load.
+output whose buffer stood far from its pin would be early in the model by
+roughly the delay of that resistance into the outside load. The flow
+therefore puts every port buffer back at its pin after global placement
+(``flow/port_buffers.tcl``), so that the long wire lies inside the block,
+on the buffer's other side. The errors of the models against the flat
+block, with the 5 fF port load, are listed below; section 8.2 defines the
+figures and their limits.
 
-.. table:: Clock to output error of the models on long port nets
-   :widths: 14 30 26 30
-
-   ========= ========================== ==================== ====================
-   Model     Worst error                Arcs past the limit  Worst error, buffer
-                                                             within 20 um of pin
-   ========= ========================== ==================== ====================
-   slow      -8.63 ps, ``scan_out[3]``  22 on 13 ports       -1.99 ps
-   fast      -10.67 ps, ``scan_out[3]`` 147 on 78 ports      -1.74 ps
-   typical   -9.81 ps, ``scan_out[3]``  79 on 42 ports       -1.83 ps
-   ========= ========================== ==================== ====================
-
-``scan_out[3]`` has 3.8 kOhm and 16.5 fF of port net, and its buffer is
-placed 120 um from the pin. Every arc past the limit belongs to a port whose
-buffer is 36 um or more from its pin, and ``handoff-liberty-check`` fails on
-these arcs (section 8.2). Outputs whose buffer lies within 20 um of the pin
-stay within 2 ps at every corner, so placing each output buffer at its pin
-removes the error.
+.. include:: tables/model_errors.rst
 
 The tool writes the supply ports as plain inputs. They are turned into
 ``pg_pin`` groups with a ``voltage_map`` at the corner's supply, so that the

@@ -17,27 +17,12 @@ register clock pin chosen on each corner's delays: a chip session of
 several corners reads each corner's file for that corner (hand-off views
 document, section 6).
 
-The insertion delay table, the power and the static drop in these notes
-come from the release run, release-f06b3c3, which is signed off (SIGNOFF
-PASS), and so does the pin table. The port drive and clock pin transition
-table comes from run clean-9024483, and the band and strap figures from the
-layout of run full-a8c5647, which share the release run's floorplan, pins
-and grid.
-
-The totals of each part follow from the per-slice figures of the later
+The run figures in these notes come from the release run, release-e65cc94,
+which is signed off (SIGNOFF PASS), where a section names no other run. The
+totals of each part follow from the per-slice figures of the later
 sections, as given in the table below.
 
-.. table:: Totals by part
-   :widths: 30 14 14 14 28
-
-   ============================ ========= ============ ============== ===============
-   Figure                       Per slice Server part  On-device part Run
-   ============================ ========= ============ ============== ===============
-   die area (um2)               31,943    255,545      31,943         release-f06b3c3
-   signal ports                 1,549     12,392       1,549          release-f06b3c3
-   scan chains                  32        256          32             release-f06b3c3
-   power at the workload (mW)   33.59     268.7        33.59          release-f06b3c3
-   ============================ ========= ============ ============== ===============
+.. include:: tables/integration_totals.rst
 
 The power of the server part is eight times that of a slice, with all eight
 running the workload. It was not simulated as a whole.
@@ -48,7 +33,7 @@ running the workload. It was not simulated as a whole.
 Signal pins sit on M4 on the west edge and on M5 on the north and south
 edges, as the interfaces are assigned in the specification, section 5. The
 table below is generated from the hand-off LEF of the release run,
-release-f06b3c3, which ``make handoff`` built at f06b3c3, and ``make
+release-e65cc94, which ``make handoff`` built at e65cc94, and ``make
 pin-table`` makes it again.
 The Beam-search decoder slice pin table document lists the rectangle of
 every pin.
@@ -64,20 +49,12 @@ Signals inside the block route on M2 to M7, and M8 and M9 carry only its
 power mesh. The abstract obstructs all layers over the whole block except
 three full-height M7 bands, which are left free for the chip's north-south
 buses (specification, section 8.3). No power strap or via of the block lies
-in a band, and the bands hold 819 of the 2,445 M7 tracks (33.5%). The bands
-are listed in the table below, in um from the block origin (run
-full-a8c5647, from the block's M7 routing obstructions and the hand-off LEF).
+in a band, and the bands hold 819 of the 2,445 M7 tracks (33.5%). The
+bands are listed in the table below, in um from the block origin, with the
+tracks that no shape of the block occupies and the nets of the block that
+enter them.
 
-.. table:: Free M7 bands
-   :widths: 12 16 16 14 12 30
-
-   ====== ========== ========== ========== ======= ==============================
-   Band   From x     To x       Width      Tracks  Over
-   ====== ========== ========== ========== ======= ==============================
-   1      25.968     43.440     17.472     273     data macros 0 and 1
-   2      79.280     96.752     17.472     273     data macros 2 and 3
-   3      137.904    155.376    17.472     273     east strip past the tag macro
-   ====== ========== ========== ========== ======= ==============================
+.. include:: tables/m7_bands.rst
 
 Wires of the chip in a band must keep the M7 spacing to the obstruction
 edges on either side. The obstructions of the abstract end at x = 155.980 um
@@ -118,10 +95,11 @@ measurement.
 4.2 Power and drop
 ------------------
 
-A slice takes 33.59 mW at the workload (TT, ``func`` mode, ``clk`` at
-1.066 ns), in run release-f06b3c3. The static drop inside the block at that
-power is 0.86% (6.05 mV) on ``VDD`` and 0.74% (5.20 mV) on ``VSS`` with
-ideal supplies at the feed points (run release-f06b3c3). The drop of the chip's grid, bumps and package adds to it.
+A slice takes 33.41 mW at the workload (TT, ``func`` mode, ``clk`` at
+1.066 ns), in run release-e65cc94. The static drop inside the block at that
+power is 0.87% (6.06 mV) on ``VDD`` and 0.74% (5.20 mV) on ``VSS`` with
+ideal supplies at the feed points. The drop of the chip's grid, bumps and
+package adds to it.
 The split of the power, the drop limit and the share of the chip's budget
 are given in the power and static IR drop document, sections 2, 3 and 7.
 
@@ -136,7 +114,7 @@ see its clock edge later than the edge at the slice's clock port by the mean
 insertion delay of the table below.
 
 The figures were measured by ``make clock-report`` on the final database of
-the release run, release-f06b3c3, with its extracted SPEF, the functional constraints with
+the release run, release-e65cc94, with its extracted SPEF, the functional constraints with
 propagated clocks and no timing derate, and one session per corner with that
 corner's cell Liberty and the macro views. The same SPEF serves all three
 corners, because the kit has one RC corner. Times are those of the rising edge, in ps
@@ -151,30 +129,13 @@ and capture clock pins of one timed path, in setup and in hold checks, as
 the launch latency less the capture latency plus the pessimism removal,
 without clock uncertainty.
 
-.. table:: Insertion delay and skew (ps), release-f06b3c3
-   :widths: 12 8 9 9 9 9 9 12 12
+.. include:: tables/clock_insertion.rst
 
-   ============ ====== ====== ====== ====== ====== ====== ========== =========
-   Clock        Corner Sinks  Min    Mean   Max    Skew   Setup pair Hold pair
-   ============ ====== ====== ====== ====== ====== ====== ========== =========
-   ``clk``      SS     7,610  233.5  263.9  308.4  74.9   174.4      152.1
-   ``clk``      TT     7,610  176.8  201.4  237.4  60.6   131.8      115.0
-   ``clk``      FF     7,610  145.3  166.9  200.4  55.1   107.7      93.6
-   ``apb_pclk`` SS     251    112.1  117.0  121.7  9.6    6.8        -13.2
-   ``apb_pclk`` TT     251    82.8   86.6   90.4   7.6    5.4        -10.2
-   ``apb_pclk`` FF     251    66.1   69.2   72.5   6.5    4.6        -8.2
-   ``tap_tck``  SS     85     75.8   81.1   85.5   9.6    5.2        -14.4
-   ``tap_tck``  TT     85     55.6   59.8   63.2   7.5    4.2        -10.8
-   ``tap_tck``  FF     85     44.5   48.4   51.3   6.7    3.8        -8.9
-   ============ ====== ====== ====== ====== ====== ====== ========== =========
-
-On run clean-9024483 the register clock pins of ``clk`` alone spread over
-58.4 ps at SS (239.6 to 298.0 ps, ``make checks``) against 74.3 ps for all
-its sinks, so the earliest ``clk`` sinks at SS were macro clock pins, up to
-35 ps before the mean. The register figure was not measured on the release
-database. The largest setup and hold pairs
-include the clock gates' pins, which sit near the root of the tree by
-design.
+The late arrivals at the register clock pins of ``clk`` alone (flops and
+the lockup latch, without clock gates and macros) spread over 43.8, 44.5 and
+48.9 ps at SS, TT and FF (259.9 to 303.8 ps at SS), and every macro clock
+pin of ``clk`` lies within 17.1 ps of the registers' mean late arrival (the
+read clock of ``u_heap_mem0`` at SS, 17.1 ps early).
 
 The constraints drive each input port through a ``BUFx4``, and its delay is
 counted into the arrivals above. The drive column of the table below gives
@@ -182,27 +143,12 @@ it, as the arrival at the nearest load of the port, so that a chip which
 times from the output of its driver can take it off. The table also
 gives the worst transition at a sink, and at a register clock pin alone.
 
-.. table:: Port drive and clock pin transition (ps), clean-9024483
-   :widths: 14 10 12 16 16 32
-
-   ============ ====== ====== ========== ========== ==============================
-   Clock        Corner Drive  Worst pin  Registers  Worst sink
-   ============ ====== ====== ========== ========== ==============================
-   ``clk``      SS     46.9   68.6       68.6       ``u_ingress.beat_score[21]``
-   ``clk``      TT     36.6   62.2       62.2       ``u_ingress.beat_score[21]``
-   ``clk``      FF     31.6   60.6       60.6       ``u_ingress.beat_score[21]``
-   ``apb_pclk`` SS     25.7   28.5       28.5       ``u_apb.frames_register[9]``
-   ``apb_pclk`` TT     19.2   21.0       21.0       ``u_apb.frames_register[9]``
-   ``apb_pclk`` FF     15.5   17.5       17.5       ``u_apb.frames_register[9]``
-   ``tap_tck``  SS     16.4   18.0       18.0       ``u_tap.u_status_cdc``
-   ``tap_tck``  TT     11.8   13.9       13.9       ``u_tap.u_status_cdc``
-   ``tap_tck``  FF     9.1    12.4       12.4       ``u_tap.u_status_cdc``
-   ============ ====== ====== ========== ========== ==============================
+.. include:: tables/clock_drive.rst
 
 Sign-off judges the clock pin slew on register clock pins at TT against
-60 ps and read 62.2 ps on one pin (run clean-9024483), the figure of the
-registers column. The macro clock pins are driven by a buffer of their own
-at the pins and are not above the register figure.
+60 ps and read 38.4 ps, the figure of the registers column at TT. The macro
+clock pins are driven by a buffer of their own at the pins and are not
+above the register figure.
 
 6 Resets
 ========
@@ -293,10 +239,9 @@ runs at the functional clock with ``scan_mode`` high and ``scan_en`` low. The
 chain definition is delivered with the netlist.
 
 Each slice has 66 scan ports: 32 ``scan_in``, 32 ``scan_out``, ``scan_en``
-and ``scan_mode``. Its chains held 246 to 249 flops in run full-a8c5647, 243 to 244 on
-the placement of the changed RTL (run run1-969085d), and hold 245 to 246 with
-the forced-commit answers (run clean-50e379a). The
-block has no compression. The server part thus presents 256 chains, which
+and ``scan_mode``. Its chains hold 245 to 246 flops, 7,848 in all, with one
+lockup latch on chain 30 (run release-e65cc94). The block has no
+compression. The server part thus presents 256 chains, which
 the chip brings out, concatenates or compresses. The constraints of each
 scan port leave 40% of the shift period (4 ns at 100 MHz) outside the block
 (specification, section 5), and the wiring of the chip must meet it.
@@ -368,7 +313,7 @@ layout change was tried for them. These figures estimate the exposure and
 do not replace the sign-off figures.
 
 Sign-off reads the macros without their power groups and counts each at its
-budget (specification, section 8.4). The macro power, the 33.59 mW of the
+budget (specification, section 8.4). The macro power, the 33.41 mW of the
 slice and the static drop are therefore estimates as well. The activity
 comes from a simulation without cell delays, which leaves glitch power out.
 

@@ -45,11 +45,11 @@ Power is read on the final netlist with the switching activity of a
 simulation of that netlist without cell delays, running the testbench's
 ``+test=workload`` at a 1.066 ns ``clk`` period. The run holds two
 utterances at beam width 6. The first (291 states, 19 misses) fills the
-prediction cache and closes at 21,377 ns. The second (291 states) is the
-measured one, from 21,813 ns to 42,842 ns, and every one of its steps is a
+prediction cache and closes at 21,378 ns. The second (291 states) is the
+measured one, from 21,818 ns to 42,848 ns, and every one of its steps is a
 cache hit, so the joint link and the selector stream without a wait for a
-fill. The whole run takes 43,527.87 ns and 40,832 ``clk`` cycles, and its
-activity annotates 100% of the 240,934 pins (run signoff-927f2b9).
+fill. The whole run takes 43,537.87 ns and 40,842 ``clk`` cycles, and its
+activity annotates 100% of the 236,457 pins (run release-e65cc94).
 
 The share of streaming cycles is read from that activity, not from a separate
 simulation. The selector's first clock gate is enabled by ``cand_valid``,
@@ -63,24 +63,13 @@ the run. The share within the measured utterance alone was not measured.
 2.2 Power by group
 ------------------
 
-The sign-off power at the typical corner in mode ``func`` is 35.06 mW, the
-1,525.95 nJ of the run over its 43,527.87 ns (run signoff-927f2b9). Each
+The sign-off power at the typical corner in mode ``func`` is 33.41 mW, the
+1,454.51 nJ of the run over its 43,537.87 ns (run release-e65cc94). Each
 macro is counted at its budget (2.0 mW for each ``fakeram_256x128``, 0.8 mW
 for every other macro) plus the switching power of its pins. The groups are
 given below.
 
-.. table:: Power at the workload, TT, func
-   :widths: 40 20 40
-
-   ======================= ========== ================================
-   Group                   Power (mW) Note
-   ======================= ========== ================================
-   clock network           7.00
-   sequential cells        9.30
-   combinational cells     5.92
-   macros                  12.84      budgets of 12.80 mW and pins
-   total                   35.06      of which leakage 0.12
-   ======================= ========== ================================
+.. include:: tables/power_groups.rst
 
 Glitch power is left out, because the activity comes from a simulation
 without cell delays.
@@ -177,22 +166,14 @@ that column.
 5.1 Drop per rail
 -----------------
 
-Sign-off reads the static drop on the routed layout of run full-a8c5647 at
-the power of section 2.2 and the feed points of section 4 (run
-signoff-927f2b9). Both rails pass, as the table shows.
+Sign-off reads the static drop on the routed layout of run release-e65cc94
+at the power of section 2.2 and the feed points of section 4. Both rails
+pass, as the table shows.
 
-.. table:: Static drop, TT, 35.06 mW
-   :widths: 14 18 18 18 32
-
-   ====== ============ ============ ============ ==========================
-   Rail   Worst (mV)   Worst        Mean (mV)    At 1.25 times the power
-   ====== ============ ============ ============ ==========================
-   VDD    6.09         0.870%       2.07         1.09%
-   VSS    5.26         0.752%       1.80         0.94%
-   ====== ============ ============ ============ ==========================
+.. include:: tables/ir_rails.rst
 
 The last column scales the drop linearly and was not run. Against the 2.4%
-limit the margin is 1.53 points on ``VDD`` and 1.65 points on ``VSS``.
+limit the margin is 1.53 points on ``VDD`` and 1.66 points on ``VSS``.
 
 5.2 Worst location
 ------------------
@@ -200,30 +181,14 @@ limit the margin is 1.53 points on ``VDD`` and 1.65 points on ``VSS``.
 On both rails the worst node is the supply pin of ``u_finished_mem.u_macro``
 at (152.372, 141.168) um, at the east edge. It lies 31.8 um from the nearest
 ``VDD`` bump, at (125, 125), and 43.5 um from the nearest ``VSS`` bump, at
-(125, 175). The worst standard-cell node is 4.79 mV on ``VDD`` (the clock
-buffer ``clkbuf_leaf_102_clk_regs`` at (126.846, 177.660) um) and 4.10 mV on
-``VSS`` (the row end at (155.358, 133.650) um). Of the 196,199 cell and macro
-supply pins, 12.7% drop more than 3 mV on ``VDD`` and 3.0% rise more than
-3 mV on ``VSS``. The drop at
-each macro's supply pin is listed below (run signoff-927f2b9).
+(125, 175). The worst standard-cell node is 5.78 mV on ``VDD`` (the clock
+buffer ``macro_clock_driver_u_heap_mem0_u_macro`` at (144.234, 200.880) um)
+and 4.03 mV on ``VSS`` (the row end at (155.196, 133.650) um). Of the
+237,882 supply pins that sign-off lists, fillers and taps included, 7.4%
+drop more than 3 mV on ``VDD`` and 2.1% rise more than 3 mV on ``VSS``. The
+drop at each macro's supply pin is listed below (run release-e65cc94).
 
-.. table:: Drop at the macro supply pins
-   :widths: 30 26 22 22
-
-   ========================= ===================== ========== ==========
-   Macro                     Master                VDD (mV)   VSS (mV)
-   ========================= ===================== ========== ==========
-   ``u_finished_mem``        fakeram_32x46         6.09       5.26
-   ``u_heap_mem0``           fakeregfile_64x64     5.76       3.77
-   ``u_heap_mem1``           fakeregfile_64x64     5.52       4.22
-   ``u_tag_mem``             fakeram7_64x21        4.72       2.62
-   ``u_trie_mem1``           fakeram7_256x34       2.91       2.36
-   ``u_data_mem2``           fakeram_256x128       2.62       1.62
-   ``u_data_mem3``           fakeram_256x128       2.60       1.82
-   ``u_trie_mem0``           fakeram7_256x34       2.50       2.33
-   ``u_data_mem1``           fakeram_256x128       2.10       1.80
-   ``u_data_mem0``           fakeram_256x128       1.80       1.53
-   ========================= ===================== ========== ==========
+.. include:: tables/ir_macros.rst
 
 The drop map shows the worst node of each 2 um square of standard cells and
 each macro at its own pin.
@@ -231,28 +196,25 @@ each macro at its own pin.
 .. figure:: ../runs/ir_drop.png
    :width: 100%
 
-   Static drop of ``VDD`` and rise of ``VSS`` at 35.06 mW, with the feed
-   points of the kept offset (run signoff-927f2b9)
+   Static drop of ``VDD`` and rise of ``VSS`` at 33.41 mW, with the feed
+   points of the kept offset (run release-ade7d35, whose final database is
+   the same as that of release-e65cc94)
 
 6 Flow analysis and sign-off
 ============================
 
-The flow's own grid analysis of the kept offset read 3.541% on ``VDD`` at
-79.2 mW (run place-a8c5647), where sign-off reads 0.870% at 35.06 mW. Most
-of the difference is power. The flow's figure takes OpenROAD's default
-activity with ideal clocks, and the macros at their kit views' power. On the
-same database and libraries ``report_power`` gives 85.7 mW, 31.7 mW of it in
-the macros, against 12.84 mW of macros at sign-off (the grid analysis itself
-reports 79.2 mW, and the difference was not traced). Scaled linearly to
-35.06 mW the flow's figure would be 1.57%, so a factor of 1.8 remains, which
-lies in how the current is spread and fed. The kit views give each heap
-macro 5.19 mW against its 0.8 mW budget, and the flow's worst node was the
-pin of ``u_heap_mem0`` at (151.232, 188.928) um. The flow's analysis feeds
-each bump as a 16 um source, while sign-off feeds points on the M9 straps
-under the pad, and the placed database has neither the clock tree nor the
-signal routing. These parts were not separated. The flow's final-stage
-report on full-a8c5647, made without the bump feed points at the slow corner
-(0.63 V), reads 3.05% on ``VDD`` and 3.06% on ``VSS`` at 94.5 mW.
+The flow's own grid analysis of the kept offset read 3.643% on ``VDD`` at
+86.9 mW on the final database of release-ade7d35 (section 4), where
+sign-off reads 0.866% at 33.41 mW. Most of the difference is power. The
+flow's figure takes OpenROAD's default activity, and the macros at their
+kit views' power, which gave each heap macro 5.19 mW against its 0.8 mW
+budget on the placed database of run place-a8c5647. Scaled linearly to 33.41 mW the flow's figure would be 1.40%, so a
+factor of 1.6 remains, which lies in how the current is spread and fed: the
+flow's analysis feeds each bump as a 16 um source, while sign-off feeds
+points on the M9 straps under the pad. These parts were not separated. The
+flow's final-stage report of run release-e65cc94, made without the bump
+feed points at the slow corner (0.63 V), reads 3.06% on ``VDD`` and 3.03% on
+``VSS`` at 91.2 mW.
 
 7 Share of the chip budget
 ==========================
@@ -261,37 +223,32 @@ The 3% per rail at 1.25 times the workload's power is the chip's budget from
 the bumps to the cells. The block's figure counts from ideal supplies at its
 feed points, so the drop of the chip's grid, bumps and package adds to it.
 The table gives the block's share and what remains for the chip (run
-signoff-927f2b9, scaled linearly).
+release-e65cc94, scaled linearly).
 
-.. table:: Block share of the 3% budget
-   :widths: 16 28 28 28
-
-   ====== ======================= ======================= ====================
-   Rail   Block at 43.8 mW        Left for the chip       Block share
-   ====== ======================= ======================= ====================
-   VDD    1.09%                   1.91 points             36%
-   VSS    0.94%                   2.06 points             31%
-   ====== ======================= ======================= ====================
+.. include:: tables/ir_share.rst
 
 Note that the block's own limit of 2.4% at the workload's power is the whole
 budget, so a block that only meets its limit leaves nothing for the chip.
-The chip's grid must be held to the remainder above, which assumes the worst
-of the eight offsets.
+The chip's grid must be held to the remainder above, which is that of the
+kept offset (25, 25) um. At the worst offset of the sweep the block takes
+more, about 1.02% at the workload's power by the scaled estimate of
+section 4.
 
 8 Not measured
 ==============
 
 The following was not measured:
 
-- the sign-off drop at the seven other bump offsets, which the flow's
-  analysis ranks lower
+- the sign-off drop at any bump offset other than the kept one, among them
+  the sweep's worst (section 4)
 - the drop at 1.25 times the power, which is scaled linearly in sections 5
   and 7
 - dynamic drop and glitch power
 - the drop at the slow corner at the workload's power
 - the streaming share within the measured utterance alone (section 2.1)
 - branch currents against an electromigration limit (the largest branch
-  current written by sign-off is 3.03 mA on ``VDD`` and 1.70 mA on ``VSS``)
+  current written by sign-off is 2.89 mA on ``VDD`` and 1.67 mA on ``VSS``,
+  run release-e65cc94)
 
 9 Regeneration
 ==============
@@ -304,8 +261,12 @@ The files behind this document are made by the targets below.
    ==================== =====================================================
    Target               Result
    ==================== =====================================================
-   ``bump-sources``     the eight offsets on the placed database and
-                        ``signoff/bsd_slice_power.toml`` for the worst
+   ``bump-sweep``       the offset table of section 4, from the database
+                        that ``BUMP_ODB`` names
+   ``bump-sources``     the sweep, then ``signoff/bsd_slice_power.toml`` for
+                        its worst offset; not run for sign-off (section 4)
+   ``doc-tables``       the run tables of sections 2.2, 5 and 7 from the
+                        reports of one ``make signoff`` build
    ``signoff``          the power and drop of sections 2 and 5
    ``pictures``         ``runs/ir_drop.png`` and ``runs/layout.png`` from the
                         final database and the last sign-off run on it

@@ -257,12 +257,9 @@ chain properties are given in the table below.
                             capture
    ======================== ===================================================
 
-The chain definition of run full-a8c5647 had 7,889 scan flops with chain 31
-alone in ``apb_pclk``. The changed RTL of 9d0d1ec has 104 fewer ``clk`` flops,
-and its placement (run run1-969085d) had 7,786 scan flops in chains of 243
-and 244. The forced-commit answers (458982b) add ``clk`` registers, and the
-placement of clean-50e379a has 7,844 scan flops in chains of 245 and 246,
-with the one lockup latch on chain 30. The lengths of the delivered netlist come
+The chain definition of the release run, release-e65cc94, has 7,848 scan
+flops in chains of 245 and 246, with the one lockup latch on chain 30. The
+lengths of the delivered netlist come
 from its chain definition; a chain of odd length is inverting. The definition changes
 with every netlist, so a test program takes its lengths from the delivered
 file.
@@ -424,31 +421,29 @@ of chains 30 and 31 keep their loaded state and drive the crossings into the
 ``scan_en`` changes only while both clocks are low, at least one shift period
 away from the neighbouring edges. The shift mode's constraints time exactly
 this: ``scan_en`` may change up to 4 ns after a shift edge, the scan ports'
-budget, and must settle at all 7,844 scan flops and seven clock gates before
+budget, and must settle at all 7,848 scan flops and seven clock gates before
 the next edge, with its hold checked at the same edge. ``make scan-enable``
 gives its insertion delay at SS, TT and FF and the shortest gap from the
 last shift edge to the launch edge that this timing allows. On the final
-database of run release-bf97883, which missed sign-off by one functional
-hold path and whose ``scan_en`` tree is that of the current flow, it gave
-the figures in the table below. The insertion delay is counted from the
-input pin of the port's first buffer to the ``SE`` pins of the 7,844 scan
-flops and seven clock gates, and the gap is the shift period less the setup
-slack, so it includes the 4 ns budget.
+database of run release-e65cc94 it gave the figures in the table below. The
+insertion delay is counted from the input pin of the port's first buffer to
+the ``SE`` pins of the 7,848 scan flops and seven clock gates, and the gap
+is the shift period less the setup slack, so it includes the 4 ns budget.
 
-.. table:: ``scan_en`` in shift mode, release-bf97883
+.. table:: ``scan_en`` in shift mode, release-e65cc94
 
    ======= =============== =============== ============= ============ ===========
    Corner  Insertion min   Insertion max   Setup slack   Hold slack   Gap
            (ps)            (ps)            (ps)          (ps)         (ns)
    ======= =============== =============== ============= ============ ===========
-   SS      111.4           2,362.5         3,448.0       65.9         6.56
-   TT      78.3            1,695.6         4,156.4       35.1         5.85
-   FF      60.5            1,391.6         4,491.4       16.1         5.51
+   SS      182.3           2,541.7         3,269.0       125.0        6.73
+   TT      129.4           1,829.2         4,023.4       75.8         5.98
+   FF      100.5           1,496.6         4,387.4       44.6         5.61
    ======= =============== =============== ============= ============ ===========
 
-The tester must therefore leave at least 6.6 ns from the last shift edge to
+The tester must therefore leave at least 6.8 ns from the last shift edge to
 the launch edge, less than one shift period. The latest pin is the ``SE``
-of ``u_cache.data_wdata[118]``. The flow leaves the setup of ``scan_en``
+of ``u_cache.data_wdata[115]``. The flow leaves the setup of ``scan_en``
 to this check, so its tree is built for slew and hold only. The ``apb_pclk`` domain is captured in the
 same way with two ``apb_pclk`` edges 5 ns apart and ``clk`` held low. Paths
 between the two domains cross through synchronizers or held words and are not
@@ -534,26 +529,10 @@ netlist whose mismatch flops of the stuck macro and the next macro drive each
 other's net, and requires the check to fail on it with the next macro's bit
 set.
 
-The runs are given in the table below.
+The runs on the final netlist of the release run are given in the table
+below.
 
-.. table:: Gate-level runs
-   :widths: 24 44 32
-
-   ===================== ============================================ ============================
-   Check                 Netlist                                      Result
-   ===================== ============================================ ============================
-   shift simulation      final netlist of run clean-9024483           32 chains pass, 504 cycles
-   MBIST sequence        final netlist of run clean-9024483           all ten pass on TAP and APB,
-                                                                      exactly bit 5 with
-                                                                      ``u_data_mem2`` stuck, 6,
-                                                                      17,604 and 17,610 cycles,
-                                                                      IDCODE 0x0b5d5001
-   reset X check         final netlist of run clean-9024483           8 control outputs known
-   MBIST self-test       synthesized netlist of the RTL that clears   swapped bits caught
-                         the toggle in Test-Logic-Reset
-   MBIST sequence        final netlist of run full-a8c5647, whose     fails, the status reads
-                         toggle has no reset                          unknown after the start
-   ===================== ============================================ ============================
+.. include:: tables/gate_level.rst
 
 5 Mutation results
 ==================

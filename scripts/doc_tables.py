@@ -507,11 +507,13 @@ def mbist(build):
     stuck = one_line(path, lines, r"^stuck: exactly (\S+) fails on TAP and APB$", "the stuck run's verdict")
     macro = stuck.group(1)
     bit = one_line(path, lines, rf"^stuck: {re.escape(macro)} +(\d+)  fail +fail\s*$", f"the bit of {macro}")
-    cycles = one_line(path, lines, r"^clean: done (\d+) clk cycles after Update-DR \(start (\d+), collar select "
-                                   r"(\d+)\), IDCODE ([0-9a-fA-F]{8}) \(\S+ s\)$", "the clean run's cycles")
+    cycles = one_line(path, lines, r"^clean: done (\d+) clk cycles after the falling edge in Update-DR \(start "
+                                   r"(\d+), collar select (\d+)\), IDCODE ([0-9a-fA-F]{8}) \(\S+ s\)$",
+                      "the clean run's cycles")
     done, start, select, idcode = cycles.groups()
     return path, (f"all ten pass on TAP and APB, exactly bit {int(bit.group(1))} with ``{macro}`` stuck, "
-                  f"{int(start):,}, {int(select):,} and {int(done):,} cycles, IDCODE 0x{idcode.lower()}")
+                  f"{int(start):,}, {int(select):,} and {int(done):,} cycles from the falling TCK edge in "
+                  f"Update-DR, IDCODE 0x{idcode.lower()}")
 
 
 def reset_x(build):
