@@ -62,6 +62,11 @@ router and the sign-off deck, and area is the standard-cell area by LEF.
    release-ade7d35 (release-ade)   968f5f0    grt       +9.8         0            +9.8       0          --         8,499
    release-ade7d35 (release-ade)   968f5f0    route     +42.0        0            -8.2       0          0 / --     not read
    release-ade7d35 (release-ade)   ade7d35    GDS       +38.0        0            +9.9       0          0 / 0      8,407
+   release-e65cc94 (release-e65)   e65cc94    place     +12.4        0            +0.1       --         --         8,114
+   release-e65cc94 (release-e65)   e65cc94    cts       +2.8         0            +6.4       --         --         not read
+   release-e65cc94 (release-e65)   e65cc94    grt       +9.8         0            +9.8       0          --         8,499
+   release-e65cc94 (release-e65)   e65cc94    route     +42.0        0            -8.2       0          0 / --     not read
+   release-e65cc94 (release-e65)   e65cc94    GDS       +38.0        0            +9.9       0          0 / 0      8,407
    =============================== ========== ========= ============ ============ ========== ========== ========== ===========
 
 The first row ran the RTL of the working tree on top of the commit named,
@@ -141,3 +146,9 @@ stages kept their content stamps. Its route row is the extraction of the
 routed database before the ECO, on the flow's constraints, and its GDS row
 is sign-off's. Its tree-step row is the flow's figure after the tree's
 repair.
+
+The release-e65cc94 rows are one ``make signoff`` from an empty build at
+e65cc94 in a fresh clone, run through without a stop. Every database from
+synthesis to the final one equals that of release-ade7d35, hash for hash,
+so its rows repeat those figures; its GDS row is sign-off's (SIGNOFF PASS,
+and SIGNOFF PASS with ``--release``).
