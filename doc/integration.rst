@@ -259,8 +259,8 @@ estimates, as listed below:
 - the ``clk`` max, skew and worst transition at SS and FF in section 5, which
   are those of a macro clock pin
 
-The constraints now widen the macros' setup and hold times by 10% as well
-as their arcs. To bound what real SRAM corner views could change, ``make
+The constraints widen the macros' setup and hold times by 10% as well as
+their arcs. To bound what real SRAM corner views could change, ``make
 macro-whatif`` times the macro paths once more with the macro arcs and checks
 scaled by the kit's own corner ratios in place of the 10%. The ratios are
 those of the LVT flops DFFHQNx1 and SDFHx1 between the SS, TT and FF Liberty

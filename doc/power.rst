@@ -204,17 +204,17 @@ each macro at its own pin.
 ============================
 
 The flow's own grid analysis of the kept offset read 3.643% on ``VDD`` at
-86.9 mW on the final database of release-ade7d35 (section 4), where
-sign-off reads 0.866% at 33.41 mW. Most of the difference is power. The
-flow's figure takes OpenROAD's default activity, and the macros at their
-kit views' power, which gave each heap macro 5.19 mW against its 0.8 mW
-budget on the placed database of run place-a8c5647. Scaled linearly to 33.41 mW the flow's figure would be 1.40%, so a
-factor of 1.6 remains, which lies in how the current is spread and fed: the
-flow's analysis feeds each bump as a 16 um source, while sign-off feeds
-points on the M9 straps under the pad. These parts were not separated. The
-flow's final-stage report of run release-e65cc94, made without the bump
-feed points at the slow corner (0.63 V), reads 3.06% on ``VDD`` and 3.03% on
-``VSS`` at 91.2 mW.
+86.9 mW on the final database of release-ade7d35 (section 4), where sign-off
+reads 0.866% at 33.41 mW. Most of the difference is power. The flow's figure
+takes OpenROAD's default activity, and the macros at their kit views' power,
+which gave each heap macro 5.19 mW against its 0.8 mW budget on the placed
+database of run place-a8c5647. Scaled linearly to 33.41 mW the flow's figure
+would be 1.40%, so a factor of 1.6 remains, which lies in how the current is
+spread and fed: the flow's analysis feeds each bump as a 16 um source, while
+sign-off feeds points on the M9 straps under the pad. These parts were not
+separated. The flow's final-stage report of run release-e65cc94, made
+without the bump feed points at the slow corner (0.63 V), reads 3.06% on
+``VDD`` and 3.03% on ``VSS`` at 91.2 mW.
 
 7 Share of the chip budget
 ==========================

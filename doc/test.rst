@@ -543,12 +543,13 @@ from the whole design and 20 from its control logic, and runs the testbench
 on every mutant. A mutant that passes every run survives. The draw depends
 on the RTL, and the numbers below are those of the RTL since a377fd2.
 
-With the bench of eaf6c16 the check caught 27 of 30 and 19 of 20 (CI of
-eaf6c16). Mutant 6 was then answered by a new check in the ``mbist`` run,
-and the survivors left are 7, 30 and 101. Mutants 28 and 31 are caught only
-by the directed cases ``deep_scores`` and ``node_reserve``. The four are
-given in the table below, with the reason that no run saw them and what
-accounts for each now.
+With the bench of the release run the check catches 28 of 30 and 19 of 20
+(run release-e65cc94), and the survivors are 7, 30 and 101. Mutant 6 is
+caught by one check alone, that of MBIST_RUN with beat 0 of a state offered
+in the ``mbist`` run, and mutants 28 and 31 only by the directed cases
+``deep_scores`` and ``node_reserve``. Mutant 6 and the three survivors are
+given in the table below, with the reason that the other runs do not see
+them and what accounts for each.
 
 .. table:: Survivors of the draw of the current RTL
    :widths: 6 24 24 28 26
