@@ -121,7 +121,7 @@ with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD, KLayout, Python
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 14 min (868 s) for 8b547e4 and 13 min (792 s) for 4537747, each beside sign-off runs, 20 min (1,196 s) for fb4fb4a beside a detailed-routing run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make -j3 ci` | the CI test (what `.ci/run` calls; in a fresh clone with an empty HOME, 7 min (435 s) for 3bf3ebe on an otherwise idle machine, 14 min (868 s) for 8b547e4 and 13 min (792 s) for 4537747, each beside sign-off runs, 20 min (1,196 s) for fb4fb4a beside a detailed-routing run): `signoff run --only lock,design,bench,coverage,mutants`, model tests, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | Murphi model checks (outside CI) |
 | `make mutant-proofs` | equivalence proofs of mutants 30 and 101 (harnesses `mutant29` and `mutant101`) with their negative controls, SymbiYosys (outside CI, about 5 minutes) |
 | `make review-cases` | the forced-commit review cases on the RTL with assertions and the commit monitor (4 of 4 at 458982b) |
