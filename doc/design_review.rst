@@ -63,7 +63,7 @@ covers it. Bench runs are named by their ``+test`` value.
                                                                   not signed off.                     estimate (about 1.02%)
    12   Macro power counted twice, 44 mW against a       medium   Sign-off reads macro views with     ``strip_macro_power.py``
         budget of 12.8 mW.                                        their power groups removed.         self test; sign-off
-                                                                                                      ``power`` (macros 12.84 mW)
+                                                                                                      ``power`` (macros 12.85 mW)
    13   Power via stacks through M7 land on the          medium   Free third of M7 held as            floorplan check script in
         reserved M7 tracks.                                       full-height bands with no power     CI
                                                                   shape (8.3).
